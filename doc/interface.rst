@@ -1,0 +1,335 @@
+Chalk-CSU interface
+===================
+
+Chalk-CSU takes charged particles, sorted by z, on a 128-bit AXI4-Stream port and spreads each charge over the
+4 x 4 x 4 grid points around it with cubic B-spline weights. It keeps four grid planes open in its own SRAM and streams
+every finished plane out on a 256-bit AXI4-Stream port. A 32-bit AXI4-Lite port holds the grid origin, a drop control,
+status and counters. This document gives what you can see at the ports and registers. The internal structure is in the
+Chalk-CSU plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 
+     - Core clock, 1.0 GHz.
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - Core reset, synchronous, active low.
+   * - ``s_part_tvalid``, ``s_part_tready``
+     - in, out
+     - ``clk``
+     - Particle stream handshake.
+   * - ``s_part_tdata[127:0]``
+     - in
+     - ``clk``
+     - Particle beat (see `Particle format`_).
+   * - ``s_part_tlast``
+     - in
+     - ``clk``
+     - Last particle of a frame.
+   * - ``m_grid_tvalid``, ``m_grid_tready``
+     - out, in
+     - ``clk``
+     - Grid stream handshake.
+   * - ``m_grid_tdata[255:0]``
+     - out
+     - ``clk``
+     - One 8-point grid word. Point k is in bits 32k+31:32k.
+   * - ``m_grid_tlast``
+     - out
+     - ``clk``
+     - Last beat (beat 127) of a plane.
+   * - ``m_grid_tuser[8:0]``
+     - out
+     - ``clk``
+     - Bits 7:0 plane number, bit 8 set on every beat of the last plane of a frame.
+   * - ``cfg_rst_n``
+     - in
+     - ``cfg_clk``
+     - Config reset, synchronous to the divided clock, active low.
+   * - ``cfg_phase``
+     - out
+     - ``clk``
+     - High in the ``clk`` cycle that ends with a rising edge of ``cfg_clk``.
+   * - ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``
+     - 
+     - ``cfg_clk``
+     - AXI4-Lite write channels: ``awaddr[7:0]``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bresp[1:0]``.
+   * - ``s_axil_ar*``, ``s_axil_r*``
+     - 
+     - ``cfg_clk``
+     - AXI4-Lite read channels: ``araddr[7:0]``, ``rdata[31:0]``, ``rresp[1:0]``.
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - Scan shift enable. Tie low in functional operation.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - ``clk``
+     - Sixteen scan chains, stitched after placement.
+
+All ports are timed against ``clk``, except the AXI4-Lite channels and ``cfg_rst_n``, which are timed against the
+divided clock ``cfg_clk``. The divided clock is internal. Its phase is visible on ``cfg_phase``, so that an AXI4-Lite
+master clocked by ``clk`` can drive the port: the master changes its outputs only after a ``clk`` edge, and a transfer
+takes place only at a ``clk`` edge that ends a cycle in which ``cfg_phase`` is high.
+
+Particle format
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits of ``s_part_tdata``
+     - Format
+   * - x
+     - 16:0
+     - unsigned Q5.12, grid units
+   * - y
+     - 48:32
+     - unsigned Q5.12
+   * - z
+     - 83:64
+     - unsigned Q8.12
+   * - q
+     - 111:96
+     - signed 16-bit charge
+
+Other bits are ignored. The grid origin is subtracted from each coordinate modulo the field's width,
+x' = (x - ORIGIN_X) mod 2^17, y' = (y - ORIGIN_Y) mod 2^17 and z' = (z - ORIGIN_Z) mod 2^20. The integer parts are
+ix = x'[16:12], iy = y'[16:12] and iz = z'[19:12], and the fractions are tx = x'[11:0], ty and tz. The origin of a
+frame is the value of the ORIGIN registers at the ``clk`` edge where the frame's first beat is accepted. A beat is the
+first of a frame if it is the first beat accepted after a core reset, or the beat after one that carried
+``s_part_tlast``.
+
+Charge spreading
+----------------
+
+Each fraction t = T / 4096 gives four weights, each the exact value truncated to 12 unsigned bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weight
+     - Grid point
+     - Integer form (floor division by 100,663,296 = 6 x 2^24)
+   * - W0
+     - i - 1
+     - (4096 - T)^3
+   * - W1
+     - i
+     - 3T^3 - 6 x 4096 T^2 + 4 x 4096^3
+   * - W2
+     - i + 1
+     - -3T^3 + 3 x 4096 T^2 + 3 x 4096^2 T + 4096^3
+   * - W3
+     - i + 2
+     - T^3
+
+At T = 0 the weights are 682, 2730, 682 and 0. For dz, dy and dx from 0 to 3 the particle adds to the grid point at
+plane (iz - 1 + dz) mod 256, row (iy - 1 + dy) mod 32 and column (ix - 1 + dx) mod 32 the value
+
+.. code-block:: text
+
+   P1 = (q * wz[dz]) >>> 4       28-bit product, top 24 bits kept
+   P2 = (P1 * wy[dy]) >>> 12     36-bit product, top 24 bits kept
+   P3 = (P2 * wx[dx]) >>> 12     36-bit product, top 24 bits kept
+
+where ``>>>`` is an arithmetic shift, so every truncation is toward minus infinity. P3 is sign-extended and added into
+the 32-bit grid point, wrapping modulo 2^32. A grid point therefore holds charge with 8 fractional bits.
+
+Frames and the plane window
+---------------------------
+
+A frame starts with its first particle. Its window base is b = iz - 1 of that particle, and planes b to b + 3 are open.
+For every later particle the offset k = (iz - 1 - b) mod 256 decides what happens:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Outcome
+   * - k = 0
+     - The particle is added to the open planes.
+   * - 1 to 127
+     - Planes b to b + k - 1 are retired in order, the base becomes b + k, and the particle is added.
+   * - 128 to 255
+     - The particle is out of order. It is held until software drops it.
+
+Every plane from the first base of a frame to the top plane of its last window is retired exactly once, in increasing
+plane order modulo 256, whether or not a particle touched it. A plane that no particle touched streams as zeros. A frame
+therefore spans at most 128 planes.
+
+The particle that carries ``s_part_tlast`` ends the frame. After it has been added, the four open planes are retired
+in order (the flush), and the last of them is marked as the frame's last plane. The first particle of the next frame is
+accepted by the port but is not added until every retire of the flush has read its plane, so a new frame can start
+while the previous frame's last beats are still leaving.
+
+Out-of-order particles
+~~~~~~~~~~~~~~~~~~~~~~
+
+An out-of-order particle sets STATUS.HOLD, is counted once in OUT_OF_ORDER and stays held. Particles behind it wait, so
+``s_part_tready`` falls once the input buffer is full. Retires already started carry on. When you write 1 to
+CONTROL.DROP, the held particle is dropped in the core clock cycle that follows the write's ``cfg_clk`` edge. It adds
+nothing to the grid and is not counted in PARTICLES. If it carried ``s_part_tlast``, the frame ends and is flushed as
+if the particle had been added. A DROP write while no particle is held is ignored and never drops a later particle.
+
+Grid stream
+-----------
+
+A retired plane leaves as 128 beats. Beat n holds word n of the plane, the 8 points of row y = n / 4 at columns
+8 (n mod 4) to 8 (n mod 4) + 7, so word 0 (row 0, columns 0 to 7) comes first. ``m_grid_tlast`` is set on beat 127.
+``m_grid_tuser[7:0]`` is the plane number after origin subtraction and ``m_grid_tuser[8]`` marks every beat of a
+frame's last plane. Planes leave in the order they are retired.
+
+The port follows the AXI4-Stream rules. ``m_grid_tvalid`` can fall between beats, and no beat is lost or repeated under
+any pattern of ``m_grid_tready``. While ``m_grid_tvalid`` is low, ``m_grid_tdata``, ``m_grid_tlast`` and
+``m_grid_tuser`` are zero.
+
+Throughput
+~~~~~~~~~~
+
+With ``m_grid_tready`` held high and particles offered in every cycle, a particle takes exactly max(8, 64 / LANES)
+cycles (8 cycles at the built width of 8 lanes), provided that every plane of the frame holds at least 16 particles. No
+cycle is lost at a window advance. Fewer particles per plane, a jump of several planes, backpressure on the grid stream
+or a flush slow the particle stream down, but never change the result.
+
+Registers
+---------
+
+The registers are 32 bits wide at byte offsets on the AXI4-Lite port. Unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - CONTROL
+     - W
+     - Bit 0 DROP: write 1 to drop the held out-of-order particle. Reads 0.
+   * - 0x04
+     - STATUS
+     - R
+     - Bit 0 HOLD, a particle is held out of order. Bit 1 FRAME, a frame is open. Bit 2 FLUSH, a flush is retiring planes.
+   * - 0x08
+     - ORIGIN_X
+     - RW
+     - Bits 16:0, x origin in Q5.12. Reset 0.
+   * - 0x0C
+     - ORIGIN_Y
+     - RW
+     - Bits 16:0, y origin in Q5.12. Reset 0.
+   * - 0x10
+     - ORIGIN_Z
+     - RW
+     - Bits 19:0, z origin in Q8.12. Reset 0.
+   * - 0x14
+     - PARTICLES
+     - R
+     - Particles added to the grid. Dropped particles are not counted.
+   * - 0x18
+     - OUT_OF_ORDER
+     - R
+     - Out-of-order particles, counted when first held.
+   * - 0x1C
+     - PLANES
+     - R
+     - Planes whose last beat has been transferred on the grid stream.
+   * - 0x20
+     - FRAMES
+     - R
+     - Frames whose last plane's last beat has been transferred.
+   * - 0x24
+     - CONFIG
+     - R
+     - Bits 3:0 LANES, the number of product lanes (4 or 8).
+
+The counters are 32 bits wide, wrap, and are cleared by the core reset alone. Byte strobes apply to the ORIGIN
+registers, and DROP acts only when ``wstrb[0]`` is set. A write to a read-only register is ignored and answered OKAY.
+An access to an offset that is not in the table reads 0, writes nothing, and is answered SLVERR.
+
+AXI4-Lite handshakes
+~~~~~~~~~~~~~~~~~~~~
+
+A write is accepted, with ``awready`` and ``wready`` high together for one cycle, when ``awvalid`` and ``wvalid`` are
+both high and no write response is waiting. ``bvalid`` rises at the next ``cfg_clk`` edge and stays high until
+``bready``. A read is accepted with ``arready`` when no read response is waiting. ``rvalid`` rises at the next edge and
+stays high until ``rready``. One write and one read can be outstanding. While ``bvalid`` is low ``bresp`` is 0, and
+while ``rvalid`` is low ``rdata`` and ``rresp`` are 0.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Read and write of one register accepted at the same ``cfg_clk`` edge
+     - The read returns the value before the write.
+   * - Counter read at the edge where the counter increments
+     - The read returns the count before that increment.
+   * - DROP against the next particle
+     - A DROP acts only on a particle already held when the drop pulse reaches the sequencer. A held particle and the
+       particle behind it are never dropped together.
+   * - Two particles on one grid word in consecutive rows
+     - The second read takes the first one's sum before it is written, so both charges are kept (forwarding).
+   * - Retire read of a word whose last addition is still being written
+     - The retire takes the forwarded sum, so the beat holds every addition to that word.
+   * - ORIGIN write during a frame
+     - The frame keeps the origin latched at its first beat. The new value applies from the next frame.
+   * - Particle of a new frame during the flush
+     - The port may accept it, and it waits until every plane of the flush has been read.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered once in its own clock domain before it acts. A
+reset therefore takes effect one edge after the edge that first samples it low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Effect
+   * - Core reset alone (``rst_n``)
+     - Clears the particle input, the plane window, the pipelines, the grid stream buffer and the counters, and marks
+       every grid word as cleared, so stale SRAM contents never appear. ``cfg_clk`` stops while the registered reset
+       is asserted, so the AXI4-Lite port takes no transfer, and it restarts with ``cfg_phase`` low in the first cycle.
+       ``s_part_tready``, ``m_grid_tvalid`` and ``cfg_phase`` are low while the registered reset is asserted. The
+       ORIGIN registers keep their values.
+   * - Config reset alone (``cfg_rst_n``)
+     - Returns the ORIGIN registers to 0 and clears the AXI4-Lite handshake state, so a waiting response is lost.
+       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the registered reset is asserted.
+       The core carries on with the origin it latched at its frame start, and the counters keep counting.
+
+At the edge where a reset is first sampled low, the logic behind a port is not yet in reset. A particle accepted at that
+edge is discarded by the core reset. A grid beat transferred at that edge has been delivered. An AXI4-Lite write
+accepted at that edge is undone by the config reset and gets no response. A port is ready again at most two cycles of its
+clock after the first edge that samples its reset high, and a transfer offered in the first cycle after the reset ends
+is then taken as usual.
+
+Power-up
+~~~~~~~~
+
+``cfg_rst_n`` is sampled only while ``cfg_clk`` runs, and ``cfg_clk`` is stopped during the core reset. At power-up
+you must therefore hold ``cfg_rst_n`` low until at least two ``cfg_clk`` rising edges after ``rst_n`` is sampled high
+(that is, while ``cfg_phase`` has been high in two cycles). Releasing both resets together leaves the config registers
+and the AXI4-Lite responses unknown.

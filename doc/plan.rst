@@ -1,0 +1,245 @@
+Chalk-CSU plan
+==============
+
+Chalk-CSU is the particle-mesh charge spreading unit of a molecular-dynamics accelerator. It is one flat ASAP7 hard
+macro, ``chalk_csu``, closed at 1.0 GHz at the SS corner (0.63 V, 100 C) with hold met at FF. Particles arrive sorted
+by z, one per beat. Each particle's charge is spread over its 4 x 4 x 4 stencil with cubic B-spline weights into five
+plane buffers of two SRAMs each, and every finished 32 x 32 plane is streamed out as 128 beats of 256 bits. The ports,
+registers and the behaviour you can see at them are specified in the Chalk-CSU interface document. This plan gives the
+structure behind them, the floorplan and the clocking.
+
+Two ideas are taken from the binary-weight CNN accelerator paper (YodaNN, sections III-A and III-C). Window reuse is
+fetch-once at the plane level: a grid word is read and written in its own buffer only while its plane is open and is
+read out exactly once, at retire. Banking is row-wide: a plane row of 32 points is four 8-point words spread over two
+banks, so a stencil row of four points costs one read and one write in each bank.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``particle_in``
+     - AXI4-Stream slave with a skid buffer, origin latch at frame start, origin subtraction and field unpacking
+   * - ``bspline_weights``
+     - One pipelined evaluator of the four weights, used for x, y and z on successive cycles
+   * - ``plane_sequencer``
+     - Plane window, rotation pointer, row issue, retire scheduling with credits, stalls, drop and flush
+   * - ``charge_products``
+     - q x wz, then x wy, then x wx, with ``LANES`` final multipliers, and the retire commands alongside
+   * - ``plane_unit`` (five)
+     - One plane buffer in two SRAM banks, the read-modify-write pipeline with forwarding, cleared flags and retire reads
+   * - ``grid_out``
+     - Retire gather, pair FIFO and AXI4-Stream master
+   * - ``csr_axil``
+     - AXI4-Lite slave on ``cfg_clk``, origin, control and status registers, counters in the core domain
+   * - ``clock_divider``, ``clock_gate``, ``reset_stage``, ``sram_64x256``
+     - Wrappers for the divide-by-two gate, the enable clock gates, the reset registers and the SRAM macro
+
+``LANES`` is a parameter of the package ``chalk_csu_pkg``, 4 or 8, so that every cycle carries whole stencil rows. A
+stencil row is the four x points of one (dz, dy), and ``LANES`` / 4 rows are issued per cycle. A particle takes
+64 / ``LANES`` cycles, but never fewer than 8, which is the read-modify-write limit of a bank.
+
+Data path
+---------
+
+A particle passes these stages.
+
+1. ``particle_in`` registers the beat, subtracts the origin and splits each coordinate into its integer part and its
+   12-bit fraction.
+2. ``bspline_weights`` computes the weights for tx, ty and tz on three successive cycles. The exact numerators are
+   formed from T, T^2 and T^3, shifted right by 25 bits and divided by three with a multiply by 43,691 and a shift by
+   17 bits, which is exact below 2^16.
+3. ``plane_sequencer`` decides whether the window must advance, stalls the particle if a spare buffer is not free, and
+   issues the particle's rows.
+4. ``charge_products`` forms the products of each row. All of its stages, and the retire commands that travel with the
+   rows, take exactly ``PRODUCT_LATENCY`` cycles.
+5. Each ``plane_unit`` registers the broadcast, keeps the row addressed to it and adds the products into its plane.
+6. Retired planes are gathered into ``grid_out`` and leave on the grid stream.
+
+Row issue
+~~~~~~~~~
+
+A row's issue cycle follows its plane number, not dz. At 8 lanes a particle occupies eight issue cycles. Each carries
+the two rows of the particle's window whose plane number has the parity of the cycle, both with dy equal to half the
+slot number. At 4 lanes a particle occupies sixteen cycles, and the one row of a cycle belongs to the plane whose number
+modulo 4 equals the cycle number modulo 4. An open plane therefore receives one row every two cycles at 8 lanes (every
+four at 4 lanes), on cycles of a fixed parity, and keeps its bank-port phase across window advances of any size.
+
+Rotation pointer
+~~~~~~~~~~~~~~~~
+
+The rotation pointer names the unit of the lowest open plane. A row for plane p goes to unit
+(pointer + p - base) mod 5. On each advance the pointer and the base step by one. Plane numbers wrap modulo 256, like
+x and y, and are never mapped to units by their value, because a window such as 255, 0, 1, 2 would otherwise place two
+planes in one buffer.
+
+Memories and banking
+--------------------
+
+Each plane unit owns two ``fakeram7_64x256`` macros (64 words of 256 bits, single port, 218 ps access, 50 ps setup and
+hold on every input). Word w = 4y + xb of a plane, where xb = x / 8, is kept in bank xb mod 2 at address 2y + xb / 2.
+A stencil row covers four consecutive x positions modulo 32, so it touches two consecutive words at most, one in each
+bank. Each bank does one read and one write per row, and the four rows of a plane take eight port cycles per particle.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+The bank pipeline has four edges. A row is read at E0 from a registered address, captured in the read-staging
+register at E1, added to its products and captured in the write-back register at E2, and written at E3 from the
+write-back register. Each of the eight points of a word takes the product of its x position or zero. A word is thus
+written 3 cycles after its read, inside the 5-cycle limit of the requirements. Reads use one parity of cycle and writes
+the other, so the single port never sees both in one cycle.
+
+At 8 lanes a unit reads a row every two cycles. When a read hits the word that the previous row is about to write, the
+SRAM still holds the old value, so the read-staging register takes the write-back register instead. Only the previous
+row can be in flight, so this is the one forwarding path. It sets the period together with the SRAM access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget (ps)
+   * - SRAM clock to ``rd_out``
+     - 218
+   * - Wire to the read-staging column, within 30 um
+     - 30
+   * - Cleared-flag and forwarding select
+     - 60
+   * - Flip-flop setup and clock uncertainty
+     - 60
+   * - Slack left for clock skew and OCV
+     - 632
+
+The adder path from the read-staging register through the product select and a 32-bit addition to the write-back
+register is the other short loop. It has no SRAM in it.
+
+Cleared flags
+~~~~~~~~~~~~~
+
+Each bank keeps one flag per word. A retire read sets the word's flag. A read-modify-write of a flagged word adds to
+zero instead of the SRAM data and clears the flag. A retire read of a flagged word streams zeros. This is the clear
+behind the read. A zero write instead would take 128 more port cycles per plane, and at 16 particles per plane the
+port would be full (512 accumulation and 128 retire reads plus 128 clears in 640 cycles), so every hand-over would cost
+stream cycles. A core reset sets every flag, so no clearing pass is needed and stale SRAM contents never appear.
+
+Retire and flush
+----------------
+
+The sequencer keeps four planes open and one buffer spare. Advancing by one plane turns the lowest open buffer into the
+retiring one and takes the spare, once its retire has read every word, as the new top plane. An advance of k planes is
+k such steps. At frame end the four open planes are retired in order.
+
+The sequencer issues each retire as 64 read commands into the same pipeline as the rows, so they reach the unit in
+issue order. The first command of a retire is issued after the last row of its plane. It is the advance marker, and
+every earlier row of that plane reaches the unit before it. A command reads one address in both banks, in the unit's
+read phase, with forwarding and flags like any read. The two read-staging registers then hold an even and an odd word,
+the pair for two beats. At most one command is issued per cycle, in plane order, and only when a pair slot of the
+``grid_out`` FIFO is reserved for it, so backpressure never loses a beat.
+
+Steady state
+~~~~~~~~~~~~
+
+At 16 particles per plane the window advances every 128 cycles. The retire of plane b starts within one cycle of the
+advancing particle's first row and issues its 64 commands on cycles of b's parity, so the last is issued 126 or 127
+cycles later. The buffer is therefore free before the next advance needs it, and no particle waits. Because whole pairs
+enter the FIFO, a retire of the other parity can start on the cycle after the previous retire's last command without
+colliding with its beats.
+
+Pair FIFO
+~~~~~~~~~
+
+``grid_out`` ORs the five units' retire outputs into one gather register, so every unit reaches it through the same
+register depth. The FIFO holds ``PAIR_DEPTH`` pairs. A pair's credit returns to the sequencer when its second beat
+leaves. The depth must cover the credit loop, from the sequencer's issue through ``charge_products``, the unit, the
+gather register and the FIFO, and back, so that retires run at one beat per cycle while ``m_grid_tready`` is high.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - port, southwest corner
+     - 1.0 ns
+     - 5.0 ns
+   * - ``cfg_clk``
+     - generated on the output of the ``clock_divider`` gate, enable toggling every core cycle
+     - 2.0 ns, high for 0.5 ns
+     - gate held open by ``scan_en``, 5.0 ns
+
+The clocks are synchronous and no path between them is asynchronous. ``cfg_clk`` rises on every other rising edge of
+``clk``, so a path from one to the other is timed over one core period. The counters live in the core domain and are
+read by ``csr_axil`` over that timed path, so a core reset clears them although ``cfg_clk`` is stopped.
+
+``rst_n`` and ``cfg_rst_n`` are synchronous and active low, and each passes through a ``reset_stage`` register in its
+own domain before it fans out. The divider is reset by the core reset, so ``cfg_clk`` stops during a core reset and
+restarts with a known phase. The power-up rule and the outcome of a transfer at a reset edge are given in the interface
+document.
+
+Scan
+~~~~
+
+Full scan has sixteen balanced chains, stitched by location after placement, with the scan ports declared in the RTL.
+Every ``clock_gate`` and the divider gate take ``scan_en`` on their test enable, so every register shifts on ``clk`` at
+200 MHz without lockup latches. Capture is at speed in ``func``. The SRAMs are not on the chains.
+
+Floorplan
+---------
+
+The die is a 5:2 rectangle whose core holds the placed cells and the ten SRAMs at 54% starting utilization. Data flows
+west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - West strip
+     - Particle pins, ``particle_in``, ``plane_sequencer``, ``bspline_weights``, ``charge_products``, and ``csr_axil``
+       under the north pins
+   * - Five unit columns
+     - Per unit a logic channel west of a stacked SRAM pair. The even bank is flush with the south core edge in R0 and
+       the odd bank flush with the north edge in MX. Both have their data pins on the west edge, facing the channel
+   * - Middle band between the SRAM rows
+     - Product broadcast, retire gather and clock trunk. The SRAM clock and address pins face this band
+   * - East strip
+     - ``grid_out`` and the grid pins
+
+The placement script fixes each bank's 256 read-staging registers in bit-ordered columns beside its ``rd_out`` pins
+(0 to 12.3 um up the macro) and its 256 write-back registers beside its ``wd_in`` pins (19.5 to 31.8 um). Other logic
+is placed around them, with room for one hold buffer per SRAM input beside the write-back columns. After routing, every
+such register must still be at its planned site and no SRAM read-data net may be longer than 30 um.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the southwest corner and runs on a buffered trunk along the middle band, with the far units
+farthest from the root. Insertion delay is at most 350 ps on ``clk`` and 420 ps on ``cfg_clk``, and skew at most 80 ps
+over every sink at SS. Port budgets count from the mean clock arrival at the registers, so insertion delay does not eat
+into them.
+
+Power grid
+~~~~~~~~~~
+
+Rails run on M1 and M2, a coarse M5 to M7 mesh leaves signal tracks free, and straps on M8 and M9 carry the supply. The
+SRAMs' M4 supply pins are joined by a macro grid. Static IR drop is judged with the supplies fed at bump points on M9
+and 3 mW per SRAM, and is at most 3% per rail. Signals route on M1 to M7.
+
+Verification
+------------
+
+The bit-exact Python model in ``model/`` is the reference for every expected beat. The self-checking testbench drives
+the block from the interface document only and checks every output in every cycle where it is defined. Its workload run
+streams one long frame in which every plane holds at least 16 particles and many hold exactly 16, with
+``m_grid_tready`` high, and reports the cycles per particle and the lane count. Two Murphi models check the bank
+read-modify-write pipeline and the buffer rotation (see the Chalk-CSU protocol models document).
