@@ -20,7 +20,8 @@ testbench run, protocol model or flow run that covers it. No requirement was eas
        giving 8.06 to 8.7 cycles per particle.
      - serious
      - Per-word cleared flags instead of zero writes. The retire only reads, in the read phase of both banks, with
-       forwarding. The spare buffer is judged when the new top plane's first row reaches it.
+       forwarding. The spare buffer is free once its last retire command has been issued, and the new top plane's
+       first row follows that command in the same pipeline.
      - Testbench run ``test=workload`` (cycles per particle goal), model ``rmw_pipeline.m``
    * - R2
      - Mapping units by plane mod 5 fails at the z wrap. A first particle at z = 0.25 opens planes 255, 0, 1 and 2,

@@ -94,9 +94,13 @@ write-back register. Each of the eight points of a word takes the product of its
 written 3 cycles after its read, inside the 5-cycle limit of the requirements. Reads use one parity of cycle and writes
 the other, so the single port never sees both in one cycle.
 
-At 8 lanes a unit reads a row every two cycles. When a read hits the word that the previous row is about to write, the
-SRAM still holds the old value, so the read-staging register takes the write-back register instead. Only the previous
-row can be in flight, so this is the one forwarding path. It sets the period together with the SRAM access:
+When a read hits the word whose write is still in the write-back register, the SRAM holds the old value, so the
+read-staging register takes the write-back register instead. At 8 lanes this happens to a row two cycles after the
+previous row of its unit. At 4 lanes it happens to a retire read two cycles after the plane's last row, because retire
+reads follow the plane's parity, so forwarding is never limited to one lane count. The write-back register carries a
+valid bit, and only a write still in flight is forwarded, because the register keeps a stale sum while retire reads
+pass. Only one write can be in flight per bank, so this is the one forwarding path. It sets the period together with
+the SRAM access:
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +125,8 @@ Cleared flags
 ~~~~~~~~~~~~~
 
 Each bank keeps one flag per word. A retire read sets the word's flag. A read-modify-write of a flagged word adds to
-zero instead of the SRAM data and clears the flag. A retire read of a flagged word streams zeros. This is the clear
+zero instead of the SRAM data and clears the flag. The flag changes when the read is issued, not when the write lands,
+so that a retire read two cycles after a word's first addition sees the flag already cleared. A retire read of a flagged word streams zeros. This is the clear
 behind the read. A zero write instead would take 128 more port cycles per plane, and at 16 particles per plane the
 port would be full (512 accumulation and 128 retire reads plus 128 clears in 640 cycles), so every hand-over would cost
 stream cycles. A core reset sets every flag, so no clearing pass is needed and stale SRAM contents never appear.
