@@ -3,7 +3,7 @@
 package chalk_csu_pkg;
 
   // product lanes, 4 or 8
-  parameter int LANES = 8;
+  parameter int LANES = 4;
 
   // stencil rows per issue cycle
   parameter int ROWS = LANES / 4;
@@ -12,9 +12,12 @@ package chalk_csu_pkg;
   parameter int UNITS = 5;
 
   // cycles from the sequencer's issue to charge_products' output
-  parameter int PRODUCT_LATENCY = 7;
+  parameter int PRODUCT_LATENCY = 6;
 
   // grid_out FIFO entries, one word pair each
-  parameter int PAIR_DEPTH = 10;
+  // A retire read frees its credit PRODUCT_LATENCY + 11 cycles after issue.
+  // Reads come every second cycle, with one back-to-back pair where two
+  // retires meet, so that window holds at most half its length plus one.
+  parameter int PAIR_DEPTH = (PRODUCT_LATENCY + 11) / 2 + 1;
 
 endpackage
