@@ -1,0 +1,50 @@
+{
+  "top": "chalk_csu",
+  "files": [
+    "rtl/chalk_csu_pkg.sv",
+    "rtl/reset_stage.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_divider.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/particle_in.sv",
+    "rtl/bspline_weights.sv",
+    "rtl/plane_sequencer.sv",
+    "rtl/charge_products.sv",
+    "rtl/plane_unit.sv",
+    "rtl/grid_out.sv",
+    "rtl/csr_axil.sv",
+    "rtl/chalk_csu.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "chalk_csu_tb",
+    "files": ["tb/chalk_csu_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=wrap",
+      "+test=advance",
+      "+test=backpressure",
+      "+test=out_of_order",
+      "+test=flush",
+      "+test=core_reset",
+      "+test=config_reset",
+      "+test=power_up",
+      "+test=registers",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/chalk_csu_model.py",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["flow/constraints/chalk_csu_func.sdc"]},
+  "goal": {"figure": "particle_rate_ratio", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["YodaNN binary-weight CNN accelerator paper, sections III-A and III-C"]}
+}

@@ -1,0 +1,1646 @@
+// Chalk-CSU testbench
+
+`timescale 1ns / 1ps
+
+module chalk_csu_tb;
+
+  // register offsets
+  localparam logic [7:0] CONTROL = 8'h00;
+  localparam logic [7:0] STATUS = 8'h04;
+  localparam logic [7:0] ORIGIN_X = 8'h08;
+  localparam logic [7:0] ORIGIN_Y = 8'h0C;
+  localparam logic [7:0] ORIGIN_Z = 8'h10;
+  localparam logic [7:0] PARTICLES = 8'h14;
+  localparam logic [7:0] OUT_OF_ORDER = 8'h18;
+  localparam logic [7:0] PLANES = 8'h1C;
+  localparam logic [7:0] FRAMES = 8'h20;
+  localparam logic [7:0] CONFIG = 8'h24;
+
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  // case file sizes
+  localparam int PARTICLE_LIMIT = 8192;
+  localparam int FRAME_LIMIT = 256;
+  localparam int PLANE_LIMIT = 4096;
+  localparam int WORD_LIMIT = 65536;
+  localparam int COUNT_LIMIT = 64;
+
+  // particle flags above tdata
+  localparam int FLAG_LAST = 128;
+  localparam int FLAG_OUT_OF_ORDER = 129;
+  localparam int FLAG_ORIGIN_WRITE = 130;
+  localparam int FLAG_STRAY_DROP = 131;
+  localparam int FLAG_FLUSH_PROBE = 132;
+  localparam int FLAG_CONFIG_RESET = 133;
+  localparam int FLAG_BUSY_DROP = 134;
+
+  // segment fields in the counts file
+  localparam int SEGMENT_PARTICLE_FIRST = 0;
+  localparam int SEGMENT_PARTICLE_COUNT = 1;
+  localparam int SEGMENT_FRAME_FIRST = 2;
+  localparam int SEGMENT_PLANE_FIRST = 4;
+  localparam int SEGMENT_PLANE_COUNT = 5;
+  localparam int SEGMENT_WORD_FIRST = 6;
+  localparam int SEGMENT_WORD_COUNT = 7;
+  localparam int SEGMENT_ADDED = 8;
+  localparam int SEGMENT_DROPPED = 9;
+  localparam int SEGMENT_PLANES = 10;
+  localparam int SEGMENT_FRAMES = 11;
+  localparam int SEGMENT_FIELDS = 12;
+
+  // grid ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_PATTERN = 2;
+  localparam int READY_LOW = 3;
+  localparam int READY_MANUAL = 4;
+
+  // read checks
+  localparam int CHECK_EXACT = 0;
+  localparam int CHECK_RANGE = 1;
+  localparam int CHECK_STATUS = 2;
+  localparam int CHECK_CONFIG = 3;
+
+  // transaction states
+  localparam int TRANSACTION_IDLE = 0;
+  localparam int TRANSACTION_ACCEPTED = 1;
+  localparam int TRANSACTION_DONE = 2;
+  localparam int TRANSACTION_LOST = 3;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic s_part_tvalid;
+  logic s_part_tready;
+  logic [127:0] s_part_tdata;
+  logic s_part_tlast;
+  logic m_grid_tvalid;
+  logic m_grid_tready;
+  logic [255:0] m_grid_tdata;
+  logic m_grid_tlast;
+  logic [8:0] m_grid_tuser;
+  logic cfg_rst_n;
+  logic cfg_phase;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [7:0] s_axil_awaddr;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [7:0] s_axil_araddr;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  chalk_csu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_part_tvalid(s_part_tvalid),
+    .s_part_tready(s_part_tready),
+    .s_part_tdata(s_part_tdata),
+    .s_part_tlast(s_part_tlast),
+    .m_grid_tvalid(m_grid_tvalid),
+    .m_grid_tready(m_grid_tready),
+    .m_grid_tdata(m_grid_tdata),
+    .m_grid_tlast(m_grid_tlast),
+    .m_grid_tuser(m_grid_tuser),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_phase(cfg_phase),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case data
+  logic [135:0] particle_data [PARTICLE_LIMIT];
+  logic [53:0] frame_origin [FRAME_LIMIT];
+  logic [8:0] plane_data [PLANE_LIMIT];
+  logic [279:0] word_data [WORD_LIMIT];
+  logic [31:0] count_data [COUNT_LIMIT];
+  int segment_total;
+
+  // run settings
+  string test_name;
+  string case_name;
+  int seed;
+  real period_ns;
+  int cycle_limit;
+  bit started;
+  int failures;
+  event observed;
+
+  // values for the next drive
+  logic next_rst_n;
+  logic next_cfg_rst_n;
+  logic next_part_valid;
+  logic [135:0] next_part;
+  logic next_awvalid;
+  logic [7:0] next_awaddr;
+  logic next_wvalid;
+  logic [31:0] next_wdata;
+  logic [3:0] next_wstrb;
+  logic next_bready;
+  logic next_arvalid;
+  logic [7:0] next_araddr;
+  logic next_rready;
+  logic next_grid_ready;
+  int ready_mode;
+  int ready_percent;
+  int gap_percent;
+  int response_delay_max;
+  logic [135:0] applied_part;
+
+  // clock and reset models
+  int cycle;
+  bit reset_q;
+  int reset_edges;
+  int core_since_release;
+  bit core_judged;
+  bit phase_model;
+  bit offered_first;
+  bit cfg_reset_q;
+  int cfg_low_edges;
+  int cfg_since_release;
+  int cfg_edges_since_core_release;
+  bit axil_judged;
+
+  // grid stream checker
+  int grid_segment;
+  int grid_plane;
+  int grid_plane_end;
+  int grid_beat;
+  int grid_word;
+  int grid_word_end;
+  bit grid_waiting;
+  int grid_pattern_plane;
+  int grid_pattern_beat;
+  int stall_left;
+  int planes_done;
+  int frames_done;
+
+  // particle port
+  bit part_accept_now;
+  int inorder_accepted;
+  int dropped_accepted;
+  bit driver_abort;
+  bit measure;
+  int measure_count;
+  int measure_first;
+  int measure_last;
+  realtime measure_first_time;
+  realtime measure_last_time;
+
+  // register model
+  logic [16:0] origin_x_model;
+  logic [16:0] origin_y_model;
+  logic [19:0] origin_z_model;
+  int lanes;
+  logic [31:0] particles_low;
+  logic [31:0] dropped_low;
+
+  // write channel
+  bit write_busy;
+  bit write_hold;
+  int write_status;
+  bit write_pending;
+  bit write_fresh;
+  bit write_shown;
+  logic [1:0] write_response_expected;
+  logic [1:0] write_response_seen;
+  int write_accept_cycle;
+
+  // read channel
+  bit read_busy;
+  int read_status;
+  bit read_pending;
+  bit read_fresh;
+  bit read_shown;
+  bit read_hold;
+  logic [7:0] read_address;
+  int read_check;
+  logic [31:0] read_expected;
+  logic [31:0] read_low;
+  logic [31:0] read_high;
+  logic [1:0] read_response_expected;
+  logic [31:0] read_data_seen;
+  int read_accept_cycle;
+
+  // software agents
+  int drops_issued;
+  bit drop_busy;
+  bit config_reset_busy;
+  bit poll_stop;
+  bit flush_probe_done;
+
+  // report a failure
+  function automatic void fail(string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    failures++;
+    if (failures >= 10) begin
+      $display("BENCH FAIL stopping after %0d errors", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic int segment_field(int segment, int field);
+    return int'(count_data[1 + SEGMENT_FIELDS * segment + field]);
+  endfunction
+
+  // register decode
+  function automatic bit mapped(logic [7:0] address);
+    return address inside {CONTROL, STATUS, ORIGIN_X, ORIGIN_Y, ORIGIN_Z, PARTICLES, OUT_OF_ORDER,
+                           PLANES, FRAMES, CONFIG};
+  endfunction
+
+  function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] result;
+    for (int i = 0; i < 4; i++) begin
+      result[8 * i +: 8] = strobe[i] ? data[8 * i +: 8] : old[8 * i +: 8];
+    end
+    return result;
+  endfunction
+
+  // clock
+  initial begin
+    clk = 1'b0;
+    wait (started);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // drive after each rising edge, observe just before the next
+  initial begin
+    wait (started);
+    forever begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+      apply_inputs();
+      #(period_ns * 0.65);
+      observe();
+      ->observed;
+    end
+  end
+
+  function automatic logic grid_ready_pattern();
+    int position;
+    int length;
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+
+    // stall once at four points of every plane, sweeping all 128 beats over 32 planes
+    for (int j = 0; j < 4; j++) begin
+      position = (grid_plane * 53 + 32 * j) % 128;
+      if (grid_beat == position && !(grid_pattern_plane == grid_plane && grid_pattern_beat == grid_beat)) begin
+        grid_pattern_plane = grid_plane;
+        grid_pattern_beat = grid_beat;
+        length = 1 + (grid_plane + j) % 7;
+        if (grid_plane % 8 == 5 && j == 0) begin
+          length = 200;
+        end
+        stall_left = length - 1;
+        return 1'b0;
+      end
+    end
+    return 1'($urandom_range(99) < 90);
+  endfunction
+
+  task automatic apply_inputs();
+    rst_n = next_rst_n;
+    cfg_rst_n = next_cfg_rst_n;
+
+    // particle stream, with junk while idle
+    s_part_tvalid = next_part_valid;
+    s_part_tdata = next_part_valid ? next_part[127:0] : {$urandom, $urandom, $urandom, $urandom};
+    s_part_tlast = next_part_valid ? next_part[FLAG_LAST] : 1'($urandom);
+    applied_part = next_part;
+
+    // grid stream
+    case (ready_mode)
+      READY_ALWAYS: m_grid_tready = 1'b1;
+      READY_RANDOM: m_grid_tready = 1'($urandom_range(99) < ready_percent);
+      READY_PATTERN: m_grid_tready = grid_ready_pattern();
+      READY_LOW: m_grid_tready = 1'b0;
+      default: m_grid_tready = next_grid_ready;
+    endcase
+
+    // AXI4-Lite, with junk while idle
+    s_axil_awvalid = next_awvalid;
+    s_axil_awaddr = next_awvalid ? next_awaddr : 8'($urandom);
+    s_axil_wvalid = next_wvalid;
+    s_axil_wdata = next_wvalid ? next_wdata : $urandom;
+    s_axil_wstrb = next_wvalid ? next_wstrb : 4'($urandom);
+    s_axil_bready = next_bready;
+    s_axil_arvalid = next_arvalid;
+    s_axil_araddr = next_arvalid ? next_araddr : 8'($urandom);
+    s_axil_rready = next_rready;
+    scan_en = 1'b0;
+    scan_in = '0;
+  endtask
+
+  // grid stream checks
+  function automatic void start_grid_segment(int segment);
+    grid_segment = segment;
+    grid_plane = segment_field(segment, SEGMENT_PLANE_FIRST);
+    grid_plane_end = grid_plane + segment_field(segment, SEGMENT_PLANE_COUNT);
+    grid_word = segment_field(segment, SEGMENT_WORD_FIRST);
+    grid_word_end = grid_word + segment_field(segment, SEGMENT_WORD_COUNT);
+    grid_beat = 0;
+  endfunction
+
+  function automatic void check_grid();
+    logic [255:0] data;
+    logic [8:0] user;
+    logic [23:0] key;
+    bit hit;
+
+    if (m_grid_tvalid !== 1'b1) begin
+      if (m_grid_tvalid !== 1'b0) begin
+        fail("m_grid_tvalid unknown");
+      end
+      if (m_grid_tdata !== '0 || m_grid_tlast !== 1'b0 || m_grid_tuser !== '0) begin
+        fail("grid outputs not zero while m_grid_tvalid is low");
+      end
+      if (grid_waiting) begin
+        fail("m_grid_tvalid fell before its beat was taken");
+      end
+      grid_waiting = 1'b0;
+      return;
+    end
+
+    if (grid_plane >= grid_plane_end) begin
+      fail($sformatf("unexpected grid beat, tuser %03h tlast %0d", m_grid_tuser, m_grid_tlast));
+      grid_waiting = !m_grid_tready;
+      return;
+    end
+
+    // expected beat
+    key = {grid_plane[16:0], grid_beat[6:0]};
+    hit = grid_word < grid_word_end && word_data[grid_word][279:256] == key;
+    data = hit ? word_data[grid_word][255:0] : '0;
+    user = plane_data[grid_plane];
+    if (m_grid_tdata !== data || m_grid_tlast !== (grid_beat == 127) || m_grid_tuser !== user) begin
+      fail($sformatf("grid beat %0d of plane %0d (tuser %03h): got tuser %03h tlast %0d data %064h, expected %064h",
+                     grid_beat, grid_plane, user, m_grid_tuser, m_grid_tlast, m_grid_tdata, data));
+    end
+    grid_waiting = !m_grid_tready;
+    if (!m_grid_tready) begin
+      return;
+    end
+
+    // take the beat
+    if (hit) begin
+      grid_word++;
+    end
+    if (grid_beat == 127) begin
+      planes_done++;
+      if (user[8]) begin
+        frames_done++;
+      end
+      grid_beat = 0;
+      grid_plane++;
+    end else begin
+      grid_beat++;
+    end
+  endfunction
+
+  function automatic void check_particle_port();
+    part_accept_now = s_part_tvalid && s_part_tready === 1'b1;
+
+    // a particle offered in the first cycle after a core reset is taken within two cycles
+    if (core_since_release == 1) begin
+      offered_first = s_part_tvalid && !s_part_tready;
+    end
+    if (core_since_release == 2 && offered_first && s_part_tready !== 1'b1) begin
+      fail("particle offered in the first cycle after the core reset not taken within two cycles");
+    end
+    if (!part_accept_now) begin
+      return;
+    end
+
+    if (applied_part[FLAG_OUT_OF_ORDER]) begin
+      dropped_accepted++;
+    end else begin
+      inorder_accepted++;
+    end
+    if (measure) begin
+      if (measure_count == 0) begin
+        measure_first = cycle;
+        measure_first_time = $realtime;
+      end
+      measure_last = cycle;
+      measure_last_time = $realtime;
+      measure_count++;
+    end
+  endfunction
+
+  // register reads
+  function automatic void expect_read(logic [7:0] address);
+    read_address = address;
+    read_check = CHECK_EXACT;
+    read_expected = '0;
+    read_response_expected = OKAY;
+    case (address)
+      ORIGIN_X: read_expected = {15'd0, origin_x_model};
+      ORIGIN_Y: read_expected = {15'd0, origin_y_model};
+      ORIGIN_Z: read_expected = {12'd0, origin_z_model};
+      STATUS: read_check = CHECK_STATUS;
+      CONFIG: read_check = CHECK_CONFIG;
+      PLANES: read_expected = planes_done;
+      FRAMES: read_expected = frames_done;
+      PARTICLES: begin
+        read_check = CHECK_RANGE;
+        read_low = particles_low;
+        read_high = inorder_accepted;
+      end
+      OUT_OF_ORDER: begin
+        read_check = CHECK_RANGE;
+        read_low = dropped_low;
+        read_high = dropped_accepted;
+      end
+      CONTROL: read_expected = '0;
+      default: read_response_expected = SLVERR;
+    endcase
+  endfunction
+
+  function automatic void check_read_data();
+    string name;
+    name = $sformatf("read of %02h", read_address);
+    if (s_axil_rresp !== read_response_expected) begin
+      fail($sformatf("%s: rresp %0d, expected %0d", name, s_axil_rresp, read_response_expected));
+    end
+    case (read_check)
+      CHECK_EXACT: begin
+        if (s_axil_rdata !== read_expected) begin
+          fail($sformatf("%s: rdata %08h, expected %08h", name, s_axil_rdata, read_expected));
+        end
+      end
+      CHECK_RANGE: begin
+        if (s_axil_rdata < read_low || s_axil_rdata > read_high) begin
+          fail($sformatf("%s: rdata %0d outside %0d to %0d", name, s_axil_rdata, read_low, read_high));
+        end
+      end
+      CHECK_STATUS: begin
+        if (s_axil_rdata[31:3] !== '0) begin
+          fail($sformatf("%s: unused STATUS bits set, %08h", name, s_axil_rdata));
+        end
+        if (s_axil_rdata[0] && dropped_accepted == 0) begin
+          fail("STATUS.HOLD set with no out-of-order particle");
+        end
+      end
+      default: begin
+        if (s_axil_rdata[31:4] !== '0 || !(s_axil_rdata[3:0] inside {4'd4, 4'd8})) begin
+          fail($sformatf("CONFIG reads %08h, LANES must be 4 or 8", s_axil_rdata));
+        end
+        if (lanes != 0 && int'(s_axil_rdata[3:0]) != lanes) begin
+          fail("CONFIG.LANES changed");
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void apply_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
+    case (address)
+      ORIGIN_X: origin_x_model = 17'(merge({15'd0, origin_x_model}, data, strobe));
+      ORIGIN_Y: origin_y_model = 17'(merge({15'd0, origin_y_model}, data, strobe));
+      ORIGIN_Z: origin_z_model = 20'(merge({12'd0, origin_z_model}, data, strobe));
+      default: ;
+    endcase
+  endfunction
+
+  // AXI4-Lite checks
+  function automatic void check_axil(bit cfg_edge);
+    bit window;
+    bit reset_now;
+    bit grace;
+    bit expected;
+    bit accepted;
+    bit next_write_pending;
+    bit next_read_pending;
+    bit next_write_fresh;
+    bit next_read_fresh;
+
+    // the handshake state is still live in the first cfg_clk cycle of a config reset
+    window = !cfg_reset_q && cfg_low_edges == 1;
+
+    if (!cfg_reset_q && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+      fail("AXI4-Lite ready high while the config reset is asserted");
+    end
+
+    // write response
+    if (!window) begin
+      if (!write_pending && s_axil_bvalid) begin
+        fail("bvalid high with no write outstanding");
+      end
+      if (write_pending && !write_fresh && !s_axil_bvalid) begin
+        fail("bvalid low one cfg_clk edge after the write was accepted");
+      end
+      if (write_pending && write_shown && !s_axil_bvalid) begin
+        fail("bvalid fell before bready");
+      end
+      if (write_pending && s_axil_bvalid && s_axil_bresp !== write_response_expected) begin
+        fail($sformatf("bresp %0d, expected %0d", s_axil_bresp, write_response_expected));
+      end
+      write_shown = write_pending && s_axil_bvalid;
+    end
+    if (!s_axil_bvalid && s_axil_bresp !== 2'd0) begin
+      fail($sformatf("bresp %0d while bvalid is low", s_axil_bresp));
+    end
+
+    // read response
+    if (!window) begin
+      if (!read_pending && s_axil_rvalid) begin
+        fail("rvalid high with no read outstanding");
+      end
+      if (read_pending && !read_fresh && !s_axil_rvalid) begin
+        fail("rvalid low one cfg_clk edge after the read was accepted");
+      end
+      if (read_pending && read_shown && !s_axil_rvalid) begin
+        fail("rvalid fell before rready");
+      end
+      if (read_pending && s_axil_rvalid) begin
+        check_read_data();
+      end
+      read_shown = read_pending && s_axil_rvalid;
+    end
+    if (!s_axil_rvalid && (s_axil_rdata !== '0 || s_axil_rresp !== 2'd0)) begin
+      fail($sformatf("rdata %08h rresp %0d while rvalid is low", s_axil_rdata, s_axil_rresp));
+    end
+
+    if (!cfg_edge) begin
+      return;
+    end
+
+    // transfers at this cfg_clk edge
+    reset_now = cfg_reset_q && !cfg_rst_n;
+    grace = cfg_since_release == 1;
+    next_write_pending = write_pending;
+    next_read_pending = read_pending;
+    next_write_fresh = 1'b0;
+    next_read_fresh = 1'b0;
+
+    if (!window && write_pending && s_axil_bvalid && s_axil_bready) begin
+      next_write_pending = 1'b0;
+      write_response_seen = s_axil_bresp;
+      write_status = TRANSACTION_DONE;
+    end
+    if (!window && read_pending && s_axil_rvalid && s_axil_rready) begin
+      next_read_pending = 1'b0;
+      read_data_seen = s_axil_rdata;
+      read_status = TRANSACTION_DONE;
+      if (read_address == PARTICLES) begin
+        particles_low = s_axil_rdata;
+      end
+      if (read_address == OUT_OF_ORDER) begin
+        dropped_low = s_axil_rdata;
+      end
+    end
+
+    // read before write, so that a read at the same edge sees the old value
+    if (s_axil_arvalid) begin
+      expected = cfg_reset_q && !read_pending;
+      accepted = s_axil_arready;
+      if ((!grace && accepted != expected) || (accepted && !expected)) begin
+        fail($sformatf("arready %0d, expected %0d", accepted, expected));
+      end
+      if (accepted) begin
+        read_accept_cycle = cycle;
+        if (reset_now) begin
+          read_status = TRANSACTION_LOST;
+        end else begin
+          expect_read(s_axil_araddr);
+          next_read_pending = 1'b1;
+          next_read_fresh = 1'b1;
+          read_shown = 1'b0;
+          read_status = TRANSACTION_ACCEPTED;
+        end
+      end
+    end
+
+    if (s_axil_awvalid && s_axil_wvalid) begin
+      expected = cfg_reset_q && !write_pending;
+      accepted = s_axil_awready && s_axil_wready;
+      if (s_axil_awready !== s_axil_wready) begin
+        fail("awready and wready differ");
+      end
+      if ((!grace && accepted != expected) || (accepted && !expected)) begin
+        fail($sformatf("write accept %0d, expected %0d", accepted, expected));
+      end
+      if (accepted) begin
+        write_accept_cycle = cycle;
+        if (reset_now) begin
+          write_status = TRANSACTION_LOST;
+        end else begin
+          apply_write(s_axil_awaddr, s_axil_wdata, s_axil_wstrb);
+          write_response_expected = mapped(s_axil_awaddr) ? OKAY : SLVERR;
+          next_write_pending = 1'b1;
+          next_write_fresh = 1'b1;
+          write_shown = 1'b0;
+          write_status = TRANSACTION_ACCEPTED;
+        end
+      end
+    end
+
+    // a config reset loses every outstanding response
+    if (reset_now) begin
+      if (next_write_pending) begin
+        write_status = TRANSACTION_LOST;
+      end
+      if (next_read_pending) begin
+        read_status = TRANSACTION_LOST;
+      end
+      next_write_pending = 1'b0;
+      next_read_pending = 1'b0;
+      write_shown = 1'b0;
+      read_shown = 1'b0;
+      origin_x_model = '0;
+      origin_y_model = '0;
+      origin_z_model = '0;
+    end
+    write_pending = next_write_pending;
+    read_pending = next_read_pending;
+    write_fresh = next_write_fresh;
+    read_fresh = next_read_fresh;
+  endfunction
+
+  function automatic void core_reset_entry();
+    if (grid_segment + 1 < segment_total) begin
+      start_grid_segment(grid_segment + 1);
+    end else begin
+      grid_plane_end = grid_plane;
+    end
+    grid_waiting = 1'b0;
+    driver_abort = 1'b1;
+    planes_done = 0;
+    frames_done = 0;
+    inorder_accepted = 0;
+    dropped_accepted = 0;
+    particles_low = 0;
+    dropped_low = 0;
+    drops_issued = 0;
+  endfunction
+
+  function automatic void observe();
+    bit cfg_edge;
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail("watchdog");
+      $finish;
+    end
+    cfg_edge = cfg_phase === 1'b1;
+
+    // register port, ahead of the stream checks so that a read sees the counts before this edge
+    if (axil_judged) begin
+      check_axil(cfg_edge);
+    end
+
+    // core outputs
+    if (core_judged) begin
+      if (!reset_q) begin
+        if (s_part_tready !== 1'b0 || m_grid_tvalid !== 1'b0 || cfg_phase !== 1'b0) begin
+          fail($sformatf("during core reset: s_part_tready %0d m_grid_tvalid %0d cfg_phase %0d",
+                         s_part_tready, m_grid_tvalid, cfg_phase));
+        end
+      end else begin
+        if (cfg_phase !== phase_model) begin
+          fail($sformatf("cfg_phase %0d, expected %0d", cfg_phase, phase_model));
+        end
+        check_grid();
+      end
+      check_particle_port();
+    end
+
+    // config reset model, on cfg_clk edges
+    if (cfg_edge) begin
+      if (reset_q) begin
+        cfg_edges_since_core_release++;
+      end
+      if (!cfg_rst_n) begin
+        cfg_low_edges++;
+        cfg_since_release = 0;
+      end else begin
+        cfg_low_edges = 0;
+        cfg_since_release++;
+      end
+      cfg_reset_q = cfg_rst_n;
+      if (cfg_low_edges >= 2 && cfg_edges_since_core_release >= 2) begin
+        axil_judged = 1'b1;
+      end
+    end
+
+    // core reset model
+    if (!rst_n) begin
+      if (reset_q && core_judged) begin
+        core_reset_entry();
+      end
+      reset_edges++;
+      core_since_release = 0;
+      cfg_edges_since_core_release = 0;
+    end else if (core_since_release < 1000) begin
+      core_since_release++;
+    end
+    phase_model = reset_q ? !phase_model : 1'b0;
+    reset_q = rst_n;
+    if (reset_edges >= 2) begin
+      core_judged = 1'b1;
+    end
+  endfunction
+
+  // wait for cycles
+  task automatic step(int count = 1);
+    repeat (count) @(observed);
+  endtask
+
+  task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [1:0] response, output bit lost);
+    int waited;
+    while (write_busy) begin
+      step();
+    end
+    write_busy = 1'b1;
+    write_status = TRANSACTION_IDLE;
+    next_awvalid = 1'b1;
+    next_awaddr = address;
+    next_wvalid = 1'b1;
+    next_wdata = data;
+    next_wstrb = strobe;
+
+    // address and data
+    waited = 0;
+    while (write_status == TRANSACTION_IDLE) begin
+      step();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("write to %02h never accepted", address));
+        break;
+      end
+    end
+    next_awvalid = 1'b0;
+    next_wvalid = 1'b0;
+
+    // response
+    if (write_status == TRANSACTION_ACCEPTED) begin
+      step($urandom_range(response_delay_max));
+      while (write_hold && write_status == TRANSACTION_ACCEPTED) begin
+        step();
+      end
+      next_bready = 1'b1;
+      waited = 0;
+      while (write_status == TRANSACTION_ACCEPTED) begin
+        step();
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("write to %02h never answered", address));
+          break;
+        end
+      end
+      next_bready = 1'b0;
+    end
+    lost = write_status == TRANSACTION_LOST;
+    response = write_response_seen;
+    write_busy = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [7:0] address, output logic [31:0] data, output bit lost);
+    int waited;
+    while (read_busy) begin
+      step();
+    end
+    read_busy = 1'b1;
+    read_status = TRANSACTION_IDLE;
+    next_arvalid = 1'b1;
+    next_araddr = address;
+
+    // address
+    waited = 0;
+    while (read_status == TRANSACTION_IDLE) begin
+      step();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("read of %02h never accepted", address));
+        break;
+      end
+    end
+    next_arvalid = 1'b0;
+
+    // data
+    if (read_status == TRANSACTION_ACCEPTED) begin
+      step($urandom_range(response_delay_max));
+      while (read_hold && read_status == TRANSACTION_ACCEPTED) begin
+        step();
+      end
+      next_rready = 1'b1;
+      waited = 0;
+      while (read_status == TRANSACTION_ACCEPTED) begin
+        step();
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("read of %02h never answered", address));
+          break;
+        end
+      end
+      next_rready = 1'b0;
+    end
+    lost = read_status == TRANSACTION_LOST;
+    data = read_data_seen;
+    read_busy = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    bit lost;
+    axil_write(address, data, strobe, response, lost);
+    if (lost) begin
+      fail($sformatf("write to %02h lost", address));
+    end
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+    bit lost;
+    axil_read(address, data, lost);
+    if (lost) begin
+      fail($sformatf("read of %02h lost", address));
+    end
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+    end
+  endtask
+
+  // power-up sequence
+  task automatic power_up();
+    next_rst_n = 1'b0;
+    next_cfg_rst_n = 1'b0;
+    step(6);
+    next_rst_n = 1'b1;
+
+    // hold the config reset for exactly two cfg_clk edges after the core reset ends
+    while (!(reset_q && cfg_edges_since_core_release >= 2)) begin
+      step();
+    end
+    next_cfg_rst_n = 1'b1;
+    while (!cfg_reset_q) begin
+      step();
+    end
+    $display("power-up done at cycle %0d", cycle);
+  endtask
+
+  // software side of out-of-order particles
+  task automatic drop_agent();
+    logic [31:0] value;
+    int expected;
+    int waited;
+    forever begin
+      while (dropped_accepted <= drops_issued) begin
+        step();
+      end
+      drop_busy = 1'b1;
+      expected = drops_issued + 1;
+
+      // wait for the hold to be counted
+      waited = cycle;
+      do begin
+        read_register(OUT_OF_ORDER, value);
+        if (value > expected) begin
+          fail($sformatf("OUT_OF_ORDER %0d, expected at most %0d", value, expected));
+        end
+        if (cycle - waited > 5000) begin
+          fail("out-of-order particle never held");
+          break;
+        end
+      end while (value != expected);
+      expect_register(STATUS, 32'h3, 32'h3);
+
+      // a DROP without the bit or its strobe does nothing
+      if (drops_issued % 2 == 0) begin
+        write_register(CONTROL, 32'h1, 4'b1110);
+      end else begin
+        write_register(CONTROL, 32'hFFFF_FFFE, 4'hF);
+      end
+      step(16);
+      expect_register(STATUS, 32'h1, 32'h1);
+      expect_register(OUT_OF_ORDER, expected);
+
+      write_register(CONTROL, 32'h1, 4'b0001);
+      drops_issued++;
+      $display("dropped out-of-order particle %0d at cycle %0d", drops_issued, cycle);
+      drop_busy = 1'b0;
+    end
+  endtask
+
+  task automatic stray_drop();
+    while (dropped_accepted != drops_issued || drop_busy) begin
+      step();
+    end
+    step(12);
+    write_register(CONTROL, 32'h1);
+    step(4);
+    expect_register(STATUS, 32'h0, 32'h1);
+    $display("stray DROP written at cycle %0d", cycle);
+  endtask
+
+  // a DROP while in-order particles are queued must not drop one of them
+  task automatic busy_drop();
+    while (dropped_accepted != drops_issued || drop_busy) begin
+      step();
+    end
+    write_register(CONTROL, 32'h1, 4'b0001);
+    $display("DROP written behind a queued particle at cycle %0d", cycle);
+  endtask
+
+  task automatic flush_probe();
+    int saved;
+    saved = ready_mode;
+    ready_mode = READY_LOW;
+    step(150);
+    expect_register(STATUS, 32'h4, 32'h5);
+    ready_mode = saved;
+    flush_probe_done = 1'b1;
+    $display("STATUS.FLUSH seen under backpressure at cycle %0d", cycle);
+  endtask
+
+  task automatic config_reset_sequence();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    config_reset_busy = 1'b1;
+    while (write_busy || read_busy) begin
+      step();
+    end
+    write_busy = 1'b1;
+    read_busy = 1'b1;
+
+    // leave a read response waiting
+    read_status = TRANSACTION_IDLE;
+    next_arvalid = 1'b1;
+    next_araddr = STATUS;
+    while (read_status == TRANSACTION_IDLE) begin
+      step();
+    end
+    next_arvalid = 1'b0;
+
+    // assert the reset with a write at the same edge
+    write_status = TRANSACTION_IDLE;
+    next_cfg_rst_n = 1'b0;
+    next_awvalid = 1'b1;
+    next_awaddr = ORIGIN_X;
+    next_wvalid = 1'b1;
+    next_wdata = 32'h0001_ABCD;
+    next_wstrb = 4'hF;
+    while (write_status == TRANSACTION_IDLE) begin
+      step();
+    end
+    next_awvalid = 1'b0;
+    next_wvalid = 1'b0;
+    if (write_status != TRANSACTION_LOST || read_status != TRANSACTION_LOST) begin
+      fail("write or read response survived the config reset");
+    end
+    $display("config reset asserted at cycle %0d", cycle);
+
+    // release after three cfg_clk edges
+    while (cfg_low_edges < 3) begin
+      step();
+    end
+    next_cfg_rst_n = 1'b1;
+    while (!cfg_reset_q) begin
+      step();
+    end
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+
+    // access in the first cycle after the reset
+    fork
+      begin
+        axil_read(ORIGIN_X, data, lost);
+      end
+      begin
+        axil_write(ORIGIN_Y, 32'h0000_0123, 4'hF, response, lost);
+      end
+    join
+    expect_register(ORIGIN_Y, 32'h123);
+    $display("config reset released, first access done at cycle %0d", cycle);
+    config_reset_busy = 1'b0;
+  endtask
+
+  task automatic set_origin(input logic [53:0] origin);
+    if (origin_x_model != origin[16:0]) begin
+      write_register(ORIGIN_X, {15'($urandom), origin[16:0]});
+    end
+    if (origin_y_model != origin[33:17]) begin
+      write_register(ORIGIN_Y, {15'($urandom), origin[33:17]});
+    end
+    if (origin_z_model != origin[53:34]) begin
+      write_register(ORIGIN_Z, {12'($urandom), origin[53:34]});
+    end
+  endtask
+
+  // particle driver
+  task automatic play_segment(int segment);
+    int first;
+    int frame;
+    bit frame_start;
+    logic [135:0] particle;
+    first = segment_field(segment, SEGMENT_PARTICLE_FIRST);
+    frame = segment_field(segment, SEGMENT_FRAME_FIRST);
+    frame_start = 1'b1;
+    driver_abort = 1'b0;
+    for (int i = first; i < first + segment_field(segment, SEGMENT_PARTICLE_COUNT); i++) begin
+      particle = particle_data[i];
+
+      // software steps ahead of this particle
+      if (particle[FLAG_STRAY_DROP]) begin
+        stray_drop();
+      end
+      if (particle[FLAG_CONFIG_RESET]) begin
+        config_reset_busy = 1'b1;
+        fork
+          config_reset_sequence();
+        join_none
+      end
+      if (frame_start) begin
+        while (config_reset_busy) begin
+          step();
+        end
+        set_origin(frame_origin[frame]);
+      end
+      if (particle[FLAG_ORIGIN_WRITE]) begin
+        set_origin(frame_origin[frame + 1]);
+      end
+      while ($urandom_range(99) < gap_percent) begin
+        step();
+      end
+      if (driver_abort) begin
+        break;
+      end
+
+      // offer the beat until it is taken
+      next_part = particle;
+      next_part_valid = 1'b1;
+      do begin
+        step();
+      end while (!part_accept_now && !driver_abort);
+      next_part_valid = 1'b0;
+      if (driver_abort) begin
+        break;
+      end
+
+      if (particle[FLAG_BUSY_DROP]) begin
+        fork
+          busy_drop();
+        join_none
+      end
+      if (particle[FLAG_FLUSH_PROBE]) begin
+        flush_probe();
+      end
+      frame_start = particle[FLAG_LAST];
+      if (particle[FLAG_LAST]) begin
+        frame++;
+      end
+    end
+    next_part_valid = 1'b0;
+  endtask
+
+  task automatic poll_registers();
+    logic [31:0] data;
+    logic [7:0] choices [8];
+    choices = '{STATUS, PARTICLES, OUT_OF_ORDER, PLANES, FRAMES, ORIGIN_X, ORIGIN_Z, CONFIG};
+    while (!poll_stop) begin
+      step($urandom_range(120, 10));
+      if (!poll_stop) begin
+        read_register(choices[$urandom_range(7)], data);
+      end
+    end
+  endtask
+
+  task automatic wait_for_grid(int limit);
+    int start;
+    start = cycle;
+    while (grid_plane < grid_plane_end) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("grid stream stopped at beat %0d of plane %0d of %0d", grid_beat, grid_plane, grid_plane_end));
+        break;
+      end
+    end
+    step(60);
+  endtask
+
+  task automatic final_checks();
+    int segment;
+    segment = segment_total - 1;
+    poll_stop = 1'b1;
+    while (read_busy || write_busy || drop_busy) begin
+      step();
+    end
+    expect_register(STATUS, 32'h0);
+    expect_register(PARTICLES, segment_field(segment, SEGMENT_ADDED));
+    expect_register(OUT_OF_ORDER, segment_field(segment, SEGMENT_DROPPED));
+    expect_register(PLANES, segment_field(segment, SEGMENT_PLANES));
+    expect_register(FRAMES, segment_field(segment, SEGMENT_FRAMES));
+    if (planes_done != segment_field(segment, SEGMENT_PLANES)) begin
+      fail("plane count differs from the case");
+    end
+  endtask
+
+  // test runs
+  task automatic run_stream(int segment);
+    fork
+      poll_registers();
+    join_none
+    play_segment(segment);
+    wait_for_grid(40000);
+  endtask
+
+  task automatic run_workload();
+    real ratio;
+    measure = 1'b1;
+    play_segment(0);
+    measure = 1'b0;
+    wait_for_grid(20000);
+    if (measure_count < 2) begin
+      fail("workload accepted fewer than two particles");
+      return;
+    end
+    ratio = real'(measure_last - measure_first) / real'(measure_count - 1);
+    $display("FIGURE cycles_per_particle %0.4f", ratio);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE stream_from_ns %0.1f", measure_first_time);
+    $display("FIGURE stream_to_ns %0.1f", measure_last_time);
+    $display("workload: %0d particles over %0d cycles", measure_count, measure_last - measure_first);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    logic [7:0] address;
+    logic [7:0] unmapped_list [7];
+    logic [7:0] readonly_list [7];
+    response_delay_max = 3;
+
+    // every origin bit, alone and all together
+    for (int r = 0; r < 3; r++) begin
+      address = ORIGIN_X + 8'(4 * r);
+      for (int b = 0; b < 32; b++) begin
+        write_register(address, 32'h1 << b);
+        expect_register(address, (r == 2 ? 32'hFFFFF : 32'h1FFFF) & (32'h1 << b));
+      end
+      write_register(address, 32'hFFFF_FFFF);
+      expect_register(address, r == 2 ? 32'hFFFFF : 32'h1FFFF);
+    end
+    $display("origin fields checked at cycle %0d", cycle);
+
+    // byte strobes
+    for (int r = 0; r < 3; r++) begin
+      address = ORIGIN_X + 8'(4 * r);
+      write_register(address, 32'h0);
+      for (int s = 0; s < 16; s++) begin
+        write_register(address, 32'h5A5A_5A5A ^ (32'h1111_1111 * s), 4'(s));
+        read_register(address, data);
+      end
+    end
+    $display("byte strobes checked at cycle %0d", cycle);
+
+    // read-only registers ignore writes
+    readonly_list = '{STATUS, PARTICLES, OUT_OF_ORDER, PLANES, FRAMES, CONFIG, CONTROL};
+    foreach (readonly_list[i]) begin
+      axil_write(readonly_list[i], 32'hFFFF_FFFF, 4'hF, response, lost);
+      read_register(readonly_list[i], data);
+    end
+    expect_register(PARTICLES, 0);
+    expect_register(PLANES, 0);
+    expect_register(STATUS, 0);
+
+    // offsets outside the map
+    unmapped_list = '{8'h28, 8'h2C, 8'h40, 8'h80, 8'hFC, 8'h0A, 8'h01};
+    write_register(ORIGIN_X, 32'h0001_2345);
+    foreach (unmapped_list[i]) begin
+      axil_write(unmapped_list[i], 32'hFFFF_FFFF, 4'hF, response, lost);
+      read_register(unmapped_list[i], data);
+    end
+    expect_register(ORIGIN_X, 32'h0001_2345);
+    $display("unmapped offsets checked at cycle %0d", cycle);
+
+    // read and write of one register at one edge
+    write_register(ORIGIN_Y, 32'h0000_0AAA);
+    step(3);
+    fork
+      axil_read(ORIGIN_Y, data, lost);
+      axil_write(ORIGIN_Y, 32'h0001_5555, 4'hF, response, lost);
+    join
+    if (read_accept_cycle != write_accept_cycle) begin
+      fail("read and write not accepted at one edge");
+    end
+    if (data !== 32'h0000_0AAA) begin
+      fail($sformatf("read at the write's edge returned %08h", data));
+    end
+    expect_register(ORIGIN_Y, 32'h0001_5555);
+
+    // both channels outstanding, answered in either order
+    read_hold = 1'b1;
+    fork
+      axil_read(ORIGIN_Z, data, lost);
+      begin
+        write_register(ORIGIN_Z, 32'h000F_0F0F);
+        step(7);
+        read_hold = 1'b0;
+      end
+    join
+    $display("handshake cases checked at cycle %0d", cycle);
+
+    // stream frames while reading counters, and hit the edge of an increment
+    response_delay_max = 0;
+    fork
+      play_segment(0);
+      begin
+        counter_edge_probe(1'b0);
+        counter_edge_probe(1'b1);
+        counter_edge_probe(1'b0);
+        ready_mode = READY_RANDOM;
+        ready_percent = 70;
+        poll_stop = 1'b0;
+        poll_counters_fast();
+      end
+    join
+    wait_for_grid(20000);
+  endtask
+
+  // hold the last beat of a plane and release it at the edge that accepts a counter read
+  task automatic counter_edge_probe(bit frame_last);
+    logic [31:0] data;
+    bit lost;
+    logic [7:0] address;
+    address = frame_last ? FRAMES : PLANES;
+    ready_mode = READY_MANUAL;
+    next_grid_ready = 1'b1;
+    while (!(grid_beat == 127 && (!frame_last || plane_data[grid_plane][8]))) begin
+      step();
+    end
+    next_grid_ready = 1'b0;
+    while (read_busy) begin
+      step();
+    end
+
+    // phase_model gives cfg_phase for the cycle after the coming edge
+    while (!(m_grid_tvalid === 1'b1 && phase_model)) begin
+      step();
+    end
+    fork
+      axil_read(address, data, lost);
+    join_none
+    next_grid_ready = 1'b1;
+    step();
+    step();
+    ready_mode = READY_ALWAYS;
+    while (read_busy) begin
+      step();
+    end
+    $display("counter read at the increment edge: %02h reads %0d, now %0d", address, data,
+             frame_last ? frames_done : planes_done);
+  endtask
+
+  task automatic poll_counters_fast();
+    logic [31:0] data;
+    while (grid_plane < grid_plane_end) begin
+      read_register(PLANES, data);
+      read_register(FRAMES, data);
+      read_register(PARTICLES, data);
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    fork
+      play_segment(0);
+    join_none
+
+    // wait for traffic on both streams, inside a plane
+    while (!(inorder_accepted >= 30 && planes_done >= 2 && grid_beat > 20 && grid_beat < 100)) begin
+      step();
+      if (cycle > 30000) begin
+        fail("core reset never reached mid-traffic");
+        break;
+      end
+    end
+
+    // keep a write response waiting across the reset
+    write_hold = 1'b1;
+    fork
+      axil_write(ORIGIN_X, {15'd0, origin_x_model}, 4'hF, response, lost);
+    join_none
+    step();
+    while (write_status != TRANSACTION_ACCEPTED) begin
+      step();
+    end
+
+    $display("core reset asserted at cycle %0d, %0d planes out", cycle, planes_done);
+    next_rst_n = 1'b0;
+    step(7);
+    next_rst_n = 1'b1;
+    while (!(reset_q && core_since_release == 1)) begin
+      step();
+    end
+
+    // particle and register access in the first cycle after the reset
+    fork
+      play_segment(1);
+      begin
+        read_register(PLANES, data);
+        expect_register(PARTICLES, 0, 32'hFFFF_FFFE);
+        expect_register(OUT_OF_ORDER, 0);
+        expect_register(FRAMES, 0);
+        expect_register(PLANES, 0);
+        $display("counters read after the core reset at cycle %0d", cycle);
+        step(20);
+        write_hold = 1'b0;
+        while (write_busy) begin
+          step();
+        end
+      end
+    join
+    wait_for_grid(20000);
+  endtask
+
+  task automatic run_power_up();
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    fork
+      play_segment(0);
+    join_none
+
+    // both resets at once in mid-traffic, then the power-up order
+    while (!(inorder_accepted >= 20 && planes_done >= 1)) begin
+      step();
+      if (cycle > 30000) begin
+        fail("both resets never reached mid-traffic");
+        break;
+      end
+    end
+    $display("both resets asserted at cycle %0d, %0d planes out", cycle, planes_done);
+    power_up();
+    expect_register(ORIGIN_X, 0);
+    expect_register(ORIGIN_Y, 0);
+    expect_register(ORIGIN_Z, 0);
+    expect_register(PLANES, 0);
+    expect_register(FRAMES, 0);
+    expect_register(OUT_OF_ORDER, 0);
+    expect_register(PARTICLES, 0);
+    play_segment(1);
+    wait_for_grid(20000);
+  endtask
+
+  // main sequence
+  initial begin
+    logic [31:0] data;
+
+    // settings
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    case_name = test_name;
+    if ($value$plusargs("seed=%d", seed)) begin
+      case_name = $sformatf("%s_%0d", test_name, seed);
+    end else begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (!$value$plusargs("cycle_limit=%d", cycle_limit)) begin
+      cycle_limit = 120000;
+    end
+    void'($urandom(seed));
+
+    // case files
+    $readmemh({"tests/cases/", case_name, ".particles.hex"}, particle_data);
+    $readmemh({"tests/cases/", case_name, ".frames.hex"}, frame_origin);
+    $readmemh({"tests/cases/", case_name, ".planes.hex"}, plane_data);
+    $readmemh({"tests/cases/", case_name, ".words.hex"}, word_data);
+    $readmemh({"tests/cases/", case_name, ".counts.hex"}, count_data);
+    segment_total = int'(count_data[0]);
+    if (segment_total < 1 || segment_total > 4) begin
+      $display("BENCH FAIL case %s not loaded", case_name);
+      $finish;
+    end
+    $display("test %s, case %s, period %0.3f ns", test_name, case_name, period_ns);
+
+    // idle inputs
+    next_rst_n = 1'b0;
+    next_cfg_rst_n = 1'b0;
+    next_part_valid = 1'b0;
+    next_part = '0;
+    next_awvalid = 1'b0;
+    next_awaddr = '0;
+    next_wvalid = 1'b0;
+    next_wdata = '0;
+    next_wstrb = '0;
+    next_bready = 1'b0;
+    next_arvalid = 1'b0;
+    next_araddr = '0;
+    next_rready = 1'b0;
+    next_grid_ready = 1'b0;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    gap_percent = 0;
+    response_delay_max = 0;
+    applied_part = '0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    s_part_tvalid = 1'b0;
+    s_part_tdata = '0;
+    s_part_tlast = 1'b0;
+    m_grid_tready = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // bench state
+    cycle = 0;
+    failures = 0;
+    reset_q = 1'b1;
+    reset_edges = 0;
+    core_since_release = 0;
+    core_judged = 1'b0;
+    phase_model = 1'b0;
+    offered_first = 1'b0;
+    cfg_reset_q = 1'b0;
+    cfg_low_edges = 0;
+    cfg_since_release = 0;
+    cfg_edges_since_core_release = 0;
+    axil_judged = 1'b0;
+    grid_waiting = 1'b0;
+    grid_pattern_plane = -1;
+    grid_pattern_beat = -1;
+    stall_left = 0;
+    planes_done = 0;
+    frames_done = 0;
+    part_accept_now = 1'b0;
+    inorder_accepted = 0;
+    dropped_accepted = 0;
+    driver_abort = 1'b0;
+    measure = 1'b0;
+    measure_count = 0;
+    measure_first = 0;
+    measure_last = 0;
+    origin_x_model = '0;
+    origin_y_model = '0;
+    origin_z_model = '0;
+    lanes = 0;
+    particles_low = '0;
+    dropped_low = '0;
+    write_busy = 1'b0;
+    write_hold = 1'b0;
+    write_status = TRANSACTION_IDLE;
+    write_pending = 1'b0;
+    write_fresh = 1'b0;
+    write_shown = 1'b0;
+    write_response_expected = OKAY;
+    write_response_seen = OKAY;
+    write_accept_cycle = 0;
+    read_busy = 1'b0;
+    read_status = TRANSACTION_IDLE;
+    read_pending = 1'b0;
+    read_fresh = 1'b0;
+    read_shown = 1'b0;
+    read_hold = 1'b0;
+    read_address = '0;
+    read_check = CHECK_EXACT;
+    read_expected = '0;
+    read_low = '0;
+    read_high = '0;
+    read_response_expected = OKAY;
+    read_data_seen = '0;
+    read_accept_cycle = 0;
+    drops_issued = 0;
+    drop_busy = 1'b0;
+    config_reset_busy = 1'b0;
+    poll_stop = 1'b0;
+    flush_probe_done = 1'b0;
+    start_grid_segment(0);
+    started = 1'b1;
+
+    // power-up, then the first access in the first cycle after the config reset
+    power_up();
+    read_register(CONFIG, data);
+    lanes = int'(data[3:0]);
+    expect_register(ORIGIN_X, 0);
+    expect_register(STATUS, 0);
+    fork
+      drop_agent();
+    join_none
+
+    case (test_name)
+      "workload": begin
+        run_workload();
+      end
+      "wrap": begin
+        gap_percent = 20;
+        run_stream(0);
+      end
+      "advance": begin
+        poll_stop = 1'b1;
+        play_segment(0);
+        wait_for_grid(60000);
+      end
+      "backpressure": begin
+        ready_mode = READY_PATTERN;
+        gap_percent = 10;
+        run_stream(0);
+      end
+      "out_of_order": begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 70;
+        run_stream(0);
+      end
+      "flush": begin
+        play_segment(0);
+        wait_for_grid(20000);
+        if (!flush_probe_done) begin
+          fail("flush probe did not run");
+        end
+      end
+      "core_reset": begin
+        run_core_reset();
+      end
+      "config_reset": begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 85;
+        gap_percent = 10;
+        run_stream(0);
+      end
+      "power_up": begin
+        run_power_up();
+      end
+      "registers": begin
+        run_registers();
+      end
+      "mixed": begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 20 + 30 * (seed % 3);
+        gap_percent = 15;
+        response_delay_max = 2;
+        run_stream(0);
+      end
+      default: begin
+        fail({"unknown test ", test_name});
+      end
+    endcase
+
+    final_checks();
+    $display("%0d cycles, %0d planes, %0d frames", cycle, planes_done, frames_done);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", failures);
+    end
+    $finish;
+  end
+
+endmodule
