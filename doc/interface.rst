@@ -267,9 +267,10 @@ AXI4-Lite handshakes
 ~~~~~~~~~~~~~~~~~~~~
 
 A write is accepted, with ``awready`` and ``wready`` high together for one cycle, when ``awvalid`` and ``wvalid`` are
-both high and no write response is waiting. ``bvalid`` rises at the next ``cfg_clk`` edge and stays high until
-``bready``. A read is accepted with ``arready`` when no read response is waiting. ``rvalid`` rises at the next edge and
-stays high until ``rready``. One write and one read can be outstanding. While ``bvalid`` is low ``bresp`` is 0, and
+both high and no write response is waiting. ``bvalid`` is high from the edge that accepts the write until the edge at
+which ``bready`` is high. A read is accepted with ``arready`` when no read response is waiting, and ``rvalid`` is
+high from the accepting edge until the edge at which ``rready`` is high. ``awready`` and ``wready`` depend on both
+valid inputs in the same cycle, so this is a combinational path through the block (see the constraints). One write and one read can be outstanding. While ``bvalid`` is low ``bresp`` is 0, and
 while ``rvalid`` is low ``rdata`` and ``rresp`` are 0.
 
 Requests that meet
