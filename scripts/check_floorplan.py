@@ -1,0 +1,251 @@
+# Floorplan and scan check
+
+import csv
+import os
+import re
+import sys
+
+import odb
+
+source = sys.argv[1]
+plan_file = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(source), "register_sites.csv")
+
+# targets
+start_utilization = 0.54
+utilization_tolerance = 0.01
+placed_utilization_limit = 0.70
+aspect = 2.5
+chains = 16
+top_signal_layer = "M7"
+corner_reach_um = 1.0
+
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+tech = db.getTech()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+failures = []
+
+
+def check(ok, label, detail):
+    print(f"{'pass' if ok else 'FAIL'}  {label}: {detail}")
+    if not ok:
+        failures.append(label)
+
+
+def um(value):
+    return value / dbu
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+# outline and utilization
+print(f"checking {source}")
+ratio = die.dx() / die.dy()
+check(abs(ratio / aspect - 1.0) < 0.005, "die aspect", f"{um(die.dx()):.2f} x {um(die.dy()):.2f} um, {ratio:.3f} to 1")
+cell_property = odb.dbDoubleProperty_find(block, "synthesized_cell_area")
+macro_property = odb.dbDoubleProperty_find(block, "synthesized_macro_area")
+if cell_property is None or macro_property is None:
+    check(False, "start utilization", "the floorplan did not record the synthesized area")
+else:
+    core_area = um(core.dx()) * um(core.dy())
+    start = (cell_property.getValue() + macro_property.getValue()) / core_area
+    check(abs(start - start_utilization) <= utilization_tolerance, "start utilization",
+          f"{100 * start:.2f}% of {core_area:.0f} um2, target {100 * start_utilization:.0f} +- {100 * utilization_tolerance:.0f}%")
+placed_area = 0
+for inst in block.getInsts():
+    box = inst.getBBox()
+    inside = box.xMax() > core.xMin() and box.xMin() < core.xMax() and box.yMax() > core.yMin() and box.yMin() < core.yMax()
+    if inst.isPlaced() and inside:
+        placed_area += (box.xMax() - box.xMin()) * (box.yMax() - box.yMin())
+placed = placed_area / (core.dx() * core.dy())
+check(placed <= placed_utilization_limit, "placed utilization",
+      f"{100 * placed:.1f}% with taps and SRAMs, limit {100 * placed_utilization_limit:.0f}%")
+
+# banks
+banks = {}
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        match = re.search(r"u_unit(\d)\b.*_(even|odd)\b", inst.getName())
+        if match:
+            banks[(int(match.group(1)), match.group(2))] = inst
+check(len(banks) == 10, "banks", f"{len(banks)} of 10 found by name")
+site = block.getRows()[0].getSite()
+for (unit, side), inst in sorted(banks.items()):
+    box = inst.getBBox()
+    if side == "even":
+        placed_right = inst.getOrient() == "R0" and box.yMin() == core.yMin()
+        where = "R0 on the south core edge"
+    else:
+        placed_right = inst.getOrient() == "MX" and box.yMax() == core.yMax()
+        where = "MX on the north core edge"
+    on_grid = (box.xMin() - core.xMin()) % site.getWidth() == 0
+    check(placed_right and on_grid and inst.isFixed(), f"bank {unit} {side}",
+          f"{inst.getOrient()} at ({um(box.xMin()):.3f}, {um(box.yMin()):.3f}), want {where} on the site grid, fixed")
+    halo = inst.getHalo()
+    check(halo is not None and min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) >= dbu, f"bank {unit} {side} halo",
+          "none" if halo is None else f"{um(halo.xMin()):.2f} {um(halo.yMin()):.2f} {um(halo.xMax()):.2f} {um(halo.yMax()):.2f} um")
+columns = [banks[(unit, "even")].getBBox().xMin() for unit in range(5) if (unit, "even") in banks]
+aligned = all(banks[(unit, "even")].getBBox().xMin() == banks[(unit, "odd")].getBBox().xMin()
+              for unit in range(5) if (unit, "even") in banks and (unit, "odd") in banks)
+check(columns == sorted(columns) and aligned, "unit columns", "units 0 to 4 west to east, each pair stacked")
+
+# channel mouths
+soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
+covered = 0
+for inst in banks.values():
+    box = inst.getBBox()
+    inner = box.yMax() if inst.getOrient() == "R0" else box.yMin()
+    for blockage in soft:
+        area = blockage.getBBox()
+        if area.xMax() <= box.xMin() and box.xMin() - area.xMax() < 2 * dbu and area.yMin() < inner < area.yMax():
+            covered += 1
+            break
+check(covered == len(banks) and banks, "channel mouths", f"{covered} of {len(banks)} bank corners under a soft blockage")
+
+# pins
+sides = {"west": [], "east": [], "north": [], "south": []}
+layers = {}
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    pins = bterm.getBPins()
+    if len(pins) != 1 or not pins[0].getBoxes():
+        check(False, "pin placed", f"{clean(bterm.getName())} has no single placed pin")
+        continue
+    box = pins[0].getBoxes()[0]
+    layers[clean(bterm.getName())] = box.getTechLayer().getName()
+    if box.xMin() == die.xMin():
+        sides["west"].append((clean(bterm.getName()), box))
+    elif box.xMax() == die.xMax():
+        sides["east"].append((clean(bterm.getName()), box))
+    elif box.yMax() == die.yMax():
+        sides["north"].append((clean(bterm.getName()), box))
+    elif box.yMin() == die.yMin():
+        sides["south"].append((clean(bterm.getName()), box))
+
+
+def on_side(side, pattern):
+    names = [name for name, _ in sides[side]]
+    wanted = [name for names_on in sides.values() for name, _ in names_on if re.match(pattern, name)]
+    return wanted and all(name in names for name in wanted), len(wanted)
+
+
+for side, pattern in (("west", r"s_part_"), ("east", r"m_grid_"), ("north", r"(s_axil_|cfg_)"), ("south", r"(scan_|clk$|rst_n$)")):
+    ok, count = on_side(side, pattern)
+    check(ok, f"pins {pattern}", f"{count} on the {side} edge")
+west_half = all(box.xMax() <= die.xMin() + die.dx() // 2 for name, box in sides["south"] if name.startswith("scan_"))
+check(west_half, "scan pins", "in the west half of the south edge")
+clock = dict(sides["south"]).get("clk")
+check(clock is not None and clock.xMin() - core.xMin() < corner_reach_um * dbu and clock.xMin() >= core.xMin(), "clock pin",
+      "missing" if clock is None else f"{um(clock.xMin() - die.xMin()):.3f} um from the southwest corner")
+wrong_layer = [name for name, layer in layers.items() if layer not in ("M4", "M5")]
+check(not wrong_layer, "pin layers", f"{len(layers)} pins on M4 and M5" if not wrong_layer else f"{wrong_layer[:4]}")
+
+# routing layers
+top = tech.findLayer(top_signal_layer).getRoutingLevel()
+maximum = block.getMaxRoutingLayer()
+clock_maximum = block.getMaxLayerForClock()
+check(0 < maximum <= top and 0 < clock_maximum <= top, "signal layers",
+      f"signals up to level {maximum}, clocks up to level {clock_maximum}, limit {top_signal_layer}")
+high_signal = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
+            if shape.getTechLayer() is not None and shape.getTechLayer().getRoutingLevel() > top:
+                high_signal += 1
+check(high_signal == 0, "wires above M7", f"{high_signal} signal shapes")
+power_layers = set()
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if shape.getTechLayer() is not None:
+                    power_layers.add(shape.getTechLayer().getName())
+check({"M8", "M9"} <= power_layers, "power straps", f"supply layers {sorted(power_layers)}")
+
+# bank registers at their planned sites
+if os.path.exists(plan_file):
+    with open(plan_file) as handle:
+        plan = list(csv.DictReader(handle))
+    moved = []
+    for row in plan:
+        inst = block.findInst(row["register"])
+        if inst is None:
+            moved.append(row["register"])
+            continue
+        x, y = inst.getLocation()
+        if x != round(float(row["x_um"]) * dbu) or y != round(float(row["y_um"]) * dbu):
+            moved.append(row["register"])
+    check(len(plan) == 5120 and not moved, "bank registers", f"{len(plan) - len(moved)} of {len(plan)} at their planned sites")
+else:
+    check(False, "bank registers", f"no plan at {plan_file}")
+
+# scan chains
+pass_through = re.compile(r"^(BUF|INV|HB)")
+
+
+def follow(net):
+    # collect SI pins and scan ports behind a net, through buffers and inverters
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        for bterm in current.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and clean(bterm.getName()).startswith("scan_out"):
+                found.append(("port", clean(bterm.getName())))
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().getName().startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+                found.append(("flop", inst))
+            elif pass_through.match(inst.getMaster().getName()):
+                pending.append(inst.getFirstOutput().getNet())
+    return found
+
+
+flops = {inst.getId() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+stitched = set()
+lengths = []
+broken = []
+for index in range(chains):
+    bterm = block.findBTerm(f"scan_in[{index}]") or block.findBTerm(f"scan_in\\[{index}\\]")
+    if bterm is None or bterm.getNet() is None:
+        broken.append(f"scan_in[{index}] missing")
+        continue
+    net = bterm.getNet()
+    length = 0
+    while True:
+        found = follow(net)
+        flop_steps = [item for kind, item in found if kind == "flop" and item.getId() not in stitched]
+        ports = [item for kind, item in found if kind == "port"]
+        if ports:
+            if ports != [f"scan_out[{index}]"] or flop_steps:
+                broken.append(f"chain {index} ends on {ports}")
+            break
+        if len(flop_steps) != 1:
+            broken.append(f"chain {index} forks or stops after {length} flops")
+            break
+        stitched.add(flop_steps[0].getId())
+        length += 1
+        net = flop_steps[0].findITerm("QN").getNet()
+    lengths.append(length)
+check(not broken and len(lengths) == chains, "scan chains", f"{len(lengths)} traced" if not broken else "; ".join(broken[:4]))
+if lengths:
+    check(max(lengths) - min(lengths) <= 1, "chain balance", f"{min(lengths)} to {max(lengths)} flops")
+check(stitched == flops, "flops on chains", f"{len(stitched)} of {len(flops)} scan flops")
+
+print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
+sys.exit(1 if failures else 0)
