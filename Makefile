@@ -11,7 +11,7 @@ SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
 RTL := $(wildcard rtl/*.sv)
 
-.PHONY: all synth floorplan pdn place bench model check-floorplan clean
+.PHONY: all synth floorplan pdn place bench model check-floorplan picture clean ci
 
 all: place
 
@@ -21,25 +21,55 @@ $(SYNTH)/chalk_csu.v: $(RTL) flow/synth.tcl
 	mkdir -p $(SYNTH)
 	TMPDIR=/tmp yosys -q -l $(SYNTH)/synth.log -c flow/synth.tcl
 
-# floorplan, macros and pins
+# back-end tools and constraints
+FUNC_SDC ?= flow/constraints/chalk_csu_func.sdc
+export FUNC_SDC
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+ODB_PYTHON := openroad -python -exit
+
+# floorplan, macros, pins and taps
 floorplan: $(PNR)/1_floorplan.odb
-$(PNR)/1_floorplan.odb: $(SYNTH)/chalk_csu.v flow/floorplan.tcl
+$(PNR)/1_floorplan.odb: $(SYNTH)/chalk_csu.v flow/floorplan.tcl flow/liberty.tcl
 	mkdir -p $(PNR)
-	openroad -no_init -threads $(THREADS) -exit flow/floorplan.tcl 2>&1 | tee $(PNR)/1_floorplan.log
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(PNR)/1_floorplan.log
 
 # power grid
 pdn: $(PNR)/2_pdn.odb
 $(PNR)/2_pdn.odb: $(PNR)/1_floorplan.odb flow/pdn.tcl
-	openroad -no_init -threads $(THREADS) -exit flow/pdn.tcl 2>&1 | tee $(PNR)/2_pdn.log
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(PNR)/2_pdn.log
 
-# scan swap, fixed registers, placement, scan stitching
+# scan swap and the bank registers
+$(PNR)/3_1_scan.odb: $(PNR)/2_pdn.odb flow/scan_swap.py
+	$(ODB_PYTHON) flow/scan_swap.py $< $@ 2>&1 | tee $(PNR)/3_1_scan.log
+$(PNR)/3_2_registers.odb: $(PNR)/3_1_scan.odb flow/place_registers.py
+	$(ODB_PYTHON) flow/place_registers.py $< $@ $(PNR)/register_sites.csv 2>&1 | tee $(PNR)/3_2_registers.log
+
+# global placement, reset copies, scan stitching, repair and legalization
+$(PNR)/3_3_global.odb: $(PNR)/3_2_registers.odb flow/place.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(PNR)/3_3_global.log
+$(PNR)/3_4_reset.odb: $(PNR)/3_3_global.odb flow/reset_clone.py
+	$(ODB_PYTHON) flow/reset_clone.py $< $@ 2>&1 | tee $(PNR)/3_4_reset.log
+$(PNR)/3_5_stitched.odb: $(PNR)/3_4_reset.odb flow/scan_stitch.py
+	$(ODB_PYTHON) flow/scan_stitch.py $< $@ $(PNR)/scan_chains.txt 2>&1 | tee $(PNR)/3_5_stitched.log
 place: $(PNR)/3_place.odb
-$(PNR)/3_place.odb: $(PNR)/2_pdn.odb flow/place.tcl
-	openroad -no_init -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(PNR)/3_place.log
+$(PNR)/3_place.odb: $(PNR)/3_5_stitched.odb flow/detail_place.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(PNR)/3_place.log
+
+# floorplan and scan targets on the placed block
+check-floorplan: $(PNR)/3_place.odb
+	$(ODB_PYTHON) scripts/check_floorplan.py --db $<
+
+# placed layout picture for runs/
+picture: $(PNR)/3_place.odb
+	$(ODB_PYTHON) scripts/layout_picture.py $< runs/chalk_csu_place.png
 
 # protocol models, outside CI
 model:
-	$(MAKE) -C murphi
+	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr
+
+# continuous integration, the README's test command
+ci:
+	bash scripts/ci.sh

@@ -1,5 +1,6 @@
 # Floorplan and scan check
 
+import argparse
 import csv
 import os
 import re
@@ -7,8 +8,13 @@ import sys
 
 import odb
 
-source = sys.argv[1]
-plan_file = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(source), "register_sites.csv")
+pnr = os.path.join(os.environ.get("BUILD", "build"), "pnr")
+parser = argparse.ArgumentParser(description="Floorplan and scan targets of the placed block")
+parser.add_argument("--db", default=os.path.join(pnr, "3_place.odb"))
+parser.add_argument("--sites", default=os.path.join(pnr, "register_sites.csv"))
+arguments = parser.parse_args()
+source = arguments.db
+plan_file = arguments.sites
 
 # targets
 start_utilization = 0.54
@@ -49,6 +55,9 @@ ratio = die.dx() / die.dy()
 check(abs(ratio / aspect - 1.0) < 0.005, "die aspect", f"{um(die.dx()):.2f} x {um(die.dy()):.2f} um, {ratio:.3f} to 1")
 cell_property = odb.dbDoubleProperty_find(block, "synthesized_cell_area")
 macro_property = odb.dbDoubleProperty_find(block, "synthesized_macro_area")
+setting = odb.dbDoubleProperty_find(block, "start_utilization")
+check(setting is not None and abs(setting.getValue() - start_utilization) < 1e-6, "utilization setting",
+      "not recorded" if setting is None else f"the floorplan sized the core for {100 * setting.getValue():.0f}%")
 if cell_property is None or macro_property is None:
     check(False, "start utilization", "the floorplan did not record the synthesized area")
 else:
@@ -58,13 +67,15 @@ else:
           f"{100 * start:.2f}% of {core_area:.0f} um2, target {100 * start_utilization:.0f} +- {100 * utilization_tolerance:.0f}%")
 placed_area = 0
 for inst in block.getInsts():
+    if inst.getMaster().isFiller() or inst.getMaster().getName().startswith("DECAP"):
+        continue
     box = inst.getBBox()
     inside = box.xMax() > core.xMin() and box.xMin() < core.xMax() and box.yMax() > core.yMin() and box.yMin() < core.yMax()
     if inst.isPlaced() and inside:
         placed_area += (box.xMax() - box.xMin()) * (box.yMax() - box.yMin())
 placed = placed_area / (core.dx() * core.dy())
 check(placed <= placed_utilization_limit, "placed utilization",
-      f"{100 * placed:.1f}% with taps and SRAMs, limit {100 * placed_utilization_limit:.0f}%")
+      f"{100 * placed:.1f}% with taps and SRAMs, without fill, limit {100 * placed_utilization_limit:.0f}%")
 
 # banks
 banks = {}
@@ -129,15 +140,17 @@ for bterm in block.getBTerms():
         sides["south"].append((clean(bterm.getName()), box))
 
 
-def on_side(side, pattern):
+def off_side(side, pattern):
+    # the pins matching a pattern, and those of them not on the side
     names = [name for name, _ in sides[side]]
     wanted = [name for names_on in sides.values() for name, _ in names_on if re.match(pattern, name)]
-    return wanted and all(name in names for name in wanted), len(wanted)
+    return wanted, [name for name in wanted if name not in names]
 
 
 for side, pattern in (("west", r"s_part_"), ("east", r"m_grid_"), ("north", r"(s_axil_|cfg_)"), ("south", r"(scan_|clk$|rst_n$)")):
-    ok, count = on_side(side, pattern)
-    check(ok, f"pins {pattern}", f"{count} on the {side} edge")
+    wanted, stray = off_side(side, pattern)
+    check(wanted and not stray, f"pins {pattern}", f"{len(wanted) - len(stray)} of {len(wanted)} on the {side} edge"
+          + (f", not {stray[:3]}" if stray else ""))
 west_half = all(box.xMax() <= die.xMin() + die.dx() // 2 for name, box in sides["south"] if name.startswith("scan_"))
 check(west_half, "scan pins", "in the west half of the south edge")
 clock = dict(sides["south"]).get("clk")
@@ -153,14 +166,17 @@ clock_maximum = block.getMaxLayerForClock()
 check(0 < maximum <= top and 0 < clock_maximum <= top, "signal layers",
       f"signals up to level {maximum}, clocks up to level {clock_maximum}, limit {top_signal_layer}")
 high_signal = 0
+decoder = odb.dbWireDecoder()
 for net in block.getNets():
-    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+    if net.isSpecial() or net.getWire() is None:
         continue
-    wire = net.getWire()
-    if wire is not None:
-        for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
-            if shape.getTechLayer() is not None and shape.getTechLayer().getRoutingLevel() > top:
+    decoder.begin(net.getWire())
+    operation = decoder.next()
+    while operation != odb.dbWireDecoder.END_DECODE:
+        if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            if decoder.getLayer().getRoutingLevel() > top:
                 high_signal += 1
+        operation = decoder.next()
 check(high_signal == 0, "wires above M7", f"{high_signal} signal shapes")
 power_layers = set()
 for net in block.getNets():
@@ -245,7 +261,7 @@ for index in range(chains):
 check(not broken and len(lengths) == chains, "scan chains", f"{len(lengths)} traced" if not broken else "; ".join(broken[:4]))
 if lengths:
     check(max(lengths) - min(lengths) <= 1, "chain balance", f"{min(lengths)} to {max(lengths)} flops")
-check(stitched == flops, "flops on chains", f"{len(stitched)} of {len(flops)} scan flops")
+check(flops and stitched == flops, "flops on chains", f"{len(stitched)} of {len(flops)} scan flops")
 
 print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
 sys.exit(1 if failures else 0)

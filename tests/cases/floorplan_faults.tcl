@@ -6,7 +6,10 @@ set block [ord::get_db_block]
 # turn one odd bank the wrong way
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {u_unit2\M.*_odd\M} [$inst getName]]} {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setPlacementStatus $status
     puts "fault: [$inst getName] turned to R0"
   }
 }

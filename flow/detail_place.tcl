@@ -1,0 +1,43 @@
+# Chalk-CSU detailed placement
+
+read_db $::env(BUILD)/pnr/3_5_stitched.odb
+source flow/liberty.tcl
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}]
+
+# buffer the ports and repair slew, load and fanout
+# The functional constraints hold scan_en at 0, which leaves its 16,000 loads
+# unrepaired, so the case is lifted for this step only.
+buffer_ports
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# repair setup at SS
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
+global_connect
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# report
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isEndCap] && ![string match TAPCELL* [$master getName]]} {
+    incr placed
+  }
+}
+puts "placed cells: $placed, without taps and SRAMs"
+report_design_area
+report_worst_slack -max
+report_tns
+set report $::env(BUILD)/pnr/3_place.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+puts "worst paths in $report"
+
+write_db $::env(BUILD)/pnr/3_place.odb

@@ -1,0 +1,104 @@
+Runs
+====
+
+Each row is one run of the flow on the full synthesized netlist, with a
+record of what it decided. The placement rows end at ``3_place.odb`` and give
+setup timing at SS with the functional constraints, ideal clocks and
+placement parasitics. Hold and DRC are judged after the clock tree and
+routing, and the overflow is from a trial global route where one was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+     - Commit
+   * - ``place_global_mode.rst``, timing-driven
+     - global placement, stopped after 20 min
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     - 99,607 synthesized
+     - uncommitted
+   * - ``place_global_mode.rst``, routability-driven
+     - detailed placement
+     - -588
+     - -383.6
+     - not run
+     - not run
+     - not run
+     - 30,507
+     - 102,219
+     - uncommitted
+   * - ``place_reset_copies.rst``
+     - detailed placement
+     - -381
+     - -66.7
+     - not run
+     - not run
+     - not run
+     - 30,492
+     - 102,142
+     - uncommitted
+   * - ``place_handshake_pins.rst``, before
+     - detailed placement
+     - -84
+     - -1.75
+     - not run
+     - not run
+     - not run
+     - 29,021
+     - 93,208
+     - uncommitted
+   * - ``place_handshake_pins.rst``, after
+     - detailed placement
+     - -65
+     - -1.82
+     - not run
+     - not run
+     - not run
+     - 29,011
+     - 93,156
+     - uncommitted
+   * - ``place_timing_repair.rst``
+     - detailed placement
+     - +0.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 29,006
+     - 93,123
+     - uncommitted
+   * - ``place_scan_enable.rst``
+     - detailed placement
+     - +0.6
+     - 0
+     - not run
+     - 0, trial global route
+     - not run
+     - 29,230
+     - 93,649
+     - uncommitted
+
+The first three rows come from the first full netlist (99,607 cells), the
+others from the next one (15,960 flops, 11,666 um2 of cells).
+Cell area is the figure of ``report_design_area``, standard cells and SRAMs
+together. Cells counts the placed standard cells without taps, endcaps and
+SRAMs. The placed picture is ``chalk_csu_place.png``.
+
+A clean run of ``.ci/flow_check.sh`` on eight threads takes 9 min 26 s. Of
+that, synthesis takes 2 min 2 s, the floorplan 11 s, the power grid 1 min 30 s
+(mostly ``check_power_grid``), global placement 1 min 17 s, and repair with
+detailed placement 1 min 20 s. The checks after placement take 3 min, most of
+it the early sign-off run.
