@@ -11,7 +11,7 @@ SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
 RTL := $(wildcard rtl/*.sv)
 
-.PHONY: all synth floorplan pdn place bench model check-floorplan picture clean ci
+.PHONY: all synth floorplan pdn place bench bench-lanes8 model check-floorplan picture clean ci
 
 all: place
 
@@ -62,6 +62,10 @@ check-floorplan: $(PNR)/3_place.odb
 # placed layout picture for runs/
 picture: $(PNR)/3_place.odb
 	$(ODB_PYTHON) scripts/layout_picture.py $< runs/chalk_csu_place.png
+
+# bench at the other lane count
+bench-lanes8:
+	bash scripts/bench_lanes.sh 8
 
 # protocol models, outside CI
 model:

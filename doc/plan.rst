@@ -200,8 +200,31 @@ Every ``clock_gate`` and the divider gate take ``scan_en`` on their test enable,
 Floorplan
 ---------
 
-The die is a 5:2 rectangle whose core holds the placed cells and the ten SRAMs at 54% starting utilization. Data flows
-west to east.
+The die is a 5:2 rectangle whose core holds the synthesized cells and the ten SRAMs at 54% starting utilization.
+Data flows west to east. The core sits 2.16 um inside the die (eight rows, and a multiple of the M4 pitch), so the die
+height h solves (2.5 h - 4.32) (h - 4.32) = A / 0.54, where A is the synthesized cell area plus the SRAM area. The row
+count is then rounded to 4 modulo 8, which puts the pins of the mirrored banks on M4 tracks too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cell area
+     - 11,666 um2
+   * - SRAM area (10 x 33.25 x 46.8 um)
+     - 15,561 um2
+   * - Rows
+     - 524
+   * - Die
+     - 364.50 x 145.80 um (53,144 um2)
+   * - Start utilization
+     - 53.4%
+   * - Middle band between the SRAM rows
+     - 47.9 um (west strip 37.7 um, unit channels 25.9 um, east strip 26.9 um)
+
+These figures come from the netlist of the placement run recorded in the runs table. The outline is computed by
+``flow/floorplan.tcl`` from the measured area until RTL freeze, when it is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +271,12 @@ the block from the interface document only and checks every output in every cycl
 streams one long frame in which every plane holds at least 16 particles and many hold exactly 16, with
 ``m_grid_tready`` high, and reports the cycles per particle and the lane count. Two Murphi models check the bank
 read-modify-write pipeline and the buffer rotation (see the Chalk-CSU protocol models document).
+
+The sign-off bench check runs the built width of 4 lanes. ``scripts/bench_lanes.sh 8`` runs the same twelve runs on a
+copy of the RTL at 8 lanes, with a behavioural model of the clock gate cell from ``tests/models``, and CI runs it too.
+At 8 lanes the workload gives 7.934 cycles per particle.
+
+Mutant 93 of the sign-off draw survives: it inverts ``slot_select`` in ``plane_unit``, the pointer of the two product
+slots that alternate between rows. Every read of the pointer is inverted with it, so rows are written to the other slot
+and read back from that same slot, and no output can change. It is listed here rather than answered with a test,
+because no test can tell the two slots apart.

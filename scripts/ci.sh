@@ -40,7 +40,8 @@ signoff_step() {
 mkdir -p build/ci
 
 step "model self-test" python3 model/test_model.py
-step "sign-off lock, design, bench and mutants" signoff_step build/ci/function --only lock,design,bench,mutants -j "$THREADS"
+step "sign-off lock, design, bench, coverage, mutants and goals" signoff_step build/ci/function --only lock,design,bench,coverage,mutants,goals -j "$THREADS"
+step "bench at 8 lanes" bash scripts/bench_lanes.sh 8
 step "flow through global placement" bash .ci/flow_check.sh
 step "own checks fail on bad inputs" bash tests/run_check_faults.sh
 

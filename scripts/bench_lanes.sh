@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Bench runs at another lane count
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+lanes=${1:?usage: scripts/bench_lanes.sh LANES}
+copy=build/bench_lanes$lanes
+
+# copy the RTL with LANES changed
+echo "bench_lanes: RTL at LANES = $lanes in $copy"
+rm -rf "$copy"
+mkdir -p "$copy/rtl"
+cp rtl/*.sv "$copy/rtl/"
+sed -i "s/parameter int LANES = [0-9]*;/parameter int LANES = $lanes;/" "$copy/rtl/chalk_csu_pkg.sv"
+grep -q "parameter int LANES = $lanes;" "$copy/rtl/chalk_csu_pkg.sv"
+
+# list the copied sources in design order
+mapfile -t files < <(python3 -c '
+import json
+for name in json.load(open("design.json"))["files"]:
+    print(name)')
+sources=()
+for file in "${files[@]}"; do
+  sources+=("$copy/$file")
+done
+
+# build and run every bench run on the copy
+mkdir -p "$copy/bench"
+cp tb/chalk_csu_tb.sv "$copy/bench/"
+verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module chalk_csu_tb --Mdir "$copy/obj" -o chalk_csu_tb \
+  tests/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram7_64x256.sv "${sources[@]}" tb/chalk_csu_tb.sv > "$copy/build.log" 2>&1 || {
+  tail -30 "$copy/build.log"
+  echo "bench_lanes: build failed"
+  exit 1
+}
+runs=(
+  "+test=workload" "+test=wrap" "+test=advance" "+test=backpressure" "+test=out_of_order" "+test=flush"
+  "+test=core_reset" "+test=config_reset" "+test=power_up" "+test=registers" "+test=mixed +seed=1" "+test=mixed +seed=2"
+)
+failed=0
+for run in "${runs[@]}"; do
+  read -r -a arguments <<< "$run"
+  log="$copy/$(echo "$run" | tr -c 'A-Za-z0-9=\n' '_').log"
+  "$copy/obj/chalk_csu_tb" "${arguments[@]}" +period_ns=1.0 > "$log" 2>&1 || true
+  if [[ $(grep -v "^- " "$log" | tail -n 1) == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" "$log"; then
+    echo "bench_lanes: $run PASS $(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  else
+    echo "bench_lanes: $run FAIL"
+    failed=$((failed + 1))
+  fi
+done
+echo "bench_lanes: $(( ${#runs[@]} - failed )) passed, $failed failed at LANES = $lanes"
+[[ $failed -eq 0 ]]

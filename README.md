@@ -1,0 +1,66 @@
+# Chalk-CSU
+
+Chalk-CSU is the particle-mesh charge spreading unit of a molecular-dynamics accelerator, built as one flat ASAP7
+hard macro (`chalk_csu`) for 1.0 GHz at the SS corner. Particles sorted by z arrive on a 128-bit AXI4-Stream port,
+each charge is spread over its 4 x 4 x 4 stencil with cubic B-spline weights into five plane buffers of two
+`fakeram7_64x256` SRAMs each, and every finished 32 x 32 plane leaves as 128 beats of 256 bits on a second
+AXI4-Stream port. An AXI4-Lite port on the divided 500 MHz clock holds the grid origin, a drop control, status and
+counters.
+
+![Placed layout](runs/chalk_csu_place.png)
+
+**Status: not signed off.** The design has been taken through placement. Clock tree, routing, GDS and the full
+sign-off run are open (see Open items).
+
+## Targets and results
+
+| Target | Specification | Result | Source |
+|---|---|---|---|
+| Core clock at SS | 1.0 GHz | placed WNS +0.6 ps, TNS 0 (ideal clocks) | placement run, commit dfe96ce |
+| Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990) | sign-off bench, commit 4b05f28 |
+| LANES | 4 to 8, nearest 50,000 cells | 4 (synthesis: 88,689 cells at 4, 99,714 at 8) | first synthesis, commit aee303b |
+| Cells | about 50,000 (ceiling 100,000) | 90,217 synthesized, 93,649 placed | placement run, commit dfe96ce |
+| Bench runs | all pass | 12 of 12 | sign-off bench, commit 4b05f28 |
+| Coverage | 90% lines and branches | pass | sign-off coverage, commit be91310 |
+| Mutants | 26 of 30, 14 of 20 control | pass, one survivor | sign-off mutants, commit be91310 |
+| Outline | 5:2 at 54% | 364.50 x 145.80 um at 53.4% | floorplan, commit dfe96ce |
+| Scan | 16 balanced chains | 16 chains of 998 or 999 flops | placement run, commit dfe96ce |
+| Bank registers | at planned sites | 5,120 of 5,120 after placement | placement run, commit dfe96ce |
+| Clock insertion, skew | 350 ps (420 ps cfg_clk), 80 ps | open | |
+| SLVT share | at most 35% | open | |
+| Static IR drop | 3% per rail | open | |
+| Hold at FF | met | open | |
+
+## Test command
+
+```
+make ci
+```
+
+It runs the model self-test, `signoff run signoff/chalk_csu.toml --only lock,design,bench,coverage,mutants,goals`, the flow
+through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database,
+the floorplan and scan target check, and the fault runs of the project's own checks. It prints `ci: N passed, N
+failed` at the end. `.ci/run` installs what is missing and calls it.
+
+Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make model` (the Murphi models, outside
+CI), `make signoff` (every stage from a clean checkout to GDS, then the full sign-off run and the project's own checks;
+it takes hours).
+
+## Tools
+
+The flow uses the machine image's tools where they lie: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
+KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and the installed sign-off
+command `signoff`, which judges every result and is part of the project's required tools. Rumur (Debian package
+`rumur`) runs the protocol models.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with its floorplan and clocking
+- `doc/interface.rst`: ports, registers and the outcome wherever requests meet
+- `doc/design_review.rst`: the review findings, their fixes and the runs that cover them
+- `doc/protocol_models.rst`: the two Murphi models
+- `runs/`: the runs table and a record of each run that decided something
+
+## Open items
+
+The list in `signoff/pending` holds every sign-off item not met yet with its figure.
