@@ -223,8 +223,15 @@ count is then rounded to 4 modulo 8, which puts the pins of the mirrored banks o
    * - Middle band between the SRAM rows
      - 47.9 um (west strip 37.7 um, unit channels 25.9 um, east strip 26.9 um)
 
-These figures come from the netlist of the placement run recorded in the runs table. The outline is computed by
-``flow/floorplan.tcl`` from the measured area until RTL freeze, when it is fixed.
+These figures come from the netlist of the placement run recorded in the runs table.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen with this outline. ``flow/floorplan.tcl`` now sets the die to 364.50 x 145.80 um (524 rows) instead
+of sizing it from the netlist, and the floorplan check holds the start utilization to 54% within one point, so any later
+change of area shows there. From the freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, and is recorded in the runs table.
 
 .. list-table::
    :header-rows: 1

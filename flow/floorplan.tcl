@@ -27,21 +27,22 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# size the outline
-# The core holds cells and SRAMs at 54% inside a 2.16 um margin m (8 rows, and
-# a multiple of the M4 pitch), so the die height h solves
-# (2.5 h - 2 m) (h - 2 m) = area / 0.54. The row count is rounded to 4 mod 8,
-# which puts the MX banks' pins on M4 tracks as well as the R0 banks'. The
-# current netlist (11,666 um2 of cells, 15,561 um2 of SRAM) gives 524 rows and
-# a 364.50 x 145.80 um die at 53.4%.
+# fix the outline
+# The outline was sized at RTL freeze. The core holds cells and SRAMs at 54%
+# inside a 2.16 um margin m (8 rows, and a multiple of the M4 pitch), so the die
+# height h solves (2.5 h - 2 m) (h - 2 m) = area / 0.54, with the row count
+# rounded to 4 mod 8, which puts the MX banks' pins on M4 tracks as well as the
+# R0 banks'. The frozen netlist (11,666 um2 of cells, 15,561 um2 of SRAM) gave
+# 524 rows and a 364.50 x 145.80 um die at 53.4%. The floorplan check holds the
+# start utilization to 54% within one point, so an area change shows there.
 set utilization 0.54
 set margin 2.16
 set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(7.0 * $margin + sqrt(49.0 * $margin * $margin - 10.0 * (4.0 * $margin * $margin - $core_target))) / 5.0}]
-set rows [expr {8 * int(round((($die_height - 2.0 * $margin) / $row_height - 4.0) / 8.0)) + 4}]
+set rows 524
 set die_height [expr {$rows * $row_height + 2.0 * $margin}]
 set die_width [format %.3f [expr {2.5 * $die_height}]]
+puts [format "outline %.2f x %.2f um, start utilization %.1f%%" $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / (($die_width - 2.0 * $margin) * ($die_height - 2.0 * $margin))}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
