@@ -9,7 +9,8 @@ counters.
 
 ![Placed layout](runs/chalk_csu_place.png)
 
-**Status: not signed off.** The design has been taken through placement. Clock tree, routing, GDS and the full
+**Status: not signed off.** The RTL is frozen at commit e93038a with a 364.50 x 145.80 um outline (53,144 um2,
+524 rows). The design has been taken through placement with timing met. Clock tree, routing, GDS and the full
 sign-off run are open (see Open items).
 
 ## Targets and results
