@@ -77,3 +77,6 @@ clean:
 # continuous integration, the README's test command
 ci:
 	bash scripts/ci.sh
+
+# clock tree, routing, finishing, views and sign-off
+include flow/backend.mk

@@ -1,0 +1,50 @@
+# Chalk-CSU back end
+
+SHIFT_SDC ?= flow/constraints/chalk_csu_shift.sdc
+PYTHON_EXE ?= python3
+VIEWS := $(PNR)/views
+BACKEND_TCL := flow/corners.tcl flow/report.tcl
+export SHIFT_SDC
+
+.PHONY: cts route finish gds views handoff signoff
+
+# Clock tree, useful skew at the SRAMs, and repair at SS and FF
+# SCAN_EN_FREE lets the repair see the shift paths, so hold is mended there too.
+cts: $(PNR)/4_cts.odb
+$(PNR)/4_cts.odb: $(PNR)/3_place.odb flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC)
+	SCAN_EN_FREE=1 $(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR)/4_cts.log
+
+# Global and detailed routing with fill
+route: $(PNR)/5_route.odb
+$(PNR)/5_route.odb: $(PNR)/4_cts.odb flow/route.tcl $(BACKEND_TCL)
+	SCAN_EN_FREE=1 $(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR)/5_route.log
+
+# Final database, DEF, netlist, parasitics, abstract and functional constraints
+finish: $(PNR)/6_final.odb
+$(PNR)/6_final.odb: $(PNR)/5_route.odb flow/finish.tcl $(BACKEND_TCL)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR)/6_finish.log
+
+# Stream with the kit's cells as instances, and draw the layout
+gds: $(PNR)/6_final.gds
+$(PNR)/6_final.gds: $(PNR)/6_final.odb flow/stream.py flow/picture.py
+	$(PYTHON_EXE) flow/stream.py 2>&1 | tee $(PNR)/6_stream.log
+	$(PYTHON_EXE) flow/picture.py
+
+# Timing models, one session a corner, and the shift constraints
+views: $(VIEWS)/chalk_csu_ss.lib $(VIEWS)/chalk_csu_ff.lib $(VIEWS)/chalk_csu_shift.sdc
+$(VIEWS)/chalk_csu_%.lib: $(PNR)/6_final.odb flow/views.tcl
+	CORNERS=$* MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/6_views_$*.log
+$(VIEWS)/chalk_csu_shift.sdc: $(PNR)/6_final.odb flow/views.tcl $(SHIFT_SDC)
+	CORNERS=ss MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/6_views_shift.log
+
+handoff: gds views
+
+# Rebuild every stage from a clean tree, then judge it
+# Every step runs even after a failure, and the target fails if any did.
+signoff:
+	$(MAKE) clean
+	status=0; \
+	$(MAKE) handoff || status=1; \
+	signoff run signoff/chalk_csu.toml || status=1; \
+	bash scripts/own_checks.sh || status=1; \
+	exit $$status

@@ -1,0 +1,548 @@
+# Chalk-CSU clock tree
+
+source flow/corners.tcl
+source flow/report.tcl
+set pnr $::env(BUILD)/pnr
+open_block $pnr/3_place.odb
+set_repair_cells
+set block [ord::get_db_block]
+set db [ord::get_db]
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set tree_root_buffer BUFx16f_ASAP7_75t_SL
+set sram_buffer BUFx6f_ASAP7_75t_SL
+
+# Microns to database units
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# Place a clock buffer and drive a new net from it
+proc add_clock_buffer {name master x y input} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Horizontal centre of an instance in microns
+proc instance_x {inst} {
+  set box [$inst getBBox]
+  return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# Find the tap or gate above a register clock pin
+proc clock_group {pin} {
+  set net [$pin getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match clock_tap* $name]} {
+      return $name
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Measure the mean arrival below every tap and gate at the slow corner
+proc group_means {} {
+  set groups {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin times} $pins {
+      dict lappend groups [clock_group [sta::sta_to_db_pin $pin]] [dict get $times [lindex $::corners 0]]
+    }
+  }
+  return [dict map {group times} $groups {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+}
+
+# Timing pin of a database pin
+proc sta_pin {pin} {
+  return [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+}
+
+# Input pin of a tap or a gate
+proc group_input {group} {
+  set inst [$::block findInst $group]
+  return [$inst findITerm [expr {[string match clock_tap* $group] ? "A" : "CLK"}]]
+}
+
+# Take out the delay cell right ahead of a clock pin, and tell whether there was one
+proc remove_delay_ahead {pin} {
+  set net [$pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^clock_(balance|sram_delay)} [[$driver getInst] getName]]} {
+    return 0
+  }
+  set cell [$driver getInst]
+  set input [[$cell findITerm A] getNet]
+  $pin disconnect
+  $pin connect $input
+  [$cell findITerm A] disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  return 1
+}
+
+# Bring the mean arrival below every tap and gate to a common target
+# The latest group sets the target once it has lost any delay cell that an earlier pass put ahead of it. The tree
+# builder balances none of these subtrees against another, so delay cells go in front of the early ones.
+proc balance_groups {} {
+  for {set round 0} {$round < 8} {incr round} {
+    set means [dict remove [group_means] ""]
+    set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
+    if {![remove_delay_ahead [group_input $latest]]} break
+    puts "cts: $latest arrives last, its delay cell taken out"
+    estimate_parasitics -placement
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  for {set round 0} {$round < 6} {incr round} {
+    set moved 0
+    dict for {group mean} $means {
+      set gap [expr {$latest - $mean}]
+      if {$gap < 10e-12} continue
+      set cell [expr {$gap > 30e-12 ? "HB1xp67_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
+      set name clock_balance[incr ::balance_count]
+      insert_buffer -buffer_cell $cell -load_pins [sta_pin [group_input $group]] \
+        -buffer_name $name -net_name ${name}_net
+      puts [format "cts: %s is %.1f ps early, %s added" $group [expr {$gap * 1e12}] $cell]
+      incr moved
+    }
+    if {$moved == 0} break
+    estimate_parasitics -placement
+    set means [dict remove [group_means] ""]
+  }
+}
+
+# Bring each SRAM's clock to the lead ahead of its bank registers
+# Delay cells go in front of the SRAM's own buffer, which alone drives the 25 fF clock pin, and come out again
+# where an SRAM has fallen behind.
+proc adjust_srams {} {
+  for {set round 0} {$round < 6} {incr round} {
+    set moved 0
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    foreach entry $::sram_feeds {
+      lassign $entry sram target pin_x pin_y net buffer
+      set target [expr {[dict get [bank_register_latency $sram $latencies] $::slow] - $::lead}]
+      set gap [expr {$target - [slow_arrival [get_pins [$sram getName]/clk]]}]
+      set input [[$::block findInst $buffer] findITerm A]
+      if {$gap < -10e-12 && [remove_delay_ahead $input]} {
+        incr moved
+      } elseif {$gap >= 10e-12} {
+        set cell [expr {$gap > 25e-12 ? "HB1xp67_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
+        set name clock_sram_delay[incr ::delay_count]
+        insert_buffer -buffer_cell $cell -load_pins [sta_pin $input] -buffer_name $name -net_name ${name}_net
+        incr moved
+      }
+    }
+    if {$moved == 0} break
+    estimate_parasitics -placement
+  }
+}
+
+# Box around a net's pins, taken before any SRAM hangs on it
+proc net_box {net} {
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {!$found} continue
+    lappend xs [ord::dbu_to_microns $pin_x]
+    lappend ys [ord::dbu_to_microns $pin_y]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Clock arrival at the slow corner, midway between early and late
+proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $times clk $::slow]
+}
+
+# Measure the arrival at the driver of every candidate net once
+proc measure_feeds {} {
+  set ::feed_arrivals {}
+  foreach candidate $::candidates {
+    lassign $candidate net driver
+    dict set ::feed_arrivals [$net getName] [slow_arrival [get_pins [$driver getName]/Y]]
+  }
+}
+
+# Pick the tree net whose arrival plus the SRAM buffer lands nearest the target, not after it
+# Nets off the trunk come first, since an SRAM on the trunk slows every tap behind it.
+proc pick_feed {pin_x pin_y target delay} {
+  foreach trunk {0 1} {
+    set best ""
+    set best_cost 1.0
+    foreach candidate $::candidates {
+      lassign $candidate net driver box
+      if {[string match clock_trunk_* [$net getName]] != $trunk} continue
+      lassign $box left bottom right top
+      set dx [expr {max(0.0, $left - $pin_x, $pin_x - $right)}]
+      set dy [expr {max(0.0, $bottom - $pin_y, $pin_y - $top)}]
+      if {$dx + $dy > 80.0} continue
+      set arrival [expr {[dict get $::feed_arrivals [$net getName]] + $delay}]
+      if {$arrival > $target + 5e-12} continue
+      set cost [expr {$target - $arrival}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  return ""
+}
+
+# Clone inverters next to their registers
+repair_clock_inverters
+
+# Take the SRAM clock pins off the tree
+# The tree builder would put them on a macro tree of their own, clocked far ahead of the bank registers.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+    set pin [$inst findITerm clk]
+    $pin disconnect
+  }
+}
+puts "cts: [llength $srams] SRAM clock pins held back"
+
+# Measure the core and the middle band
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set core_middle [expr {($core_bottom + $core_top) / 2.0}]
+set south_edge $core_bottom
+set north_edge $core_top
+foreach sram $srams {
+  set box [$sram getBBox]
+  set low [ord::dbu_to_microns [$box yMin]]
+  set high [ord::dbu_to_microns [$box yMax]]
+  if {$high < $core_middle} {
+    set south_edge [expr {max($south_edge, $high)}]
+  } elseif {$low > $core_middle} {
+    set north_edge [expr {min($north_edge, $low)}]
+  }
+}
+set band [expr {($south_edge + $north_edge) / 2.0}]
+set width [expr {$core_right - $core_left}]
+puts [format "cts: middle band %.1f to %.1f um, trunk at y %.1f um" $south_edge $north_edge $band]
+
+# Find the root and sort its sinks into registers and clock gates
+set clock_port [$block findBTerm clk]
+set root [$clock_port getNet]
+set port_box [$clock_port getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set registers {}
+set gates {}
+foreach pin [$root getITerms] {
+  if {[$pin getIoType] ne "INPUT"} continue
+  if {[string match ICG* [[[$pin getInst] getMaster] getName]]} {
+    lappend gates $pin
+  } else {
+    lappend registers $pin
+  }
+}
+puts "cts: clock port at [format {%.1f %.1f} $port_x $port_y] um, [llength $registers] registers and [llength $gates] clock gates on the root net"
+
+# Move the clock gates to SLVT
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regsub {^(ICG.*_ASAP7_75t_)[LR]$} $master {\1SL} faster]} {
+    $inst swapMaster [$db findMaster $faster]
+  }
+}
+
+# Lay the trunk from the port to the band centre
+# Repeaters stand at even steps of at most 125 um, first up the west strip and then east along the band.
+foreach pin [concat $registers $gates] {
+  $pin disconnect
+}
+set start_x [expr {max($port_x, $core_left + 1.0)}]
+set start_y [expr {max($port_y, $core_bottom + 1.0)}]
+set centre_x [expr {$core_left + $width / 2.0}]
+set net [add_clock_buffer clock_trunk_root $trunk_buffer $start_x $start_y $root]
+set rise [expr {$band - $start_y}]
+set run [expr {$centre_x - $start_x}]
+set hops [expr {int(ceil(($rise + $run) / 125.0))}]
+set step [expr {($rise + $run) / $hops}]
+for {set count 1} {$count < $hops} {incr count} {
+  set distance [expr {$count * $step}]
+  if {$distance < $rise} {
+    set x $start_x
+    set y [expr {$start_y + $distance}]
+  } else {
+    set x [expr {$start_x + $distance - $rise}]
+    set y $band
+  }
+  set net [add_clock_buffer clock_trunk_repeater$count $trunk_buffer $x $y $net]
+}
+set before_centre $net
+set net [add_clock_buffer clock_trunk_centre $trunk_buffer $centre_x $band $net]
+
+# Drive a tap at the middle of each quarter of the band straight from the centre
+# A level of half-band buffers cost more delay than the longer wires to the outer taps, and the balancing below
+# delays the inner taps to match.
+set taps {}
+foreach quarter {0 1 2 3} {
+  set x [expr {$core_left + (2 * $quarter + 1) * $width / 8.0}]
+  lappend taps [add_clock_buffer clock_tap$quarter $tree_root_buffer $x $band $net]
+}
+
+# Hang each register on the tap of its quarter
+foreach pin $registers {
+  set quarter [expr {min(3, max(0, int(4.0 * ([instance_x [$pin getInst]] - $core_left) / $width)))}]
+  $pin connect [lindex $taps $quarter]
+}
+foreach tap $taps {
+  puts "cts: [$tap getName] drives [llength [$tap getITerms]] pins"
+}
+
+# Hang the clock gates on a branch of their own, taken off the trunk ahead of the centre
+# A gate below a tap would add its own delay and its subtree to the registers behind it. The tree builder then
+# gives the branch a balanced tree to every gate.
+set gate_branch [add_clock_buffer clock_gate_branch $tree_root_buffer $centre_x $band $before_centre]
+set gated {}
+foreach pin $gates {
+  $pin connect $gate_branch
+  lappend gated [[[$pin getInst] findITerm GCLK] getNet]
+}
+puts "cts: [llength $gated] gated clock nets"
+
+# Build the tree below the taps and the gates
+# The names go as one plain string, since the tree builder splits on spaces and Tcl list quoting would add braces
+# around escaped names.
+set clock_nets [join [lmap net [concat $taps [list $gate_branch] $gated] {$net getName}] " "]
+clock_tree_synthesis -clk_nets $clock_nets \
+  -buf_list $tree_buffers \
+  -root_buf $tree_root_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 50 \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# Take out the root buffer that the tree builder puts right behind each tap, the gate branch and each gate
+# The driver ahead of it already stands at the root, so the buffer only adds a stage. The gates are upsized to
+# drive the first level themselves.
+set removed 0
+foreach net [concat $taps [list $gate_branch] $gated] {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] eq "INPUT"} {
+      lappend loads [$pin getInst]
+    }
+  }
+  set buffer [lindex $loads 0]
+  if {[llength $loads] != 1 || ![string match clkbuf_0_* [$buffer getName]]} continue
+  set output [[$buffer findITerm Y] getNet]
+  foreach pin [$output getITerms] {
+    if {[$pin getIoType] eq "INPUT"} {
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr removed
+}
+foreach net $gated {
+  [[$net getFirstOutput] getInst] swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+}
+puts "cts: $removed root buffers taken out"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree_stage 4_cts_tree
+
+# Balance the taps and gates
+set balance_count 0
+balance_groups
+report_clock_tree_stage 4_cts_balanced
+
+# Hang each SRAM on the tree about 40 ps ahead of its bank registers
+# Each SRAM gets a buffer of its own, fed from the nearby ungated tree net whose arrival fits best, and delay
+# buffers close what is left. The lead covers part of the SRAM inputs' 50 ps hold and gives the read path the
+# same time back.
+set lead 40e-12
+set buffer_delay 35e-12
+set slow [lindex $corners 0]
+
+# Collect the ungated tree nets that an SRAM may hang on
+# Only nets driven by tree buffers qualify. A balancing cell is too weak to drive an SRAM buffer's branch as well.
+set tree_nets [list [list $root 0]]
+set candidates {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  lassign [lindex $tree_nets $index] net inverted
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[$pin getIoType] ne "INPUT" || ![regexp {^(BUF|INV|CKINV|HB)} $master]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set flip [expr {$inverted ^ [string match *INV* $master]}]
+    lappend tree_nets [list $output $flip]
+    if {!$flip && [regexp {^(clkbuf_|clock_tap|clock_gate_branch|clock_trunk_)} [$inst getName]]} {
+      lappend candidates [list $output $inst [net_box $output]]
+    }
+  }
+}
+puts "cts: [llength $candidates] ungated tree nets can feed an SRAM"
+
+# Give each SRAM its buffer on the best net
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+measure_feeds
+set sram_feeds {}
+foreach sram $srams {
+  set name [$sram getName]
+  set banks [bank_register_latency $sram $latencies]
+  if {![dict exists $banks $slow]} {
+    puts "cts: no bank registers found beside $name"
+    exit 1
+  }
+  set target [expr {[dict get $banks $slow] - $lead}]
+  set box [[$sram findITerm clk] getBBox]
+  set pin_x [ord::dbu_to_microns [$box xMin]]
+  set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set net [pick_feed $pin_x $pin_y $target $buffer_delay]
+  if {$net eq ""} {
+    puts "cts: no tree net reaches $name early enough"
+    exit 1
+  }
+  set buffer clock_sram[llength $sram_feeds]
+  set feed [add_clock_buffer $buffer $sram_buffer [expr {$pin_x - 3.0}] $pin_y $net]
+  [$sram findITerm clk] connect $feed
+  lappend sram_feeds [list $sram $target $pin_x $pin_y $net $buffer]
+}
+estimate_parasitics -placement
+
+# Pick again with the buffer delay that each SRAM now shows, until none lands after its target
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  measure_feeds
+  foreach entry $sram_feeds {
+    lassign $entry sram target pin_x pin_y net buffer
+    set input [[$block findInst $buffer] findITerm A]
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    set arrival [slow_arrival [get_pins [$sram getName]/clk]]
+    if {$round > 0 && $arrival <= $target + 5e-12} continue
+    set delay [expr {$arrival - [slow_arrival [get_pins [$driver getName]/Y]]}]
+    set better [pick_feed $pin_x $pin_y $target $delay]
+    if {$better eq ""} {
+      puts "cts: no tree net reaches [$sram getName] early enough"
+      exit 1
+    }
+    $input disconnect
+    $input connect $better
+    puts [format "cts: %s fed from %s, buffer %.1f ps" [$sram getName] [$better getName] [expr {$delay * 1e12}]]
+    incr moved
+  }
+  if {$moved == 0} break
+  estimate_parasitics -placement
+}
+
+# Delay the SRAMs that arrive well ahead of their bank registers
+set delay_count 0
+adjust_srams
+report_clock_tree_stage 4_cts_sram
+
+# Legalize the tree
+detailed_placement
+
+# Re-read the SDC with port budgets at the mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 4_cts_before_repair
+
+# Repair setup at SS and FF
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Move every cell on a failing setup path to SLVT, worst first, up to 30% of the cells
+# The repair swaps flavours a gate at a time and stops far below the SLVT share that the specification allows.
+report_worst_slack -max
+set failing {}
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  set name [$master getName]
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+    continue
+  }
+  set output ""
+  foreach pin [$inst getITerms] {
+    if {[$pin getIoType] eq "OUTPUT" && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+      set output [$pin getMTerm]
+      break
+    }
+  }
+  if {$output eq "" || ![string match *_ASAP7_75t_L $name]} continue
+  set slack [get_property [get_pins [$inst getName]/[$output getName]] slack_max]
+  if {$slack ne "INF" && $slack < 0} {
+    lappend failing [list $slack $inst]
+  }
+}
+set swapped 0
+foreach entry [lsort -real -index 0 $failing] {
+  set inst [lindex $entry 1]
+  set faster [$db findMaster [string range [[$inst getMaster] getName] 0 end-1]SL]
+  if {$slvt >= 0.30 * $cells || $faster eq "NULL"} continue
+  $inst swapMaster $faster
+  incr slvt
+  incr swapped
+}
+puts "cts: $swapped cells on failing paths moved to SLVT"
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Leave the config port's feed-through out of hold repair
+# With both corners in one session, cfg_clk takes the slow corner's latency at launch and the fast one's at capture,
+# so awvalid to awready shows a hold miss that a session with one corner does not. The repair stalls on it and leaves
+# every other endpoint unrepaired. This exception lives in the repair session only, never in the SDC.
+set_false_path -hold -from [get_ports {s_axil_awvalid s_axil_wvalid}] -to [get_ports {s_axil_awready s_axil_wready}]
+
+# Balance the tree again and touch up the SRAMs, since sizing and legalization moved the subtrees apart
+balance_groups
+adjust_srams
+detailed_placement
+
+# Repair hold at SS and FF
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage 4_cts
+report_clock_tree_stage 4_cts
+
+# Route the trunk at double width and spacing on M5 to M7
+# The wider wires roughly halve the trunk's wire delay. The rule goes on after the repairs, since repair_timing
+# can stop with ODB-0445 on nets that carry one.
+create_ndr -name clock_trunk -width {M5 *2 M6 *2 M7 *2} -spacing {M5 *2 M6 *2 M7 *2}
+foreach net [$block getNets] {
+  if {[string match clock_trunk_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
+write_db $pnr/4_cts.odb
