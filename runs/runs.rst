@@ -91,6 +91,41 @@ routing, and the overflow is from a trial global route where one was made.
      - 93,649
      - uncommitted
 
+   * - ``cts_hold_repair.rst``, before
+     - clock tree
+     - -145.6
+     - -3.32
+     - -165.7 at FF
+     - not run
+     - not run
+     - 
+     - 
+     - e93038a
+   * - ``cts_hold_repair.rst``, after
+     - clock tree
+     - -70.2 (-3.6 on ``clk`` paths)
+     - -0.16
+     - -93.3 at FF
+     - not run
+     - not run
+     - 30,018
+     - 102,176
+     - d56505f
+   * - same run, global route
+     - global route
+     - -75.1 (-44.6 on ``clk`` paths)
+     - -1.44
+     - -137.0 at FF
+     - 0
+     - not run
+     - 30,018
+     - 102,176
+     - d56505f
+
+The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
+figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners
+(see ``cts_hold_repair.rst``), so the worst ``clk`` path is given too.
+
 The first three rows come from the first full netlist (99,607 cells), the
 others from the next one (15,960 flops, 11,666 um2 of cells).
 Cell area is the figure of ``report_design_area``, standard cells and SRAMs

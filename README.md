@@ -10,8 +10,9 @@ counters.
 ![Placed layout](runs/chalk_csu_place.png)
 
 **Status: not signed off.** The RTL is frozen at commit e93038a with a 364.50 x 145.80 um outline (53,144 um2,
-524 rows). The design has been taken through placement with timing met. Clock tree, routing, GDS and the full
-sign-off run are open (see Open items).
+524 rows). Placement meets timing with ideal clocks. The clock tree stage gives 354 ps insertion and 40 ps skew at SS,
+and the frozen netlist has been globally routed with no overflow. Detailed routing, GDS and the full sign-off run
+have not been completed yet, so no sign-off figure exists for the layout (see Open items).
 
 ## Targets and results
 
@@ -27,10 +28,10 @@ sign-off run are open (see Open items).
 | Outline | 5:2 at 54% | 364.50 x 145.80 um at 53.4% | floorplan, commit dfe96ce |
 | Scan | 16 balanced chains | 16 chains of 998 or 999 flops | placement run, commit dfe96ce |
 | Bank registers | at planned sites | 5,120 of 5,120 after placement | placement run, commit dfe96ce |
-| Clock insertion, skew | 350 ps (420 ps cfg_clk), 80 ps | open | |
+| Clock insertion, skew | 350 ps (420 ps cfg_clk), 80 ps | clk 354.0 ps, skew 40.3 ps; cfg_clk 327.8 ps (estimated wires, not sign-off) | clock tree stage, commit d56505f |
 | SLVT share | at most 35% | open | |
 | Static IR drop | 3% per rail | open | |
-| Hold at FF | met | open | |
+| Hold at FF | met | -93.3 ps after the clock tree, on clk to cfg_clk paths timed with mixed corners; sign-off not run | clock tree stage, commit d56505f |
 
 ## Test command
 
@@ -64,4 +65,14 @@ command `signoff`, which judges every result and is part of the project's requir
 
 ## Open items
 
-The list in `signoff/pending` holds every sign-off item not met yet with its figure.
+- Detailed routing, fill, GDS and the hand-off views of the frozen netlist have not finished in a recorded run, and
+  `make signoff` has not yet run from a clean checkout. Every check after placement (timing with extracted
+  parasitics, gate-level simulation, equivalence, structure, crossings, DRC, LVS, power and IR drop) is therefore
+  unjudged, and `signoff/pending` is not written yet.
+- Clock insertion at SS is 354 ps against 350 ps after the clock tree stage, with placement parasitics.
+- The plane units' add path (`sum_slot` to `wr_back`) is 3.6 ps short after the clock tree and is the worst
+  `clk` path. Registering the slot-selected products one stage earlier would take the slot select out of it. That
+  is an RTL change after freeze, to be made with this report as its reason.
+- The cell count is 90,217 after synthesis and 102,176 after the clock tree and repair, against the estimate of
+  about 50,000 (and the specification's ceiling of 100,000 cells). LANES = 4 is the setting that comes nearest.
+- One mutant survives (an inverted pointer of two equal product slots); the plan explains why no test can catch it.
