@@ -31,9 +31,9 @@ one corner loaded.
    * - Setup WNS at SS, ``clk`` paths
      - -145.6 ps
      - -3.6 ps (``u_unit4.sum_slot`` to ``wr_back_odd``)
-   * - Insertion and skew of ``clk`` at SS
+   * - Insertion and register skew of ``clk`` at SS, end of the stage
      - 
-     - 354.0 ps (381.6 ps late, with the 5% derate), 40.3 ps
+     - 376.6 ps (403.8 ps late, with the 5% derate), 62.4 ps
 
 The setup figure for the feed-through itself (-70.2 ps at SS) is the same two-corner effect and was left to sign-off.
 The figures come from ``build/pnr/4_cts.log`` of the run on the frozen RTL (commit e93038a) with the stage scripts as

@@ -10,7 +10,7 @@ counters.
 ![Placed layout](runs/chalk_csu_place.png)
 
 **Status: not signed off.** The RTL is frozen at commit e93038a with a 364.50 x 145.80 um outline (53,144 um2,
-524 rows). Placement meets timing with ideal clocks. The clock tree stage gives 354 ps insertion and 40 ps skew at SS,
+524 rows). Placement meets timing with ideal clocks. The clock tree stage ends with 376.6 ps insertion and 62.4 ps register skew at SS,
 and the frozen netlist has been globally routed with no overflow. Detailed routing, GDS and the full sign-off run
 have not been completed yet, so no sign-off figure exists for the layout (see Open items).
 
@@ -28,7 +28,7 @@ have not been completed yet, so no sign-off figure exists for the layout (see Op
 | Outline | 5:2 at 54% | 364.50 x 145.80 um at 53.4% | floorplan, commit dfe96ce |
 | Scan | 16 balanced chains | 16 chains of 998 or 999 flops | placement run, commit dfe96ce |
 | Bank registers | at planned sites | 5,120 of 5,120 after placement | placement run, commit dfe96ce |
-| Clock insertion, skew | 350 ps (420 ps cfg_clk), 80 ps | clk 354.0 ps, skew 40.3 ps; cfg_clk 327.8 ps (estimated wires, not sign-off) | clock tree stage, commit d56505f |
+| Clock insertion, skew | 350 ps (420 ps cfg_clk), 80 ps | clk 376.6 ps, register skew 62.4 ps (104 ps from the earliest SRAM clock pin); cfg_clk 331.0 ps (estimated wires, not sign-off) | clock tree stage, commit d56505f |
 | SLVT share | at most 35% | open | |
 | Static IR drop | 3% per rail | open | |
 | Hold at FF | met | -93.3 ps after the clock tree, on clk to cfg_clk paths timed with mixed corners; sign-off not run | clock tree stage, commit d56505f |
@@ -69,7 +69,9 @@ command `signoff`, which judges every result and is part of the project's requir
   `make signoff` has not yet run from a clean checkout. Every check after placement (timing with extracted
   parasitics, gate-level simulation, equivalence, structure, crossings, DRC, LVS, power and IR drop) is therefore
   unjudged, and `signoff/pending` is not written yet.
-- Clock insertion at SS is 354 ps against 350 ps after the clock tree stage, with placement parasitics.
+- Clock insertion at SS is 376.6 ps against 350 ps at the end of the clock tree stage, with placement parasitics,
+  and the earliest SRAM clock pin stands 104 ps before the latest register, over the 80 ps skew limit. Balancing
+  the gated groups again after setup repair is being tried (runs/cts_touch_up.rst).
 - The plane units' add path (`sum_slot` to `wr_back`) is 3.6 ps short after the clock tree and is the worst
   `clk` path. Registering the slot-selected products one stage earlier would take the slot select out of it. That
   is an RTL change after freeze, to be made with this report as its reason.
