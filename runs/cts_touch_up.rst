@@ -60,3 +60,6 @@ the fast corner as well (373 ps at capture against 219 ps at launch on the
 hold path), so these paths read worse than in a session with one corner, as
 sign-off times them. They were not timed one corner at a time here. The figures rest on placement estimates and a
 typical-only SRAM model.
+
+The second balancing pass was run from a working copy of the stage script and is not yet in the committed
+``flow/cts.tcl`` (commit d56505f), whose run is the one in ``cts_hold_repair.rst``.
