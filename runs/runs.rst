@@ -121,6 +121,16 @@ routing, and the overflow is from a trial global route where one was made.
      - 30,018
      - 102,176
      - d56505f
+   * - ``route_first_pass.rst``
+     - detailed route, GDS
+     - -62.1 (-34.6 on ``clk`` paths)
+     - -0.47
+     - -127.9 at FF (-10.2 on ``clk`` paths)
+     - 0
+     - 12 router violations
+     - 30,018
+     - 102,176
+     - d56505f
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners

@@ -11,14 +11,14 @@ counters.
 
 **Status: not signed off.** The RTL is frozen at commit e93038a with a 364.50 x 145.80 um outline (53,144 um2,
 524 rows). Placement meets timing with ideal clocks. The clock tree stage ends with 376.6 ps insertion and 62.4 ps register skew at SS,
-and the frozen netlist has been globally routed with no overflow. Detailed routing, GDS and the full sign-off run
-have not been completed yet, so no sign-off figure exists for the layout (see Open items).
+and the frozen netlist has been routed (no global overflow, 12 detailed-routing violations left) and streamed to
+GDS. The full sign-off run on that layout has not finished, so no sign-off figure exists yet (see Open items).
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz | placed WNS +0.6 ps, TNS 0 (ideal clocks) | placement run, commit dfe96ce |
+| Core clock at SS | 1.0 GHz | placed WNS +0.6 ps (ideal clocks); routed -34.6 ps on clk paths, flow's own extraction | runs/route_first_pass.rst, commit d56505f |
 | Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990) | sign-off bench, commit 4b05f28 |
 | LANES | 4 to 8, nearest 50,000 cells | 4 (synthesis: 88,689 cells at 4, 99,714 at 8) | first synthesis, commit aee303b |
 | Cells | about 50,000 (ceiling 100,000) | 90,217 synthesized, 93,649 placed | placement run, commit dfe96ce |
@@ -28,10 +28,10 @@ have not been completed yet, so no sign-off figure exists for the layout (see Op
 | Outline | 5:2 at 54% | 364.50 x 145.80 um at 53.4% | floorplan, commit dfe96ce |
 | Scan | 16 balanced chains | 16 chains of 998 or 999 flops | placement run, commit dfe96ce |
 | Bank registers | at planned sites | 5,120 of 5,120 after placement | placement run, commit dfe96ce |
-| Clock insertion, skew | 350 ps (420 ps cfg_clk), 80 ps | clk 376.6 ps, register skew 62.4 ps (104 ps from the earliest SRAM clock pin); cfg_clk 331.0 ps (estimated wires, not sign-off) | clock tree stage, commit d56505f |
+| Clock insertion, skew | 350 ps (420 ps cfg_clk), 80 ps | routed: clk 396.8 ps, skew 90.8 ps; cfg_clk 331.5 ps (flow's extraction, not sign-off) | runs/route_first_pass.rst, commit d56505f |
 | SLVT share | at most 35% | open | |
 | Static IR drop | 3% per rail | open | |
-| Hold at FF | met | -93.3 ps after the clock tree, on clk to cfg_clk paths timed with mixed corners; sign-off not run | clock tree stage, commit d56505f |
+| Hold at FF | met | routed -10.2 ps on clk paths (flow's two-corner session); sign-off not run | runs/route_first_pass.rst, commit d56505f |
 
 ## Test command
 
@@ -65,12 +65,11 @@ command `signoff`, which judges every result and is part of the project's requir
 
 ## Open items
 
-- Detailed routing, fill, GDS and the hand-off views of the frozen netlist have not finished in a recorded run, and
-  `make signoff` has not yet run from a clean checkout. Every check after placement (timing with extracted
-  parasitics, gate-level simulation, equivalence, structure, crossings, DRC, LVS, power and IR drop) is therefore
-  unjudged, and `signoff/pending` is not written yet.
-- Clock insertion at SS is 376.6 ps against 350 ps at the end of the clock tree stage, with placement parasitics,
-  and the earliest SRAM clock pin stands 104 ps before the latest register, over the 80 ps skew limit. Balancing
+- The first routed pass (runs/route_first_pass.rst) left 12 detailed-routing violations, and no ECO stage exists
+  yet. The hand-off views were not written in that run, and `make signoff` has not yet run from a clean checkout.
+  Every sign-off check after placement (timing with its own extraction, gate-level simulation, equivalence,
+  structure, crossings, DRC, LVS, power and IR drop) is therefore unjudged, and `signoff/pending` is not written.
+- Clock insertion at SS is 396.8 ps against 350 ps after routing, and register skew 90.8 ps against 80 ps. Balancing
   the gated groups again after setup repair is being tried (runs/cts_touch_up.rst).
 - The plane units' add path (`sum_slot` to `wr_back`) is 3.6 ps short after the clock tree and is the worst
   `clk` path. Registering the slot-selected products one stage earlier would take the slot select out of it. That
