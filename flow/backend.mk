@@ -30,10 +30,13 @@ $(PNR)/6_final.gds: $(PNR)/6_final.odb flow/stream.py flow/picture.py
 	$(PYTHON_EXE) flow/stream.py 2>&1 | tee $(PNR)/6_stream.log
 	$(PYTHON_EXE) flow/picture.py
 
-# Timing models, one session a corner, and the shift constraints
-views: $(VIEWS)/chalk_csu_ss.lib $(VIEWS)/chalk_csu_ff.lib $(VIEWS)/chalk_csu_shift.sdc
+# Timing models and timing reports, one session a corner, and the shift constraints
+views: $(VIEWS)/chalk_csu_ss.lib $(VIEWS)/chalk_csu_ff.lib $(VIEWS)/chalk_csu_shift.sdc \
+  $(PNR)/reports/6_final_ss.txt $(PNR)/reports/6_final_ff.txt
 $(VIEWS)/chalk_csu_%.lib: $(PNR)/6_final.odb flow/views.tcl
 	CORNERS=$* MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/6_views_$*.log
+$(PNR)/reports/6_final_%.txt: $(PNR)/6_final.odb flow/views.tcl flow/report.tcl
+	CORNERS=$* MODE=report $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/6_report_$*.log
 $(VIEWS)/chalk_csu_shift.sdc: $(PNR)/6_final.odb flow/views.tcl $(SHIFT_SDC)
 	CORNERS=ss MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/6_views_shift.log
 

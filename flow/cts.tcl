@@ -535,14 +535,4 @@ estimate_parasitics -placement
 report_stage 4_cts
 report_clock_tree_stage 4_cts
 
-# Route the trunk at double width and spacing on M5 to M7
-# The wider wires roughly halve the trunk's wire delay. The rule goes on after the repairs, since repair_timing
-# can stop with ODB-0445 on nets that carry one.
-create_ndr -name clock_trunk -width {M5 *2 M6 *2 M7 *2} -spacing {M5 *2 M6 *2 M7 *2}
-foreach net [$block getNets] {
-  if {[string match clock_trunk_* [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
-
 write_db $pnr/4_cts.odb

@@ -41,6 +41,13 @@ stage = reached[-1]
 values = figures(stage)
 print(f"run_row: figures from {stage}", file=sys.stderr)
 
+# Prefer the final timing of each corner alone, as sign-off reads it
+for corner in ("ss", "ff"):
+    alone = figures(f"6_final_{corner}")
+    if alone:
+        values.update({key: value for key, value in alone.items() if key.startswith(corner)})
+        print(f"run_row: {corner} timing from 6_final_{corner}", file=sys.stderr)
+
 overflow = last_match("5_route.log", r"^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)")
 violations = last_match("5_route.log", r"Number of violations = (\d+)")
 row = [

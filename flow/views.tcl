@@ -16,6 +16,17 @@ if {$::env(MODE) eq "shift"} {
   exit
 }
 
+# Report the functional timing and the tree at this corner alone, as sign-off times them
+# With both corners in one session the divided clock takes the slow corner's latency at the fast corner too.
+if {$::env(MODE) eq "report"} {
+  source flow/report.tcl
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  report_stage 6_final_$corner
+  report_clock_tree_stage 6_final_$corner
+  exit
+}
+
 # Drop the port drivers from the functional constraints
 # A model built with them counts the clock port's driver into every arc.
 rename set_driving_cell {}

@@ -115,6 +115,5 @@ mean, which brings the skew from about 100 ps to under 30 ps. The insertion
 limit of 350 ps is still missed by about 24 ps at the late arrival, and the
 skew limit of 80 ps is met. The remaining cost lies in the distance from the
 southwest root to the east-strip FIFO, about 350 um, and in the gate tree and
-the subtree on either side of each clock gate. The trunk is now routed at
-double width on M5 to M7, which these placement estimates do not see. These
-figures rest on placement estimates and a typical-only SRAM model.
+the subtree on either side of each clock gate. These figures rest on placement
+estimates and a typical-only SRAM model.
