@@ -131,6 +131,16 @@ routing, and the overflow is from a trial global route where one was made.
      - 30,018
      - 102,176
      - d56505f
+   * - ``signoff_first_pass.rst``
+     - sign-off, stopped before its end
+     - -34.6
+     - -0.34
+     - -10.2 at FF
+     - 0
+     - not reached
+     - 30,018
+     - 102,176
+     - d56505f
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners

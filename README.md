@@ -12,13 +12,15 @@ counters.
 **Status: not signed off.** The RTL is frozen at commit e93038a with a 364.50 x 145.80 um outline (53,144 um2,
 524 rows). Placement meets timing with ideal clocks. The clock tree stage ends with 376.6 ps insertion and 62.4 ps register skew at SS,
 and the frozen netlist has been routed (no global overflow, 12 detailed-routing violations left) and streamed to
-GDS. The full sign-off run on that layout has not finished, so no sign-off figure exists yet (see Open items).
+GDS. A sign-off run on that layout, stopped before its end, passed bench, coverage, gatesim, equivalence, rtl,
+structure, crossings, LVS, power and the layout checks it reached, and failed slack, electrical and IR drop
+(runs/signoff_first_pass.rst). Those misses stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz | placed WNS +0.6 ps (ideal clocks); routed -34.6 ps on clk paths, flow's own extraction | runs/route_first_pass.rst, commit d56505f |
+| Core clock at SS | 1.0 GHz | sign-off setup -34.6 ps on 35 endpoints (plane unit add path) | runs/signoff_first_pass.rst, commit d56505f |
 | Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990) | sign-off bench, commit 4b05f28 |
 | LANES | 4 to 8, nearest 50,000 cells | 4 (synthesis: 88,689 cells at 4, 99,714 at 8) | first synthesis, commit aee303b |
 | Cells | about 50,000 (ceiling 100,000) | 90,217 synthesized, 93,649 placed | placement run, commit dfe96ce |
@@ -30,8 +32,8 @@ GDS. The full sign-off run on that layout has not finished, so no sign-off figur
 | Bank registers | at planned sites | 5,120 of 5,120 after placement | placement run, commit dfe96ce |
 | Clock insertion, skew | 350 ps (420 ps cfg_clk), 80 ps | routed: clk 396.8 ps, skew 90.8 ps; cfg_clk 331.5 ps (flow's extraction, not sign-off) | runs/route_first_pass.rst, commit d56505f |
 | SLVT share | at most 35% | open | |
-| Static IR drop | 3% per rail | open | |
-| Hold at FF | met | routed -10.2 ps on clk paths (flow's two-corner session); sign-off not run | runs/route_first_pass.rst, commit d56505f |
+| Static IR drop | 3% per rail | VDD 3.07% at an SRAM | runs/signoff_first_pass.rst, commit d56505f |
+| Hold at FF | met | sign-off -10.2 ps on 46 endpoints, feed-through output hold -9.7 ps | runs/signoff_first_pass.rst, commit d56505f |
 
 ## Test command
 
@@ -65,10 +67,12 @@ command `signoff`, which judges every result and is part of the project's requir
 
 ## Open items
 
-- The first routed pass (runs/route_first_pass.rst) left 12 detailed-routing violations, and no ECO stage exists
-  yet. The hand-off views were not written in that run, and `make signoff` has not yet run from a clean checkout.
-  Every sign-off check after placement (timing with its own extraction, gate-level simulation, equivalence,
-  structure, crossings, DRC, LVS, power and IR drop) is therefore unjudged, and `signoff/pending` is not written.
+- The first routed pass (runs/route_first_pass.rst) left 12 detailed-routing violations on the double-width clock
+  trunk; the rule has since been dropped (runs/route_trunk_rule.rst) but not rerun. No ECO stage exists yet, the
+  hand-off views were not written, and `make signoff` has not run from a clean checkout.
+- The first sign-off run was stopped before routing, DRC, clocks, SDC, constrained, exceptions, mutants and goals
+  reported. Slack, electrical (715 slew misses at SS) and IR drop (3.07%) fail, as `signoff/pending` lists.
+- The own checks on the final layout (scripts/own_checks.sh) have not been run on it.
 - Clock insertion at SS is 396.8 ps against 350 ps after routing, and register skew 90.8 ps against 80 ps. Balancing
   the gated groups again after setup repair is being tried (runs/cts_touch_up.rst).
 - The plane units' add path (`sum_slot` to `wr_back`) is 3.6 ps short after the clock tree and is the worst
