@@ -52,10 +52,13 @@ proc clock_group {pin} {
   }
 }
 
-# Measure the mean arrival below every tap and gate at the slow corner
+# Measure the mean arrival below every tap and gate of the core clock at the slow corner
+# The divided clock is left as built. With both corners in one session its latency reads 55 ps low, and balancing
+# to that figure put it 55 ps behind the core clock once timed one corner at a time.
 proc group_means {} {
   set groups {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ne "clk"} continue
     dict for {pin times} $pins {
       dict lappend groups [clock_group [sta::sta_to_db_pin $pin]] [dict get $times [lindex $::corners 0]]
     }

@@ -6,25 +6,25 @@ import klayout.lay as lay
 
 pnr = os.path.join(os.environ["BUILD"], "pnr")
 width = 800
-colours = {30: 0x60a060, 40: 0xc08030, 50: 0x8060b0, 60: 0xc04848, 70: 0x3080c0}
 
-# Draw the routing on M3 to M7 as outlines, one colour a layer
+# Draw the cell outlines and the M7 wiring, the later layer on top
+# The SRAMs have no layout in the kit, so they show as the blank blocks.
+layers = [(100, 0xc8d4e0), (70, 0xb03030)]
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.load_layout(os.path.join(pnr, "6_final.gds"), True)
-view.max_hier_levels = 1
-properties = view.begin_layers()
-while not properties.at_end():
-    layer = properties.current()
-    if layer.source_layer in colours and layer.source_datatype == 0:
-        layer.fill_color = colours[layer.source_layer]
-        layer.frame_color = colours[layer.source_layer]
-        layer.dither_pattern = 1
-    else:
-        layer.visible = False
-    properties.next()
+view.set_config("cell-box-visible", "false")
+view.load_layout(os.path.join(pnr, "6_final.gds"), False)
+view.max_hier_levels = 2
+view.clear_layers()
+for number, colour in layers:
+    layer = lay.LayerProperties()
+    layer.source = f"{number}/0@1"
+    layer.fill_color = colour
+    layer.frame_color = colour
+    layer.dither_pattern = 0
+    view.insert_layer(view.end_layers(), layer)
 
 # Fit the die to the picture's width
 box = view.active_cellview().cell.dbbox()
