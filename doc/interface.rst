@@ -266,12 +266,18 @@ An access to an offset that is not in the table reads 0, writes nothing, and is 
 AXI4-Lite handshakes
 ~~~~~~~~~~~~~~~~~~~~
 
-A write is accepted, with ``awready`` and ``wready`` high together for one cycle, when ``awvalid`` and ``wvalid`` are
-both high and no write response is waiting. ``bvalid`` is high from the edge that accepts the write until the edge at
-which ``bready`` is high. A read is accepted with ``arready`` when no read response is waiting, and ``rvalid`` is
-high from the accepting edge until the edge at which ``rready`` is high. ``awready`` and ``wready`` depend on both
-valid inputs in the same cycle, so this is a combinational path through the block (see the constraints). One write and one read can be outstanding. While ``bvalid`` is low ``bresp`` is 0, and
-while ``rvalid`` is low ``rdata`` and ``rresp`` are 0.
+The write address and write data channels are taken independently. ``awready`` is high when no write address is
+held, no write response is waiting and the config reset is released, and ``wready`` follows the same rule for write
+data. Both readies come from registers, so neither depends on an input in the same cycle. An address (data) is taken at
+a ``cfg_clk`` edge where ``awvalid`` and ``awready`` (``wvalid`` and ``wready``) are high, in either order or at the same
+edge, and the channel taken first is held, with its ready low, until the other arrives. The write takes effect at the
+edge that takes the second channel, and ``bvalid`` is high from that edge until the edge at which ``bready`` is high.
+Both write readies are low while ``bvalid`` is high. A master that offers address and data together therefore has both
+taken at one edge.
+
+A read is accepted with ``arready`` when no read response is waiting, and ``rvalid`` is high from the accepting edge
+until the edge at which ``rready`` is high. One write and one read can be outstanding. While ``bvalid`` is low
+``bresp`` is 0, and while ``rvalid`` is low ``rdata`` and ``rresp`` are 0.
 
 Requests that meet
 ------------------
@@ -294,7 +300,10 @@ Requests that meet
    * - Retire read of a word whose last addition is still being written
      - The retire takes the forwarded sum, so the beat holds every addition to that word.
    * - ORIGIN write during a frame
-     - The frame keeps the origin latched at its first beat. The new value applies from the next frame.
+     - The frame keeps the origin latched at its first beat. The new value applies from the next frame whose first
+       beat is accepted after the write has taken effect, even when that beat follows the previous frame's last beat
+       in the next cycle and the previous frame is still being flushed. To give a frame a new origin, write it before
+       you offer the frame's first beat.
    * - Particle of a new frame during the flush
      - The port may accept it, and it waits until every plane of the flush has been read.
 
@@ -315,17 +324,26 @@ reset therefore takes effect one edge after the edge that first samples it low.
        every grid word as cleared, so stale SRAM contents never appear. ``cfg_clk`` stops while the registered reset
        is asserted, so the AXI4-Lite port takes no transfer, and it restarts with ``cfg_phase`` low in the first cycle.
        ``s_part_tready``, ``m_grid_tvalid`` and ``cfg_phase`` are low while the registered reset is asserted. The
-       ORIGIN registers keep their values.
+       ORIGIN registers keep their values. ``s_part_tready`` then stays low until the config registers are out of
+       reset, as given below.
    * - Config reset alone (``cfg_rst_n``)
      - Returns the ORIGIN registers to 0 and clears the AXI4-Lite handshake state, so a waiting response is lost.
        ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the registered reset is asserted.
-       The core carries on with the origin it latched at its frame start, and the counters keep counting.
+       A write address or data held without its partner is lost. The core carries on with the origin it latched at
+       its frame start, the counters keep counting and ``s_part_tready`` is not affected.
 
 At the edge where a reset is first sampled low, the logic behind a port is not yet in reset. A particle accepted at that
 edge is discarded by the core reset. A grid beat transferred at that edge has been delivered. An AXI4-Lite write
-accepted at that edge is undone by the config reset and gets no response. A port is ready again at most two cycles of its
-clock after the first edge that samples its reset high, and a transfer offered in the first cycle after the reset ends
-is then taken as usual.
+accepted at that edge is undone by the config reset and gets no response. The AXI4-Lite port is ready again at most two
+``cfg_clk`` cycles after the first edge that samples ``cfg_rst_n`` high, and a transfer offered in the first cycle after
+the reset ends is then taken as usual.
+
+The particle port waits for the ORIGIN registers as well, because a particle latches the origin when it opens a frame
+and the config reset can act only while ``cfg_clk`` runs. Let A be the first ``clk`` edge that samples ``rst_n`` high, so
+that ``cfg_clk`` rises at A+2, A+4 and so on. ``s_part_tready`` is low up to and including edge A+5. It rises after the
+first ``clk`` edge from A+5 on at which ``cfg_rst_n`` was high at the latest ``cfg_clk`` edge before it. After a core
+reset alone that is edge A+5, and a particle offered in the first cycle after the reset is taken at edge A+6. A later
+config reset alone does not lower ``s_part_tready`` again.
 
 Power-up
 ~~~~~~~~
@@ -333,4 +351,5 @@ Power-up
 ``cfg_rst_n`` is sampled only while ``cfg_clk`` runs, and ``cfg_clk`` is stopped during the core reset. At power-up
 you must therefore hold ``cfg_rst_n`` low until at least two ``cfg_clk`` rising edges after ``rst_n`` is sampled high
 (that is, while ``cfg_phase`` has been high in two cycles). Releasing both resets together leaves the config registers
-and the AXI4-Lite responses unknown.
+and the AXI4-Lite responses unknown. The particle port stays closed until the config reset is released (see above), so
+no particle can open a frame with an origin that the config reset has not cleared.

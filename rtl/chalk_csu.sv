@@ -44,6 +44,7 @@ module chalk_csu
   logic config_rst_n;
 
   // Particle path
+  logic        config_ready;
   logic [16:0] origin_x;
   logic [16:0] origin_y;
   logic [19:0] origin_z;
@@ -144,6 +145,7 @@ module chalk_csu
     .origin_x(origin_x),
     .origin_y(origin_y),
     .origin_z(origin_z),
+    .config_ready(config_ready),
     .part_valid(part_valid),
     .part_ready(part_ready),
     .part_ix(part_ix),
@@ -374,6 +376,7 @@ module chalk_csu
     .rst_n(core_rst_n),
     .cfg_clk(cfg_clk),
     .cfg_rst_n(config_rst_n),
+    .cfg_edge(cfg_phase),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
     .s_axil_awaddr(s_axil_awaddr),
@@ -395,6 +398,7 @@ module chalk_csu
     .origin_y(origin_y),
     .origin_z(origin_z),
     .drop_pulse(drop_pulse),
+    .config_ready(config_ready),
     .hold(hold),
     .frame_open(frame_open),
     .flushing(flushing),

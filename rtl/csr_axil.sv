@@ -7,6 +7,7 @@ module csr_axil
   input  logic        rst_n,
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        cfg_edge,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
   input  logic [7:0]  s_axil_awaddr,
@@ -28,6 +29,7 @@ module csr_axil
   output logic [16:0] origin_y,
   output logic [19:0] origin_z,
   output logic        drop_pulse,
+  output logic        config_ready,
   input  logic        hold,
   input  logic        frame_open,
   input  logic        flushing,
@@ -51,7 +53,17 @@ module csr_axil
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  logic        write_accept;
+  logic        address_take;
+  logic        data_take;
+  logic        address_held;
+  logic        data_held;
+  logic        write_fire;
+  logic [7:0]  held_address;
+  logic [31:0] held_data;
+  logic [3:0]  held_strobe;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
   logic        read_accept;
   logic        write_mapped;
   logic        read_mapped;
@@ -68,6 +80,7 @@ module csr_axil
   logic [31:0] read_value;
   logic        drop_request;
   logic        drop_request_seen;
+  logic [1:0]  config_edges;
 
   logic [31:0] particle_count;
   logic [31:0] out_of_order_count;
@@ -101,30 +114,56 @@ module csr_axil
     endcase
   endfunction
 
-  // Accept a write with both channels at once
-  // Ready is a function of both valids because the address and data must be
-  // taken in the same cycle. The registered reset keeps every ready low.
-  assign write_accept = s_axil_awvalid & s_axil_wvalid & ~write_pending & cfg_rst_n;
-  assign s_axil_awready = write_accept;
-  assign s_axil_wready = write_accept;
-  assign write_mapped = is_mapped(s_axil_awaddr);
+  // Take address and data on their own channels
+  // Each ready comes from registers only, so no input reaches an output in
+  // the same cycle. A channel taken first is held until its partner arrives.
+  assign s_axil_awready = ~address_held & ~write_pending & cfg_rst_n;
+  assign s_axil_wready = ~data_held & ~write_pending & cfg_rst_n;
+  assign address_take = s_axil_awvalid & s_axil_awready;
+  assign data_take = s_axil_wvalid & s_axil_wready;
+  assign write_fire = (address_held | address_take) & (data_held | data_take);
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
+    end else begin
+      address_held <= (address_held | address_take) & ~write_fire;
+      data_held <= (data_held | data_take) & ~write_fire;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (address_take) begin
+      held_address <= s_axil_awaddr;
+    end
+    if (data_take) begin
+      held_data <= s_axil_wdata;
+      held_strobe <= s_axil_wstrb;
+    end
+  end
+
+  assign write_address = address_held ? held_address : s_axil_awaddr;
+  assign write_data = data_held ? held_data : s_axil_wdata;
+  assign write_strobe = data_held ? held_strobe : s_axil_wstrb;
+  assign write_mapped = is_mapped(write_address);
 
   always_comb begin
-    case (s_axil_awaddr)
+    case (write_address)
       ADDR_ORIGIN_X: write_old = 20'(origin_x_reg);
       ADDR_ORIGIN_Y: write_old = 20'(origin_y_reg);
       default: write_old = origin_z_reg;
     endcase
   end
 
-  assign write_merged = 20'(merge_bytes(32'(write_old), s_axil_wdata, s_axil_wstrb));
+  assign write_merged = 20'(merge_bytes(32'(write_old), write_data, write_strobe));
 
   // Write response
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       write_pending <= 1'b0;
       write_response <= RESP_OKAY;
-    end else if (write_accept) begin
+    end else if (write_fire) begin
       write_pending <= 1'b1;
       write_response <= write_mapped ? RESP_OKAY : RESP_SLVERR;
     end else if (s_axil_bready) begin
@@ -142,8 +181,8 @@ module csr_axil
       origin_x_reg <= '0;
       origin_y_reg <= '0;
       origin_z_reg <= '0;
-    end else if (write_accept) begin
-      case (s_axil_awaddr)
+    end else if (write_fire) begin
+      case (write_address)
         ADDR_ORIGIN_X: origin_x_reg <= write_merged[16:0];
         ADDR_ORIGIN_Y: origin_y_reg <= write_merged[16:0];
         ADDR_ORIGIN_Z: origin_z_reg <= write_merged[19:0];
@@ -162,7 +201,7 @@ module csr_axil
     if (!cfg_rst_n) begin
       drop_request <= 1'b0;
     end else begin
-      drop_request <= write_accept & (s_axil_awaddr == ADDR_CONTROL) & s_axil_wstrb[0] & s_axil_wdata[0];
+      drop_request <= write_fire & (write_address == ADDR_CONTROL) & write_strobe[0] & write_data[0];
     end
   end
 
@@ -177,6 +216,26 @@ module csr_axil
     end else begin
       drop_request_seen <= drop_request;
       drop_pulse <= drop_request & cfg_rst_n & ~drop_request_seen;
+    end
+  end
+
+  // Open the particle port once the config registers are known
+  // After a core reset the origin may still be waiting for its own reset,
+  // since cfg_clk is stopped while the core is held. The port stays closed
+  // for two cfg_clk edges and then until the registered config reset is
+  // released. The flag holds through later config resets, which leave the
+  // origin of a running frame alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_edges <= 2'd0;
+      config_ready <= 1'b0;
+    end else begin
+      if (cfg_edge && config_edges != 2'd2) begin
+        config_edges <= config_edges + 2'd1;
+      end
+      if (config_edges == 2'd2 && cfg_rst_n) begin
+        config_ready <= 1'b1;
+      end
     end
   end
 

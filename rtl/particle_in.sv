@@ -10,6 +10,7 @@ module particle_in (
   input  logic [16:0]  origin_x,
   input  logic [16:0]  origin_y,
   input  logic [19:0]  origin_z,
+  input  logic         config_ready,
   output logic         part_valid,
   input  logic         part_ready,
   output logic [4:0]   part_ix,
@@ -52,8 +53,8 @@ module particle_in (
   logic [16:0] local_y;
   logic [19:0] local_z;
 
-  // Hold tready low through the registered reset
-  assign s_part_tready = ready_reg & rst_n;
+  // Hold tready low through the registered reset and until the origin is known
+  assign s_part_tready = ready_reg & rst_n & config_ready;
   assign accept = s_part_tvalid & s_part_tready;
 
   // Unpack the beat

@@ -88,6 +88,8 @@ module plane_unit
   logic [7:0]  data_take [2];
   logic [15:0] data_pick [2];
   logic        data_slot;
+  logic        data_sum;
+  logic [31:0] data_select [2];
   logic [7:0]  data_plane;
   logic        data_last;
   logic        data_frame_last;
@@ -96,10 +98,9 @@ module plane_unit
   logic [1:0]  sum_rmw;
   logic [5:0]  sum_address [2];
   logic        sum_retire;
-  logic [7:0]  sum_take [2];
-  logic [15:0] sum_pick [2];
-  logic        sum_slot;
+  logic [31:0] sum_select [2];
   logic [95:0] sum_product;
+  logic        sum_clock;
   logic [7:0]  sum_plane;
   logic        sum_last;
   logic        sum_frame_last;
@@ -286,7 +287,6 @@ module plane_unit
     data_plane <= read_plane;
     data_last <= read_last;
     data_frame_last <= read_frame_last;
-    sum_slot <= data_slot;
     sum_plane <= data_plane;
     sum_last <= data_last;
     sum_frame_last <= data_frame_last;
@@ -297,8 +297,7 @@ module plane_unit
       data_take[bank] <= read_take[bank];
       data_pick[bank] <= read_pick[bank];
       sum_address[bank] <= data_address[bank];
-      sum_take[bank] <= data_take[bank];
-      sum_pick[bank] <= data_pick[bank];
+      sum_select[bank] <= data_select[bank];
     end
   end
 
@@ -349,16 +348,44 @@ module plane_unit
     return {low[16] ? high_carry : high_plain, low[15:0]};
   endfunction
 
-  // Add the products to the staged words
-  assign sum_product = sum_slot ? product_second : product_first;
+  // Select the products one cycle ahead of the sum
+  // The slot choice and the point-to-lane decode are registered with the
+  // products, so the add path starts from a one-hot select and a stable
+  // product register.
+  assign data_sum = |data_rmw;
 
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int point = 0; point < 8; point++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          data_select[bank][4*point + lane] = data_take[bank][point] && data_pick[bank][2*point +: 2] == 2'(lane);
+        end
+      end
+    end
+  end
+
+  clock_gate u_sum_product_gate (
+    .clk         (clk),
+    .enable      (data_sum),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    sum_product <= data_slot ? product_second : product_first;
+  end
+
+  // Add the products to the staged words
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int point = 0; point < 8; point++) begin
         logic [23:0] product;
         logic [31:0] addend;
-        product = sum_product[24*sum_pick[bank][2*point +: 2] +: 24];
-        addend = sum_take[bank][point] ? {{8{product[23]}}, product} : 32'd0;
+        product = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          product = product | (sum_product[24*lane +: 24] & {24{sum_select[bank][4*point + lane]}});
+        end
+        addend = {{8{product[23]}}, product};
         wr_back_d[bank][32*point +: 32] = add_point(rd_stage[bank][32*point +: 32], addend);
       end
     end
