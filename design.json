@@ -27,14 +27,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=exact16",
       "+test=wrap",
-      "+test=advance",
-      "+test=backpressure",
+      "+test=advance,sparse",
+      "+test=backpressure,advance_stall",
       "+test=out_of_order",
-      "+test=flush",
-      "+test=core_reset",
-      "+test=config_reset",
-      "+test=power_up",
+      "+test=flush,origin_switch",
+      "+test=core_reset,config_reset",
+      "+test=reset_ready,power_up",
       "+test=registers",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2"

@@ -22,60 +22,60 @@ testbench run, protocol model or flow run that covers it. No requirement was eas
      - Per-word cleared flags instead of zero writes. The retire only reads, in the read phase of both banks, with
        forwarding. The spare buffer is free once its last retire command has been issued, and the new top plane's
        first row follows that command in the same pipeline.
-     - Testbench run ``test=workload`` (cycles per particle goal), model ``rmw_pipeline.m``
+     - Testbench test ``workload`` (cycles per particle goal), model ``rmw_pipeline.m``
    * - R2
      - Mapping units by plane mod 5 fails at the z wrap. A first particle at z = 0.25 opens planes 255, 0, 1 and 2,
        and planes 255 and 0 both map to unit 0.
      - serious
      - A rotation pointer assigns units. Order is judged by the offset from the window base modulo 256. Plane numbers
        never select a unit.
-     - Testbench run ``test=wrap``, model ``window_rotation.m``
+     - Testbench test ``wrap``, model ``window_rotation.m``
    * - R3
      - Issuing rows in dz order changes a unit's port phase at a one-plane advance. Particles at z = 10.3 and z = 11.2
        make unit 1 read and write its single-port bank in the same cycle.
      - serious
      - A row's issue cycle follows its plane number (parity at 8 lanes, modulo 4 at 4 lanes).
-     - Model ``rmw_pipeline.m``, testbench run ``test=advance``
+     - Model ``rmw_pipeline.m``, testbench test ``advance``
    * - R4
      - A retire started at the advance races the last particle's rows, which reach the unit about 10 cycles after issue.
        Words 0, 1, 4 and 5 of the retiring plane leave without that particle's charge.
      - serious
      - The first retire command is issued after the plane's last row and travels in the same pipeline, so it is the
        advance marker.
-     - Model ``window_rotation.m``, testbench run ``test=advance`` (particle at y = 31.5 before an advance)
+     - Model ``window_rotation.m``, testbench test ``advance`` (particle at y = 31.5 before an advance)
    * - R5
      - ``cfg_rst_n`` is lost while ``rst_n`` is low because ``cfg_clk`` is stopped. Released together at power-up,
        the config registers and responses stay unknown.
      - serious
      - Interface rule: ``cfg_rst_n`` stays low until two ``cfg_clk`` edges after ``rst_n`` rises.
-     - Four-state simulation, testbench run ``test=power_up``
+     - Four-state simulation, testbench test ``power_up``
    * - R6
      - Counters on ``cfg_clk`` are not cleared by a core reset and see only every other core event.
      - serious
      - Counters live in the core domain and are read over the timed ``clk`` to ``cfg_clk`` path.
-     - Testbench run ``test=core_reset`` (counters read right after the reset)
+     - Testbench test ``core_reset`` (counters read right after the reset)
    * - R7
      - A chained retire gather gives units different latencies, so a retire from unit u followed by one from unit u+1
        collides, and unit 4 followed by unit 0 leaves a hole.
      - lesser
      - Every unit reaches one gather register through the same depth.
-     - Testbench runs ``test=flush`` and ``test=advance``
+     - Testbench tests ``flush`` and ``advance``
    * - R8
      - A throughput figure taken over several frames counts each flush of 512 cycles or more.
      - lesser
      - The figure is taken within one long frame, first to last accepted particle.
-     - Testbench run ``test=workload``
+     - Testbench test ``workload``
    * - R9
      - A dropped out-of-order beat with ``tlast`` would lose the frame end, and a drop bit lasting two core cycles
        could drop a second beat.
      - lesser
      - A dropped beat still ends its frame. The drop is a single-cycle pulse in the core domain.
-     - Testbench run ``test=out_of_order``
+     - Testbench test ``out_of_order``
    * - R10
      - With registered resets, a ready port can complete a transfer at the edge that first samples the reset.
      - lesser
      - The interface document states the outcome at each port.
-     - Testbench runs ``test=core_reset`` and ``test=config_reset``
+     - Testbench tests ``core_reset`` and ``config_reset``
    * - R11
      - The SRAM inputs' 50 ps hold at FF is not covered by the 40 ps of useful skew planned at SS (about 24 ps at FF).
      - lesser
@@ -105,4 +105,56 @@ Findings in later work
      - serious
      - Units deliver whole word pairs, and the FIFO takes a pair per cycle, so a retire can follow the previous one's
        last read on the next cycle.
-     - Testbench run ``test=workload``
+     - Testbench test ``workload``
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements, with nothing run, raised the cases below. Each was then given a
+directed testbench run on the design as it stood. The first three hold against the plan's wording but not against the
+design, which had settled those points in its own way, and the runs pass unchanged. The fifth failed and was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - If the spare buffer is judged free when the advancing particle is issued, a stall of ``m_grid_tready`` right
+       after the issue stops the retire's reads while the new plane's rows arrive, and rows near y = 31 add to words
+       that still hold the old plane.
+     - serious
+     - Already handled. A unit takes a new plane only after every read of its retire has been issued, and a retire
+       read is issued only with a free pair slot in the output FIFO, so the reads always precede the new rows.
+     - Testbench test ``advance_stall``
+   * - S2
+     - If each unit streams its retire beats on its own parity, consecutive retires at exactly 16 particles per plane
+       put two beats in one gather slot, or need 258 cycles per two planes (8.06 cycles per particle at 8 lanes).
+     - serious
+     - Already handled (see D1). One read command per cycle over all units, each giving a word pair, so retires
+       follow each other on the next cycle.
+     - Testbench test ``exact16`` at 4 and 8 lanes
+   * - S3
+     - If a retire starts on the advancing particle's first row, a particle that skips a plane waits for a retire that
+       only its own rows can start, and the flush retires have no later particle.
+     - serious
+     - Already handled. The sequencer issues every retire itself, one window step at a time, flush steps included.
+     - Testbench test ``sparse``
+   * - S4
+     - If the origin is latched at frame start after the flush, the first beat of a back-to-back frame has already
+       been offset with the previous frame's origin.
+     - serious
+     - Already handled. The origin is latched at the edge that accepts the frame's first beat, with one copy for
+       each of the two frames that the input buffer can hold. The interface document states the rule.
+     - Testbench test ``origin_switch``
+   * - S5
+     - After power-up the core accepts a particle before the config reset has cleared the origin, since ``cfg_clk``
+       is stopped during the core reset, and the particle's frame uses an unknown origin.
+     - serious
+     - Fixed. ``s_part_tready`` stays low after a core reset until two ``cfg_clk`` edges have passed and the
+       registered config reset is released.
+     - Testbench test ``reset_ready``, four-state simulation

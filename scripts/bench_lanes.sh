@@ -35,8 +35,9 @@ verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style 
   exit 1
 }
 runs=(
-  "+test=workload" "+test=wrap" "+test=advance" "+test=backpressure" "+test=out_of_order" "+test=flush"
-  "+test=core_reset" "+test=config_reset" "+test=power_up" "+test=registers" "+test=mixed +seed=1" "+test=mixed +seed=2"
+  "+test=workload" "+test=exact16" "+test=wrap" "+test=advance,sparse" "+test=backpressure,advance_stall"
+  "+test=out_of_order" "+test=flush,origin_switch" "+test=core_reset,config_reset" "+test=reset_ready,power_up"
+  "+test=registers" "+test=mixed +seed=1" "+test=mixed +seed=2"
 )
 failed=0
 for run in "${runs[@]}"; do

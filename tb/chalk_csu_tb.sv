@@ -26,6 +26,10 @@ module chalk_csu_tb;
   localparam int WORD_LIMIT = 65536;
   localparam int COUNT_LIMIT = 64;
 
+  // waits, in cycles
+  localparam int PARTICLE_WAIT_LIMIT = 40000;
+  localparam int CHANNEL_WAIT_LIMIT = 2000;
+
   // particle flags above tdata
   localparam int FLAG_LAST = 128;
   localparam int FLAG_OUT_OF_ORDER = 129;
@@ -34,6 +38,11 @@ module chalk_csu_tb;
   localparam int FLAG_FLUSH_PROBE = 132;
   localparam int FLAG_CONFIG_RESET = 133;
   localparam int FLAG_BUSY_DROP = 134;
+  localparam int FLAG_ADVANCE = 135;
+  localparam int FLAG_BACK_TO_BACK = 136;
+  localparam int FLAG_WRITE_AT_ONCE = 137;
+  localparam int FLAG_SAME_EDGE_WRITE = 138;
+  localparam int FLAG_TIGHT_ORIGIN = 139;
 
   // segment fields in the counts file
   localparam int SEGMENT_PARTICLE_FIRST = 0;
@@ -55,6 +64,17 @@ module chalk_csu_tb;
   localparam int READY_PATTERN = 2;
   localparam int READY_LOW = 3;
   localparam int READY_MANUAL = 4;
+  localparam int READY_STALL = 5;
+
+  // write channel orders
+  localparam int WRITE_TOGETHER = 0;
+  localparam int WRITE_ADDRESS_FIRST = 1;
+  localparam int WRITE_DATA_FIRST = 2;
+  localparam int WRITE_RANDOM = 3;
+
+  // review stall pattern
+  localparam int STALL_LIMIT = 64;
+  localparam int PLANE_SEEN_LIMIT = 512;
 
   // read checks
   localparam int CHECK_EXACT = 0;
@@ -140,7 +160,7 @@ module chalk_csu_tb;
   );
 
   // case data
-  logic [135:0] particle_data [PARTICLE_LIMIT];
+  logic [139:0] particle_data [PARTICLE_LIMIT];
   logic [53:0] frame_origin [FRAME_LIMIT];
   logic [8:0] plane_data [PLANE_LIMIT];
   logic [279:0] word_data [WORD_LIMIT];
@@ -148,11 +168,14 @@ module chalk_csu_tb;
   int segment_total;
 
   // run settings
+  string test_list;
+  string test_names [$];
   string test_name;
   string case_name;
   int seed;
   real period_ns;
   int cycle_limit;
+  int test_start_cycle;
   bit started;
   int failures;
   event observed;
@@ -161,7 +184,7 @@ module chalk_csu_tb;
   logic next_rst_n;
   logic next_cfg_rst_n;
   logic next_part_valid;
-  logic [135:0] next_part;
+  logic [139:0] next_part;
   logic next_awvalid;
   logic [7:0] next_awaddr;
   logic next_wvalid;
@@ -176,7 +199,8 @@ module chalk_csu_tb;
   int ready_percent;
   int gap_percent;
   int response_delay_max;
-  logic [135:0] applied_part;
+  logic [139:0] applied_part;
+  int write_order;
 
   // clock and reset models
   int cycle;
@@ -185,12 +209,16 @@ module chalk_csu_tb;
   int core_since_release;
   bit core_judged;
   bit phase_model;
-  bit offered_first;
   bit cfg_reset_q;
   int cfg_low_edges;
   int cfg_since_release;
   int cfg_edges_since_core_release;
   bit axil_judged;
+  bit part_gate;
+  bit part_gate_fresh;
+  int part_gate_cycle;
+  int core_release_cycle;
+  int accepted_in_config_reset;
 
   // grid stream checker
   int grid_segment;
@@ -205,14 +233,19 @@ module chalk_csu_tb;
   int stall_left;
   int planes_done;
   int frames_done;
+  int plane_seen_cycle [PLANE_SEEN_LIMIT];
 
   // particle port
   bit part_accept_now;
+  int part_accept_cycle;
+  int first_accept_cycle;
   int inorder_accepted;
   int dropped_accepted;
   bit driver_abort;
   bit measure;
   int measure_count;
+  int measure_skip;
+  int measure_gap_max;
   int measure_first;
   int measure_last;
   realtime measure_first_time;
@@ -231,8 +264,15 @@ module chalk_csu_tb;
   bit write_hold;
   int write_status;
   bit write_pending;
-  bit write_fresh;
-  bit write_shown;
+  bit address_held;
+  bit data_held;
+  logic [7:0] held_address;
+  logic [31:0] held_data;
+  logic [3:0] held_strobe;
+  bit address_taken;
+  bit data_taken;
+  int address_taken_cycle;
+  int data_taken_cycle;
   logic [1:0] write_response_expected;
   logic [1:0] write_response_seen;
   int write_accept_cycle;
@@ -258,7 +298,17 @@ module chalk_csu_tb;
   bit drop_busy;
   bit config_reset_busy;
   bit poll_stop;
+  bit poll_running;
   bit flush_probe_done;
+  bit origin_writer_busy;
+
+  // grid stalls after window advances
+  int advance_count;
+  int advance_accept_cycle [STALL_LIMIT];
+  int advance_delay;
+  int stall_start [STALL_LIMIT];
+  int stall_length [STALL_LIMIT];
+  int stall_total;
 
   // report a failure
   function automatic void fail(string message);
@@ -352,6 +402,12 @@ module chalk_csu_tb;
       READY_RANDOM: m_grid_tready = 1'($urandom_range(99) < ready_percent);
       READY_PATTERN: m_grid_tready = grid_ready_pattern();
       READY_LOW: m_grid_tready = 1'b0;
+      READY_STALL: begin
+        m_grid_tready = stall_left == 0;
+        if (stall_left > 0) begin
+          stall_left--;
+        end
+      end
       default: m_grid_tready = next_grid_ready;
     endcase
 
@@ -405,6 +461,11 @@ module chalk_csu_tb;
       return;
     end
 
+    // note when a plane's first beat shows
+    if (grid_beat == 0 && grid_plane < PLANE_SEEN_LIMIT && plane_seen_cycle[grid_plane] < 0) begin
+      plane_seen_cycle[grid_plane] = cycle;
+    end
+
     // expected beat
     key = {grid_plane[16:0], grid_beat[6:0]};
     hit = grid_word < grid_word_end && word_data[grid_word][279:256] == key;
@@ -438,26 +499,49 @@ module chalk_csu_tb;
   function automatic void check_particle_port();
     part_accept_now = s_part_tvalid && s_part_tready === 1'b1;
 
-    // a particle offered in the first cycle after a core reset is taken within two cycles
-    if (core_since_release == 1) begin
-      offered_first = s_part_tvalid && !s_part_tready;
-    end
-    if (core_since_release == 2 && offered_first && s_part_tready !== 1'b1) begin
-      fail("particle offered in the first cycle after the core reset not taken within two cycles");
+    // tready waits for the config registers after every core reset
+    if (reset_q) begin
+      if (!part_gate && s_part_tready !== 1'b0) begin
+        fail($sformatf("s_part_tready %b before edge A+%0d of a core reset, config registers still in reset",
+                       s_part_tready, core_since_release));
+      end
+      if (part_gate_fresh && s_part_tready !== 1'b1) begin
+        fail($sformatf("s_part_tready %b before edge A+%0d of a core reset, the first cycle it must be high",
+                       s_part_tready, core_since_release));
+      end
     end
     if (!part_accept_now) begin
       return;
     end
 
+    part_accept_cycle = cycle;
+    if (first_accept_cycle < 0) begin
+      first_accept_cycle = cycle;
+    end
+    if (!cfg_reset_q) begin
+      accepted_in_config_reset++;
+    end
+    if (applied_part[FLAG_ADVANCE] && advance_count < STALL_LIMIT) begin
+      advance_accept_cycle[advance_count] = cycle;
+      advance_count++;
+    end
     if (applied_part[FLAG_OUT_OF_ORDER]) begin
       dropped_accepted++;
     end else begin
       inorder_accepted++;
     end
+
+    // rate, optionally leaving out the particles that fill the input buffer
     if (measure) begin
+      if (measure_skip > 0) begin
+        measure_skip--;
+        return;
+      end
       if (measure_count == 0) begin
         measure_first = cycle;
         measure_first_time = $realtime;
+      end else if (cycle - measure_last > measure_gap_max) begin
+        measure_gap_max = cycle - measure_last;
       end
       measure_last = cycle;
       measure_last_time = $realtime;
@@ -546,9 +630,10 @@ module chalk_csu_tb;
     bit grace;
     bit expected;
     bit accepted;
+    bit address_ready;
+    bit data_ready;
     bit next_write_pending;
     bit next_read_pending;
-    bit next_write_fresh;
     bit next_read_fresh;
 
     // the handshake state is still live in the first cfg_clk cycle of a config reset
@@ -558,21 +643,23 @@ module chalk_csu_tb;
       fail("AXI4-Lite ready high while the config reset is asserted");
     end
 
-    // write response
+    // write readies follow the held channels and the response alone
+    address_ready = cfg_reset_q && !address_held && !write_pending;
+    data_ready = cfg_reset_q && !data_held && !write_pending;
+    if (s_axil_awready !== address_ready || s_axil_wready !== data_ready) begin
+      fail($sformatf("awready %b wready %b, expected %b %b (awvalid %b wvalid %b, held %0d %0d, response %0d)",
+                     s_axil_awready, s_axil_wready, address_ready, data_ready, s_axil_awvalid, s_axil_wvalid,
+                     address_held, data_held, write_pending));
+    end
+
+    // write response, high from the write's edge to the edge that takes it
     if (!window) begin
-      if (!write_pending && s_axil_bvalid) begin
-        fail("bvalid high with no write outstanding");
-      end
-      if (write_pending && !write_fresh && !s_axil_bvalid) begin
-        fail("bvalid low one cfg_clk edge after the write was accepted");
-      end
-      if (write_pending && write_shown && !s_axil_bvalid) begin
-        fail("bvalid fell before bready");
+      if (s_axil_bvalid !== write_pending) begin
+        fail($sformatf("bvalid %b, expected %0d", s_axil_bvalid, write_pending));
       end
       if (write_pending && s_axil_bvalid && s_axil_bresp !== write_response_expected) begin
         fail($sformatf("bresp %0d, expected %0d", s_axil_bresp, write_response_expected));
       end
-      write_shown = write_pending && s_axil_bvalid;
     end
     if (!s_axil_bvalid && s_axil_bresp !== 2'd0) begin
       fail($sformatf("bresp %0d while bvalid is low", s_axil_bresp));
@@ -607,7 +694,6 @@ module chalk_csu_tb;
     grace = cfg_since_release == 1;
     next_write_pending = write_pending;
     next_read_pending = read_pending;
-    next_write_fresh = 1'b0;
     next_read_fresh = 1'b0;
 
     if (!window && write_pending && s_axil_bvalid && s_axil_bready) begin
@@ -648,41 +734,46 @@ module chalk_csu_tb;
       end
     end
 
-    if (s_axil_awvalid && s_axil_wvalid) begin
-      expected = cfg_reset_q && !write_pending;
-      accepted = s_axil_awready && s_axil_wready;
-      if (s_axil_awready !== s_axil_wready) begin
-        fail("awready and wready differ");
-      end
-      if ((!grace && accepted != expected) || (accepted && !expected)) begin
-        fail($sformatf("write accept %0d, expected %0d", accepted, expected));
-      end
-      if (accepted) begin
-        write_accept_cycle = cycle;
-        if (reset_now) begin
-          write_status = TRANSACTION_LOST;
-        end else begin
-          apply_write(s_axil_awaddr, s_axil_wdata, s_axil_wstrb);
-          write_response_expected = mapped(s_axil_awaddr) ? OKAY : SLVERR;
-          next_write_pending = 1'b1;
-          next_write_fresh = 1'b1;
-          write_shown = 1'b0;
-          write_status = TRANSACTION_ACCEPTED;
-        end
+    // take address and data on their own, and write once both are in
+    if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+      address_held = 1'b1;
+      held_address = s_axil_awaddr;
+      address_taken = 1'b1;
+      address_taken_cycle = cycle;
+    end
+    if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+      data_held = 1'b1;
+      held_data = s_axil_wdata;
+      held_strobe = s_axil_wstrb;
+      data_taken = 1'b1;
+      data_taken_cycle = cycle;
+    end
+    if (address_held && data_held) begin
+      address_held = 1'b0;
+      data_held = 1'b0;
+      write_accept_cycle = cycle;
+      if (reset_now) begin
+        write_status = TRANSACTION_LOST;
+      end else begin
+        apply_write(held_address, held_data, held_strobe);
+        write_response_expected = mapped(held_address) ? OKAY : SLVERR;
+        next_write_pending = 1'b1;
+        write_status = TRANSACTION_ACCEPTED;
       end
     end
 
-    // a config reset loses every outstanding response
+    // a config reset loses a half write and every outstanding response
     if (reset_now) begin
-      if (next_write_pending) begin
+      if (next_write_pending || address_held || data_held) begin
         write_status = TRANSACTION_LOST;
       end
       if (next_read_pending) begin
         read_status = TRANSACTION_LOST;
       end
+      address_held = 1'b0;
+      data_held = 1'b0;
       next_write_pending = 1'b0;
       next_read_pending = 1'b0;
-      write_shown = 1'b0;
       read_shown = 1'b0;
       origin_x_model = '0;
       origin_y_model = '0;
@@ -690,7 +781,6 @@ module chalk_csu_tb;
     end
     write_pending = next_write_pending;
     read_pending = next_read_pending;
-    write_fresh = next_write_fresh;
     read_fresh = next_read_fresh;
   endfunction
 
@@ -714,8 +804,8 @@ module chalk_csu_tb;
   function automatic void observe();
     bit cfg_edge;
     cycle++;
-    if (cycle > cycle_limit) begin
-      fail("watchdog");
+    if (cycle - test_start_cycle > cycle_limit) begin
+      fail($sformatf("watchdog, test %s ran %0d cycles", test_name, cycle - test_start_cycle));
       $finish;
     end
     cfg_edge = cfg_phase === 1'b1;
@@ -739,6 +829,19 @@ module chalk_csu_tb;
         check_grid();
       end
       check_particle_port();
+    end
+
+    // open the particle port at the first edge from A+5 on that finds the config reset released
+    part_gate_fresh = 1'b0;
+    if (!rst_n) begin
+      part_gate = 1'b0;
+    end else if (!part_gate && reset_q && core_since_release >= 5 && cfg_reset_q) begin
+      part_gate = 1'b1;
+      part_gate_fresh = 1'b1;
+      part_gate_cycle = cycle;
+    end
+    if (rst_n && !reset_q) begin
+      core_release_cycle = cycle;
     end
 
     // config reset model, on cfg_clk edges
@@ -782,32 +885,88 @@ module chalk_csu_tb;
     repeat (count) @(observed);
   endtask
 
+  // offer a write address until it is taken or the write is lost
+  task automatic offer_address(input logic [7:0] address);
+    int waited;
+    address_taken = 1'b0;
+    next_awvalid = 1'b1;
+    next_awaddr = address;
+    waited = 0;
+    while (!address_taken && write_status != TRANSACTION_LOST) begin
+      step();
+      waited++;
+      if (waited > CHANNEL_WAIT_LIMIT) begin
+        fail($sformatf("write address %02h never taken", address));
+        break;
+      end
+    end
+    next_awvalid = 1'b0;
+  endtask
+
+  task automatic offer_data(input logic [31:0] data, input logic [3:0] strobe);
+    int waited;
+    data_taken = 1'b0;
+    next_wvalid = 1'b1;
+    next_wdata = data;
+    next_wstrb = strobe;
+    waited = 0;
+    while (!data_taken && write_status != TRANSACTION_LOST) begin
+      step();
+      waited++;
+      if (waited > CHANNEL_WAIT_LIMIT) begin
+        fail($sformatf("write data %08h never taken", data));
+        break;
+      end
+    end
+    next_wvalid = 1'b0;
+  endtask
+
   task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                            output logic [1:0] response, output bit lost);
+                            output logic [1:0] response, output bit lost, input int order = WRITE_TOGETHER,
+                            input int spacing = 0);
     int waited;
     while (write_busy) begin
       step();
     end
     write_busy = 1'b1;
     write_status = TRANSACTION_IDLE;
-    next_awvalid = 1'b1;
-    next_awaddr = address;
-    next_wvalid = 1'b1;
-    next_wdata = data;
-    next_wstrb = strobe;
+    if (order == WRITE_RANDOM) begin
+      order = $urandom_range(2);
+      spacing = $urandom_range(3);
+    end
 
-    // address and data
+    // address and data, in the given order and spaced in cfg_clk cycles
+    case (order)
+      WRITE_ADDRESS_FIRST: begin
+        offer_address(address);
+        step(2 * spacing);
+        if (write_status != TRANSACTION_LOST) begin
+          offer_data(data, strobe);
+        end
+      end
+      WRITE_DATA_FIRST: begin
+        offer_data(data, strobe);
+        step(2 * spacing);
+        if (write_status != TRANSACTION_LOST) begin
+          offer_address(address);
+        end
+      end
+      default: begin
+        fork
+          offer_address(address);
+          offer_data(data, strobe);
+        join
+      end
+    endcase
     waited = 0;
     while (write_status == TRANSACTION_IDLE) begin
       step();
       waited++;
-      if (waited > 2000) begin
-        fail($sformatf("write to %02h never accepted", address));
+      if (waited > CHANNEL_WAIT_LIMIT) begin
+        fail($sformatf("write to %02h never performed", address));
         break;
       end
     end
-    next_awvalid = 1'b0;
-    next_wvalid = 1'b0;
 
     // response
     if (write_status == TRANSACTION_ACCEPTED) begin
@@ -820,7 +979,7 @@ module chalk_csu_tb;
       while (write_status == TRANSACTION_ACCEPTED) begin
         step();
         waited++;
-        if (waited > 2000) begin
+        if (waited > CHANNEL_WAIT_LIMIT) begin
           fail($sformatf("write to %02h never answered", address));
           break;
         end
@@ -880,7 +1039,7 @@ module chalk_csu_tb;
   task automatic write_register(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
     logic [1:0] response;
     bit lost;
-    axil_write(address, data, strobe, response, lost);
+    axil_write(address, data, strobe, response, lost, write_order);
     if (lost) begin
       fail($sformatf("write to %02h lost", address));
     end
@@ -1017,23 +1176,18 @@ module chalk_csu_tb;
     // assert the reset with a write at the same edge
     write_status = TRANSACTION_IDLE;
     next_cfg_rst_n = 1'b0;
-    next_awvalid = 1'b1;
-    next_awaddr = ORIGIN_X;
-    next_wvalid = 1'b1;
-    next_wdata = 32'h0001_ABCD;
-    next_wstrb = 4'hF;
-    while (write_status == TRANSACTION_IDLE) begin
-      step();
-    end
-    next_awvalid = 1'b0;
-    next_wvalid = 1'b0;
+    accepted_in_config_reset = 0;
+    fork
+      offer_address(ORIGIN_X);
+      offer_data(32'h0001_ABCD, 4'hF);
+    join
     if (write_status != TRANSACTION_LOST || read_status != TRANSACTION_LOST) begin
       fail("write or read response survived the config reset");
     end
     $display("config reset asserted at cycle %0d", cycle);
 
-    // release after three cfg_clk edges
-    while (cfg_low_edges < 3) begin
+    // release after twelve cfg_clk edges, long enough to see particles taken meanwhile
+    while (cfg_low_edges < 12) begin
       step();
     end
     next_cfg_rst_n = 1'b1;
@@ -1069,18 +1223,83 @@ module chalk_csu_tb;
     end
   endtask
 
+  // the one ORIGIN register in which two origins differ, for the single-write cases
+  task automatic single_origin_write(input logic [53:0] origin, output logic [7:0] address,
+                                     output logic [31:0] data);
+    int differ;
+    differ = 0;
+    address = ORIGIN_X;
+    data = {15'd0, origin[16:0]};
+    if (origin_z_model != origin[53:34]) begin
+      differ++;
+      address = ORIGIN_Z;
+      data = {12'd0, origin[53:34]};
+    end
+    if (origin_y_model != origin[33:17]) begin
+      differ++;
+      address = ORIGIN_Y;
+      data = {15'd0, origin[33:17]};
+    end
+    if (origin_x_model != origin[16:0]) begin
+      differ++;
+    end
+    if (differ != 1) begin
+      fail($sformatf("case error: %0d ORIGIN registers change where one is expected", differ));
+    end
+  endtask
+
+  // let the input buffer run empty and the register port settle
+  task automatic drain_port();
+    while (write_busy || origin_writer_busy) begin
+      step();
+    end
+    step(200);
+  endtask
+
+  task automatic origin_writer(input logic [53:0] origin);
+    origin_writer_busy = 1'b1;
+    set_origin(origin);
+    origin_writer_busy = 1'b0;
+    $display("next origin written behind a first beat at cycle %0d", cycle);
+  endtask
+
+  // write one ORIGIN register so that its edge falls a set number of clk edges before the beat is taken
+  task automatic timed_origin_write(input logic [53:0] origin, input int lead);
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    single_origin_write(origin, address, data);
+    while (!phase_model) begin
+      step();
+    end
+    fork
+      axil_write(address, data, 4'hF, response, lost);
+    join_none
+    if (lead > 0) begin
+      step(lead);
+    end
+  endtask
+
   // particle driver
-  task automatic play_segment(int segment);
+  task automatic play_segment(int segment, bit reset_origin = 1'b0);
     int first;
     int frame;
+    int waited;
+    int pair_cycle;
+    int write_lead;
     bit frame_start;
-    logic [135:0] particle;
+    bit pair_next;
+    logic [139:0] particle;
     first = segment_field(segment, SEGMENT_PARTICLE_FIRST);
     frame = segment_field(segment, SEGMENT_FRAME_FIRST);
     frame_start = 1'b1;
+    pair_next = 1'b0;
+    pair_cycle = 0;
     driver_abort = 1'b0;
     for (int i = first; i < first + segment_field(segment, SEGMENT_PARTICLE_COUNT); i++) begin
       particle = particle_data[i];
+      write_lead = -1;
 
       // software steps ahead of this particle
       if (particle[FLAG_STRAY_DROP]) begin
@@ -1093,15 +1312,29 @@ module chalk_csu_tb;
         join_none
       end
       if (frame_start) begin
-        while (config_reset_busy) begin
+        while (config_reset_busy || origin_writer_busy) begin
           step();
         end
-        set_origin(frame_origin[frame]);
+        if (particle[FLAG_TIGHT_ORIGIN]) begin
+          drain_port();
+          timed_origin_write(frame_origin[frame], 1);
+          write_lead = 1;
+        end else if (!reset_origin) begin
+          set_origin(frame_origin[frame]);
+        end
+        reset_origin = 1'b0;
       end
       if (particle[FLAG_ORIGIN_WRITE]) begin
         set_origin(frame_origin[frame + 1]);
       end
-      while ($urandom_range(99) < gap_percent) begin
+      if (particle[FLAG_BACK_TO_BACK] || particle[FLAG_SAME_EDGE_WRITE]) begin
+        drain_port();
+      end
+      if (particle[FLAG_SAME_EDGE_WRITE]) begin
+        timed_origin_write(frame_origin[frame + 1], 0);
+        write_lead = 0;
+      end
+      while (!pair_next && write_lead < 0 && $urandom_range(99) < gap_percent) begin
         step();
       end
       if (driver_abort) begin
@@ -1111,14 +1344,48 @@ module chalk_csu_tb;
       // offer the beat until it is taken
       next_part = particle;
       next_part_valid = 1'b1;
+      waited = 0;
       do begin
         step();
+        waited++;
+        if (waited > PARTICLE_WAIT_LIMIT) begin
+          fail($sformatf("particle %0d not taken in %0d cycles", i, PARTICLE_WAIT_LIMIT));
+          driver_abort = 1'b1;
+        end
       end while (!part_accept_now && !driver_abort);
       next_part_valid = 1'b0;
       if (driver_abort) begin
         break;
       end
 
+      // check the timing that the case asks for
+      if (pair_next) begin
+        if (part_accept_cycle != pair_cycle + 1) begin
+          fail($sformatf("back-to-back beats taken at cycles %0d and %0d", pair_cycle, part_accept_cycle));
+        end else begin
+          $display("last and first beat of two frames taken at cycles %0d and %0d", pair_cycle, part_accept_cycle);
+        end
+      end
+      pair_next = particle[FLAG_BACK_TO_BACK];
+      pair_cycle = part_accept_cycle;
+      if (write_lead >= 0) begin
+        while (write_status == TRANSACTION_IDLE) begin
+          step();
+        end
+        if (part_accept_cycle - write_accept_cycle != write_lead) begin
+          fail($sformatf("first beat taken at cycle %0d, ORIGIN write at %0d, not %0d apart", part_accept_cycle,
+                         write_accept_cycle, write_lead));
+        end else begin
+          $display("first beat taken at cycle %0d, %0d cycles after an ORIGIN write", part_accept_cycle, write_lead);
+        end
+      end
+
+      if (particle[FLAG_WRITE_AT_ONCE]) begin
+        origin_writer_busy = 1'b1;
+        fork
+          origin_writer(frame_origin[frame + 1]);
+        join_none
+      end
       if (particle[FLAG_BUSY_DROP]) begin
         fork
           busy_drop();
@@ -1139,12 +1406,14 @@ module chalk_csu_tb;
     logic [31:0] data;
     logic [7:0] choices [8];
     choices = '{STATUS, PARTICLES, OUT_OF_ORDER, PLANES, FRAMES, ORIGIN_X, ORIGIN_Z, CONFIG};
+    poll_running = 1'b1;
     while (!poll_stop) begin
       step($urandom_range(120, 10));
       if (!poll_stop) begin
         read_register(choices[$urandom_range(7)], data);
       end
     end
+    poll_running = 1'b0;
   endtask
 
   task automatic wait_for_grid(int limit);
@@ -1202,6 +1471,168 @@ module chalk_csu_tb;
     $display("FIGURE stream_from_ns %0.1f", measure_first_time);
     $display("FIGURE stream_to_ns %0.1f", measure_last_time);
     $display("workload: %0d particles over %0d cycles", measure_count, measure_last - measure_first);
+  endtask
+
+  // time exactly 16 particles a plane once the input buffer is full
+  task automatic run_exact16();
+    real ratio;
+    real bound;
+    measure = 1'b1;
+    measure_skip = 32;
+    play_segment(0);
+    measure = 1'b0;
+    wait_for_grid(20000);
+    if (measure_count < 2) begin
+      fail("exact16 timed fewer than two particles");
+      return;
+    end
+    ratio = real'(measure_last - measure_first) / real'(measure_count - 1);
+    bound = lanes >= 8 ? 8.0 : 64.0 / real'(lanes);
+    $display("FIGURE exact16_cycles_per_particle %0.4f", ratio);
+    $display("exact16: %0d particles over %0d cycles, longest gap %0d cycles, %0.1f cycles allowed at %0d lanes",
+             measure_count, measure_last - measure_first, measure_gap_max, bound, lanes);
+    if (ratio > bound) begin
+      fail($sformatf("exact16 takes %0.4f cycles per particle, more than %0.1f", ratio, bound));
+    end
+  endtask
+
+  // drop m_grid_tready for about 100 cycles close to every window advance
+  task automatic stall_agent(int first_plane, int advances);
+    int start;
+    int offset;
+    string placement;
+
+    // time the first retire with the stream running free
+    while (advance_count < 1 || plane_seen_cycle[first_plane] < 0) begin
+      step();
+      if (grid_plane >= grid_plane_end) begin
+        fail("no window advance seen");
+        return;
+      end
+    end
+    advance_delay = plane_seen_cycle[first_plane] - advance_accept_cycle[0];
+    $display("advance_stall: first retire shows %0d cycles after its advancing particle is taken", advance_delay);
+
+    // stall on every other advance, from 26 cycles before to 16 after the expected first beat of its retire
+    // A stall delays the next advance, so the free advance in between puts the timing back in step.
+    for (int i = 1; i < advances && i < STALL_LIMIT; i += 2) begin
+      while (advance_count <= i) begin
+        step();
+        if (grid_plane >= grid_plane_end) begin
+          fail($sformatf("advance %0d of %0d never seen", i, advances));
+          return;
+        end
+      end
+      offset = -26 + 3 * ((i / 2) % 15);
+      start = advance_accept_cycle[i] + advance_delay + offset;
+      while (cycle < start) begin
+        step();
+      end
+      stall_start[i] = cycle + 1;
+      stall_length[i] = 90 + (7 * i) % 21;
+      stall_left = stall_length[i] > stall_left ? stall_length[i] : stall_left;
+      stall_total++;
+    end
+
+    // report where the stalls fell against the first beat of each retire
+    while (grid_plane < grid_plane_end) begin
+      step();
+    end
+    placement = "";
+    for (int i = 1; i < advances && i < STALL_LIMIT; i += 2) begin
+      placement = {placement, $sformatf(" %0d", stall_start[i] - plane_seen_cycle[first_plane + i])};
+    end
+    $display("advance_stall: %0d stalls of 90 to 110 cycles, at these cycles from their retire's first beat:%s",
+             stall_total, placement);
+  endtask
+
+  task automatic run_advance_stall();
+    int advances;
+    int first;
+    first = segment_field(0, SEGMENT_PARTICLE_FIRST);
+    advances = 0;
+    for (int i = first; i < first + segment_field(0, SEGMENT_PARTICLE_COUNT); i++) begin
+      advances += particle_data[i][FLAG_ADVANCE];
+    end
+    ready_mode = READY_STALL;
+    fork
+      stall_agent(segment_field(0, SEGMENT_PLANE_FIRST), advances);
+    join_none
+    play_segment(0);
+    wait_for_grid(40000);
+    if (stall_total < advances / 2) begin
+      fail($sformatf("only %0d stalls placed for %0d advances", stall_total, advances));
+    end
+  endtask
+
+  // release the core reset with a particle already offered, and hold the config reset longer
+  task automatic early_power_up(int segment, int config_edges);
+    first_accept_cycle = -1;
+
+    // assert both resets at an edge without cfg_clk, so that the config reset is not yet registered
+    while (reset_q && phase_model) begin
+      step();
+    end
+    next_rst_n = 1'b0;
+    next_cfg_rst_n = 1'b0;
+    step(6);
+    fork
+      play_segment(segment, 1'b1);
+    join_none
+    next_rst_n = 1'b1;
+    while (!(reset_q && cfg_edges_since_core_release >= config_edges)) begin
+      step();
+    end
+    next_cfg_rst_n = 1'b1;
+    while (!cfg_reset_q) begin
+      step();
+    end
+    $display("config reset released after %0d cfg_clk edges, at cycle %0d", config_edges, cycle);
+  endtask
+
+  task automatic report_first_accept(string label);
+    while (first_accept_cycle < 0 || !part_gate) begin
+      step();
+    end
+    $display("%s: first particle taken at edge A+%0d, the port opened after edge A+%0d", label,
+             first_accept_cycle - core_release_cycle, part_gate_cycle - core_release_cycle);
+  endtask
+
+  task automatic run_reset_ready();
+    logic [31:0] data;
+
+    // power-up with the origin never written
+    early_power_up(0, 5);
+    read_register(CONFIG, data);
+    lanes = int'(data[3:0]);
+    report_first_accept("power-up");
+    wait_for_grid(20000);
+
+    // core reset alone, with a particle offered from the first cycle
+    next_rst_n = 1'b0;
+    step();
+    while (reset_q) begin
+      step();
+    end
+    step(4);
+    first_accept_cycle = -1;
+    fork
+      play_segment(1);
+    join_none
+    next_rst_n = 1'b1;
+    report_first_accept("core reset");
+    wait_for_grid(20000);
+
+    // both resets after the origin was written
+    if (origin_x_model == '0 && origin_y_model == '0 && origin_z_model == '0) begin
+      fail("case error: origin not written ahead of the second power-up");
+    end
+    early_power_up(2, 4);
+    expect_register(ORIGIN_X, 0);
+    expect_register(ORIGIN_Y, 0);
+    expect_register(ORIGIN_Z, 0);
+    report_first_accept("power-up after a written origin");
+    wait_for_grid(20000);
   endtask
 
   task automatic run_registers();
@@ -1282,6 +1713,8 @@ module chalk_csu_tb;
       end
     join
     $display("handshake cases checked at cycle %0d", cycle);
+    write_channel_checks();
+    write_order = WRITE_RANDOM;
 
     // stream frames while reading counters, and hit the edge of an increment
     response_delay_max = 0;
@@ -1298,6 +1731,135 @@ module chalk_csu_tb;
       end
     join
     wait_for_grid(20000);
+  endtask
+
+  task automatic take_response();
+    int waited;
+    next_bready = 1'b1;
+    waited = 0;
+    while (write_status == TRANSACTION_ACCEPTED && waited <= CHANNEL_WAIT_LIMIT) begin
+      step();
+      waited++;
+    end
+    next_bready = 1'b0;
+    if (write_status != TRANSACTION_DONE) begin
+      fail("write response not taken");
+    end
+  endtask
+
+  // address and data of a write in either order, a response that blocks both, and a config reset on a held address
+  task automatic write_channel_checks();
+    logic [1:0] response;
+    bit lost;
+
+    // address first, then data six cfg_clk cycles later
+    write_register(ORIGIN_X, 32'h0);
+    fork
+      axil_write(ORIGIN_X, 32'h0001_2345, 4'hF, response, lost, WRITE_ADDRESS_FIRST, 6);
+      begin
+        step();
+        while (!address_held) begin
+          step();
+        end
+        expect_register(ORIGIN_X, 32'h0);
+      end
+    join
+    if (!(address_taken_cycle < data_taken_cycle && data_taken_cycle == write_accept_cycle)) begin
+      fail($sformatf("address first: address at %0d, data at %0d, write at %0d", address_taken_cycle,
+                     data_taken_cycle, write_accept_cycle));
+    end
+    expect_register(ORIGIN_X, 32'h0001_2345);
+
+    // data first
+    write_register(ORIGIN_Y, 32'h0);
+    fork
+      axil_write(ORIGIN_Y, 32'h0000_B00C, 4'hF, response, lost, WRITE_DATA_FIRST, 6);
+      begin
+        step();
+        while (!data_held) begin
+          step();
+        end
+        expect_register(ORIGIN_Y, 32'h0);
+      end
+    join
+    if (!(data_taken_cycle < address_taken_cycle && address_taken_cycle == write_accept_cycle)) begin
+      fail($sformatf("data first: data at %0d, address at %0d, write at %0d", data_taken_cycle,
+                     address_taken_cycle, write_accept_cycle));
+    end
+    expect_register(ORIGIN_Y, 32'h0000_B00C);
+
+    // both at once
+    axil_write(ORIGIN_Z, 32'h000A_5A5A, 4'hF, response, lost, WRITE_TOGETHER);
+    if (!(address_taken_cycle == data_taken_cycle && data_taken_cycle == write_accept_cycle)) begin
+      fail($sformatf("together: address at %0d, data at %0d, write at %0d", address_taken_cycle,
+                     data_taken_cycle, write_accept_cycle));
+    end
+    expect_register(ORIGIN_Z, 32'h000A_5A5A);
+    $display("write channels in either order checked at cycle %0d", cycle);
+
+    // a waiting response keeps the next address out
+    write_hold = 1'b1;
+    fork
+      axil_write(ORIGIN_X, 32'h0000_0ABC, 4'hF, response, lost);
+    join_none
+    step();
+    while (write_status != TRANSACTION_ACCEPTED) begin
+      step();
+    end
+
+    // let the first write drop its valids before offering the next address
+    step();
+    address_taken = 1'b0;
+    next_awvalid = 1'b1;
+    next_awaddr = ORIGIN_Y;
+    step(12);
+    if (address_taken) begin
+      fail("write address taken while a write response was waiting");
+    end
+    write_hold = 1'b0;
+    while (write_busy) begin
+      step();
+    end
+    write_busy = 1'b1;
+    write_status = TRANSACTION_IDLE;
+    while (!address_taken) begin
+      step();
+    end
+    next_awvalid = 1'b0;
+    offer_data(32'h0000_0DEF, 4'hF);
+    take_response();
+    write_busy = 1'b0;
+    expect_register(ORIGIN_X, 32'h0000_0ABC);
+    expect_register(ORIGIN_Y, 32'h0000_0DEF);
+
+    // a config reset drops a held address, so later data waits for an address of its own
+    write_busy = 1'b1;
+    write_status = TRANSACTION_IDLE;
+    offer_address(ORIGIN_X);
+    step(4);
+    next_cfg_rst_n = 1'b0;
+    while (cfg_low_edges < 3) begin
+      step();
+    end
+    next_cfg_rst_n = 1'b1;
+    while (!cfg_reset_q) begin
+      step();
+    end
+    if (write_status != TRANSACTION_LOST) begin
+      fail("held write address survived the config reset");
+    end
+    write_status = TRANSACTION_IDLE;
+    offer_data(32'h0000_0999, 4'hF);
+    step(8);
+    if (write_status != TRANSACTION_IDLE || s_axil_bvalid !== 1'b0) begin
+      fail("data alone completed a write after the config reset");
+    end
+    offer_address(ORIGIN_Z);
+    take_response();
+    write_busy = 1'b0;
+    expect_register(ORIGIN_X, 32'h0);
+    expect_register(ORIGIN_Z, 32'h0000_0999);
+    $display("config reset with a held write address checked at cycle %0d", cycle);
   endtask
 
   // hold the last beat of a plane and release it at the edge that accepts a counter read
@@ -1428,29 +1990,8 @@ module chalk_csu_tb;
     wait_for_grid(20000);
   endtask
 
-  // main sequence
-  initial begin
-    logic [31:0] data;
-
-    // settings
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    case_name = test_name;
-    if ($value$plusargs("seed=%d", seed)) begin
-      case_name = $sformatf("%s_%0d", test_name, seed);
-    end else begin
-      seed = 1;
-    end
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.0;
-    end
-    if (!$value$plusargs("cycle_limit=%d", cycle_limit)) begin
-      cycle_limit = 120000;
-    end
-    void'($urandom(seed));
-
-    // case files
+  // case files of one test
+  task automatic load_case();
     $readmemh({"tests/cases/", case_name, ".particles.hex"}, particle_data);
     $readmemh({"tests/cases/", case_name, ".frames.hex"}, frame_origin);
     $readmemh({"tests/cases/", case_name, ".planes.hex"}, plane_data);
@@ -1461,7 +2002,191 @@ module chalk_csu_tb;
       $display("BENCH FAIL case %s not loaded", case_name);
       $finish;
     end
-    $display("test %s, case %s, period %0.3f ns", test_name, case_name, period_ns);
+  endtask
+
+  function automatic void reset_test_state();
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    gap_percent = 0;
+    response_delay_max = 0;
+    write_order = WRITE_TOGETHER;
+    grid_pattern_plane = -1;
+    grid_pattern_beat = -1;
+    stall_left = 0;
+    planes_done = 0;
+    frames_done = 0;
+    inorder_accepted = 0;
+    dropped_accepted = 0;
+    driver_abort = 1'b0;
+    measure = 1'b0;
+    measure_count = 0;
+    measure_skip = 0;
+    measure_gap_max = 0;
+    measure_first = 0;
+    measure_last = 0;
+    particles_low = '0;
+    dropped_low = '0;
+    drops_issued = 0;
+    poll_stop = 1'b0;
+    flush_probe_done = 1'b0;
+    first_accept_cycle = -1;
+    accepted_in_config_reset = 0;
+    advance_count = 0;
+    advance_delay = 0;
+    stall_total = 0;
+    foreach (plane_seen_cycle[i]) begin
+      plane_seen_cycle[i] = -1;
+    end
+    test_start_cycle = cycle;
+  endfunction
+
+  // one test from power-up
+  task automatic run_test(string name, bit first);
+    logic [31:0] data;
+    test_name = name;
+    case_name = name;
+    if (name == "mixed") begin
+      case_name = $sformatf("mixed_%0d", seed);
+    end
+
+    // both resets ahead of a later test, with the case files changed behind them
+    if (!first) begin
+      while (poll_running) begin
+        step();
+      end
+      next_rst_n = 1'b0;
+      next_cfg_rst_n = 1'b0;
+      step();
+      while (reset_q) begin
+        step();
+      end
+    end
+    load_case();
+    reset_test_state();
+    start_grid_segment(0);
+    $display("test %s, case %s, period %0.3f ns, from cycle %0d", test_name, case_name, period_ns, cycle);
+
+    // power-up, then the first access in the first cycle after the config reset
+    if (name != "reset_ready") begin
+      power_up();
+      read_register(CONFIG, data);
+      lanes = int'(data[3:0]);
+      expect_register(ORIGIN_X, 0);
+      expect_register(STATUS, 0);
+    end
+
+    case (name)
+      "workload": begin
+        run_workload();
+      end
+      "exact16": begin
+        run_exact16();
+      end
+      "wrap": begin
+        gap_percent = 20;
+        run_stream(0);
+      end
+      "advance": begin
+        poll_stop = 1'b1;
+        play_segment(0);
+        wait_for_grid(60000);
+      end
+      "sparse": begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 90;
+        run_stream(0);
+      end
+      "backpressure": begin
+        ready_mode = READY_PATTERN;
+        gap_percent = 10;
+        run_stream(0);
+      end
+      "advance_stall": begin
+        run_advance_stall();
+      end
+      "out_of_order": begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 70;
+        run_stream(0);
+      end
+      "flush": begin
+        play_segment(0);
+        wait_for_grid(20000);
+        if (!flush_probe_done) begin
+          fail("flush probe did not run");
+        end
+      end
+      "origin_switch": begin
+        play_segment(0);
+        wait_for_grid(20000);
+      end
+      "core_reset": begin
+        run_core_reset();
+      end
+      "config_reset": begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 85;
+        gap_percent = 10;
+        run_stream(0);
+        $display("%0d particles taken while the config reset was asserted", accepted_in_config_reset);
+        if (accepted_in_config_reset == 0) begin
+          fail("no particle taken while the config reset was asserted");
+        end
+      end
+      "power_up": begin
+        run_power_up();
+      end
+      "reset_ready": begin
+        run_reset_ready();
+      end
+      "registers": begin
+        run_registers();
+      end
+      "mixed": begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 20 + 30 * (seed % 3);
+        gap_percent = 15;
+        response_delay_max = 2;
+        write_order = WRITE_RANDOM;
+        run_stream(0);
+      end
+      default: begin
+        fail({"unknown test ", test_name});
+      end
+    endcase
+
+    final_checks();
+    $display("test %s: %0d cycles, %0d planes, %0d frames", test_name, cycle - test_start_cycle, planes_done,
+             frames_done);
+  endtask
+
+  // main sequence
+  initial begin
+    int position;
+
+    // settings
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (!$value$plusargs("cycle_limit=%d", cycle_limit)) begin
+      cycle_limit = 120000;
+    end
+    void'($urandom(seed));
+
+    // split the comma-separated test list
+    position = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        test_names.push_back(test_list.substr(position, i - 1));
+        position = i + 1;
+      end
+    end
 
     // idle inputs
     next_rst_n = 1'b0;
@@ -1478,10 +2203,6 @@ module chalk_csu_tb;
     next_araddr = '0;
     next_rready = 1'b0;
     next_grid_ready = 1'b0;
-    ready_mode = READY_ALWAYS;
-    ready_percent = 100;
-    gap_percent = 0;
-    response_delay_max = 0;
     applied_part = '0;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1509,38 +2230,41 @@ module chalk_csu_tb;
     core_since_release = 0;
     core_judged = 1'b0;
     phase_model = 1'b0;
-    offered_first = 1'b0;
+    part_gate = 1'b0;
+    part_gate_fresh = 1'b0;
+    part_gate_cycle = 0;
+    core_release_cycle = 0;
     cfg_reset_q = 1'b0;
     cfg_low_edges = 0;
     cfg_since_release = 0;
     cfg_edges_since_core_release = 0;
     axil_judged = 1'b0;
     grid_waiting = 1'b0;
-    grid_pattern_plane = -1;
-    grid_pattern_beat = -1;
-    stall_left = 0;
-    planes_done = 0;
-    frames_done = 0;
     part_accept_now = 1'b0;
-    inorder_accepted = 0;
-    dropped_accepted = 0;
-    driver_abort = 1'b0;
-    measure = 1'b0;
-    measure_count = 0;
-    measure_first = 0;
-    measure_last = 0;
+    write_order = WRITE_TOGETHER;
+    poll_running = 1'b0;
+    origin_writer_busy = 1'b0;
+    first_accept_cycle = -1;
+    part_accept_cycle = 0;
+    accepted_in_config_reset = 0;
+    test_start_cycle = 0;
     origin_x_model = '0;
     origin_y_model = '0;
     origin_z_model = '0;
     lanes = 0;
-    particles_low = '0;
-    dropped_low = '0;
     write_busy = 1'b0;
     write_hold = 1'b0;
     write_status = TRANSACTION_IDLE;
     write_pending = 1'b0;
-    write_fresh = 1'b0;
-    write_shown = 1'b0;
+    address_held = 1'b0;
+    data_held = 1'b0;
+    held_address = '0;
+    held_data = '0;
+    held_strobe = '0;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    address_taken_cycle = 0;
+    data_taken_cycle = 0;
     write_response_expected = OKAY;
     write_response_seen = OKAY;
     write_accept_cycle = 0;
@@ -1558,83 +2282,20 @@ module chalk_csu_tb;
     read_response_expected = OKAY;
     read_data_seen = '0;
     read_accept_cycle = 0;
-    drops_issued = 0;
     drop_busy = 1'b0;
     config_reset_busy = 1'b0;
-    poll_stop = 1'b0;
-    flush_probe_done = 1'b0;
-    start_grid_segment(0);
-    started = 1'b1;
 
-    // power-up, then the first access in the first cycle after the config reset
-    power_up();
-    read_register(CONFIG, data);
-    lanes = int'(data[3:0]);
-    expect_register(ORIGIN_X, 0);
-    expect_register(STATUS, 0);
+    // tests in order
+    started = 1'b1;
     fork
       drop_agent();
     join_none
 
-    case (test_name)
-      "workload": begin
-        run_workload();
-      end
-      "wrap": begin
-        gap_percent = 20;
-        run_stream(0);
-      end
-      "advance": begin
-        poll_stop = 1'b1;
-        play_segment(0);
-        wait_for_grid(60000);
-      end
-      "backpressure": begin
-        ready_mode = READY_PATTERN;
-        gap_percent = 10;
-        run_stream(0);
-      end
-      "out_of_order": begin
-        ready_mode = READY_RANDOM;
-        ready_percent = 70;
-        run_stream(0);
-      end
-      "flush": begin
-        play_segment(0);
-        wait_for_grid(20000);
-        if (!flush_probe_done) begin
-          fail("flush probe did not run");
-        end
-      end
-      "core_reset": begin
-        run_core_reset();
-      end
-      "config_reset": begin
-        ready_mode = READY_RANDOM;
-        ready_percent = 85;
-        gap_percent = 10;
-        run_stream(0);
-      end
-      "power_up": begin
-        run_power_up();
-      end
-      "registers": begin
-        run_registers();
-      end
-      "mixed": begin
-        ready_mode = READY_RANDOM;
-        ready_percent = 20 + 30 * (seed % 3);
-        gap_percent = 15;
-        response_delay_max = 2;
-        run_stream(0);
-      end
-      default: begin
-        fail({"unknown test ", test_name});
-      end
-    endcase
+    foreach (test_names[i]) begin
+      run_test(test_names[i], i == 0);
+    end
 
-    final_checks();
-    $display("%0d cycles, %0d planes, %0d frames", cycle, planes_done, frames_done);
+    $display("%0d cycles, %0d tests", cycle, test_names.size());
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

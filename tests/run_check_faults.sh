@@ -59,6 +59,8 @@ expect x_after_reset_good PASS "" \
   scripts/check_x_after_reset.sh --no-rtl --scratch "$work/x_good" tests/cases/x_after_reset_good.v
 expect x_after_reset_bad FAIL "s_axil_bresp is unknown" \
   scripts/check_x_after_reset.sh --no-rtl --scratch "$work/x_bad" tests/cases/x_after_reset_bad.v
+expect x_after_reset_origin FAIL "cycles of the early frame with unknown" \
+  scripts/check_x_after_reset.sh --no-rtl --scratch "$work/x_origin" tests/cases/x_after_reset_origin.v
 
 # Scan shift
 expect scan_good PASS "" \

@@ -16,7 +16,7 @@ module x_after_reset_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic cfg_rst_n = 1'bx;
   logic s_part_tvalid = 1'b0;
   logic s_part_tready;
   logic [127:0] s_part_tdata = '0;
@@ -99,6 +99,8 @@ module x_after_reset_tb;
   int errors = 0;
   int beats = 0;
   int planes = 0;
+  int early_unknown = 0;
+  bit early_taken = 1'b0;
 
   task automatic note_unknown(int index, bit unknown);
     watched[index] = 1'b1;
@@ -131,6 +133,10 @@ module x_after_reset_tb;
       note_unknown(11, $isunknown(s_axil_rvalid));
       note_unknown(12, $isunknown(s_axil_rresp));
       note_unknown(13, $isunknown(s_axil_rdata));
+    end
+    if (core_checked && planes < FLUSH_PLANES && m_grid_tvalid !== 1'b0 &&
+        ($isunknown(m_grid_tvalid) || $isunknown(m_grid_tdata) || $isunknown(m_grid_tuser))) begin
+      early_unknown++;
     end
     if (m_grid_tvalid === 1'b1 && m_grid_tready) begin
       beats++;
@@ -236,6 +242,10 @@ module x_after_reset_tb;
     end
     $display("");
     $display("x_after_reset: %0d grid beats, %0d planes, %0d cycles", beats, planes, cycle);
+    if (early_unknown > 0) begin
+      $display("x_after_reset: error: %0d cycles of the early frame with unknown tvalid, tdata or tuser",
+               early_unknown);
+    end
     if (complete && errors == 0) begin
       $display("x_after_reset: RESULT PASS");
     end else if (complete) begin
@@ -250,10 +260,24 @@ module x_after_reset_tb;
     int waited;
 
     // Hold both resets
-    repeat (RESET_CYCLES) @(negedge clk);
+    // cfg_rst_n settles only after the first clk edge. The unknown divider at time zero lets one unknown edge
+    // through on cfg_clk, and a known reset level there would clear the config registers, which real power-up
+    // does not do.
+    @(negedge clk);
+    cfg_rst_n = 1'b0;
+    repeat (RESET_CYCLES - 1) @(negedge clk);
     core_checked = 1'b1;
     rst_n = 1'b1;
     $display("x_after_reset: cycle %0d: rst_n released", cycle);
+
+    // Offer a one-particle frame from the first cycle, before the origin registers were ever written
+    fork
+      begin
+        send_particle(PARTICLES, 1'b1);
+        early_taken = 1'b1;
+        $display("x_after_reset: cycle %0d: early particle accepted", cycle);
+      end
+    join_none
 
     // Keep cfg_rst_n low for two config clock edges
     wait_config_edge();
@@ -262,6 +286,15 @@ module x_after_reset_tb;
     config_checked = 1'b1;
     cfg_rst_n = 1'b1;
     $display("x_after_reset: cycle %0d: cfg_rst_n released", cycle);
+
+    // Stream the early frame
+    waited = 0;
+    while (!(early_taken && planes >= FLUSH_PLANES) && waited < STREAM_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("x_after_reset: cycle %0d: %0d planes of the early frame streamed, %0d cycles with unknown grid outputs",
+             cycle, planes, early_unknown);
 
     // Touch the registers
     write_register(8'h10, 32'h0000_0000);
@@ -276,14 +309,14 @@ module x_after_reset_tb;
 
     // Wait for the flush to stream out
     waited = 0;
-    while (planes < FLUSH_PLANES && waited < STREAM_TIMEOUT) begin
+    while (planes < 2 * FLUSH_PLANES && waited < STREAM_TIMEOUT) begin
       @(negedge clk);
       waited++;
     end
     $display("x_after_reset: cycle %0d: %0d planes streamed", cycle, planes);
     read_register(8'h14);
     repeat (IDLE_CYCLES) @(negedge clk);
-    finish_run(planes >= FLUSH_PLANES && beats == planes * PLANE_BEATS);
+    finish_run(planes >= 2 * FLUSH_PLANES && beats == planes * PLANE_BEATS && early_taken);
   end
 
 endmodule

@@ -19,6 +19,11 @@ STRAY_DROP = 1 << 131
 FLUSH_PROBE = 1 << 132
 CONFIG_RESET = 1 << 133
 BUSY_DROP = 1 << 134
+ADVANCE = 1 << 135
+BACK_TO_BACK = 1 << 136
+WRITE_AT_ONCE = 1 << 137
+SAME_EDGE_WRITE = 1 << 138
+TIGHT_ORIGIN = 1 << 139
 
 # bench array sizes
 PARTICLE_LIMIT = 8192
@@ -107,6 +112,10 @@ class Case:
                     accepted, retired = model.push(particle, frame.origin)
                     if not accepted:
                         flags |= OUT_OF_ORDER
+
+                    # mark a particle that moves the window, leaving out the flush
+                    if accepted and len(retired) > (4 if particle.last else 0):
+                        flags |= ADVANCE
                     flags |= LAST if particle.last else 0
                     entries.append([flags, particle])
                     for plane in retired:
@@ -121,7 +130,7 @@ class Case:
                 for index in range(4, len(entries) - 8, self.busy_drop_spacing):
                     if not any(flags & OUT_OF_ORDER for flags, _ in entries[index:index + 9]):
                         entries[index][0] |= BUSY_DROP
-            particle_lines += [f"{flags | particle.tdata():034x}" for flags, particle in entries]
+            particle_lines += [f"{flags | particle.tdata():035x}" for flags, particle in entries]
             last = (len(particle_lines), len(frame_lines), len(plane_lines), len(word_lines))
             for start, end in zip(first, last):
                 count_words += [start, end - start]
@@ -492,10 +501,154 @@ def mixed(seed):
     return case
 
 
+def exact16():
+    case = Case("exact16", 11)
+    case.segment()
+    frame = case.frame(case.random_origin())
+
+    # exactly 16 particles on each of 24 planes, across the plane wrap
+    for plane in range(244, 268):
+        for _ in range(16):
+            frame.add_random(plane)
+    frame.end()
+    return case
+
+
+def advance_stall():
+    case = Case("advance_stall", 12)
+    case.segment()
+    frame = case.frame(case.random_origin())
+
+    # 16 to 18 particles a plane, the last of every other plane at y = 31.5
+    for plane in range(120, 152):
+        count = case.rng.choice((16, 16, 17, 18))
+        for _ in range(count - 1):
+            frame.add_random(plane)
+        if plane % 2:
+            frame.add(case.rng.randrange(32), case.fraction(), 31, HALF, plane, case.fraction(), case.charge())
+        else:
+            frame.add_random(plane)
+    frame.end()
+    return case
+
+
+def sparse():
+    case = Case("sparse", 13)
+    case.segment()
+    origin = case.random_origin()
+
+    # skip planes by 2, 3, 4, 5 and 17, then end the frame on a skip of 127
+    frame = case.frame(origin)
+    plane = 20
+    frame.add_random(plane)
+    frame.add_random(plane)
+    for skip in (2, 3, 4, 5, 17):
+        plane += skip
+        frame.add_random(plane)
+        if skip % 2:
+            frame.add_random(plane)
+    plane += 127
+    frame.add(case.rng.randrange(32), case.fraction(), 31, HALF, plane, case.fraction(), case.charge())
+    frame.end()
+
+    # next frame at once, on the same origin, ended by a skip of 3
+    frame = case.frame(origin)
+    for plane in (90, 92, 92, 95):
+        frame.add_random(plane)
+    frame.end()
+
+    # one particle a frame, back to back
+    for plane in (0, 255, 128):
+        frame = case.frame(origin)
+        frame.add_random(plane)
+        frame.end()
+    return case
+
+
+def origin_switch():
+    case = Case("origin_switch", 14)
+    case.segment()
+    first = case.random_origin()
+    second = case.random_origin()
+    third = case.random_origin()
+    fourth = Origin(third.x, third.y, case.rng.getrandbits(20))
+    fifth = Origin(fourth.x, case.rng.getrandbits(17), fourth.z)
+
+    # write the next origin once the first beat is in, then end the frame back to back with the next
+    frame = case.frame(first)
+    frame.add_random(40, WRITE_AT_ONCE)
+    for plane in (40, 41, 41, 42):
+        frame.add_random(plane)
+    frame.add_random(42, BACK_TO_BACK)
+    frame.end()
+
+    # write the next origin right behind this frame's first beat
+    frame = case.frame(second)
+    frame.add_random(150, WRITE_AT_ONCE)
+    for plane in (150, 151, 153):
+        frame.add_random(plane)
+    frame.end()
+
+    # change ORIGIN_Z at the edge that takes the first beat
+    frame = case.frame(third)
+    frame.add_random(70, SAME_EDGE_WRITE)
+    for plane in (70, 71):
+        frame.add_random(plane)
+    frame.end()
+
+    frame = case.frame(fourth)
+    frame.add_random(200)
+    frame.add_random(201)
+    frame.end()
+
+    # change ORIGIN_Y one edge before the first beat
+    frame = case.frame(fifth)
+    frame.add_random(10, TIGHT_ORIGIN)
+    frame.add_random(11)
+    frame.end()
+    return case
+
+
+def reset_ready():
+    case = Case("reset_ready", 15)
+    written = Origin(0x0B000, 0x1D000, 0x57000)
+
+    # frames from power-up, the first on the never written origin
+    case.segment()
+    frame = case.frame()
+    for plane in (30, 30, 31):
+        frame.add_random(plane)
+    frame.end()
+    frame = case.frame(written)
+    for plane in (100, 100, 101, 102):
+        frame.add_random(plane)
+    frame.end()
+
+    # after a core reset alone, the origin is kept
+    case.segment()
+    frame = case.frame(written)
+    for plane in (7, 7, 8):
+        frame.add_random(plane)
+    frame.end()
+    frame = case.frame(case.random_origin())
+    for plane in (220, 221):
+        frame.add_random(plane)
+    frame.end()
+
+    # after both resets, the origin is back to 0
+    case.segment()
+    frame = case.frame()
+    for plane in (50, 50, 51):
+        frame.add_random(plane)
+    frame.end()
+    return case
+
+
 def main():
     folder = HERE
     cases = [workload(), wrap(), advance(), backpressure(), out_of_order(), flush(), core_reset(),
-             config_reset(), power_up(), registers(), mixed(1), mixed(2)]
+             config_reset(), power_up(), registers(), mixed(1), mixed(2), exact16(), advance_stall(), sparse(),
+             origin_switch(), reset_ready()]
     for case in cases:
         case.write(folder)
 
