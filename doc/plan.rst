@@ -233,6 +233,28 @@ of sizing it from the netlist, and the floorplan check holds the start utilizati
 change of area shows there. From the freeze on, an RTL change needs a reason from a report, a review finding or a
 failing test, and is recorded in the runs table.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - Reason
+     - Effect on size
+   * - ``plane_unit`` registers the slot-selected product and a one-hot point select one cycle ahead of the sum
+     - Setup at SS missed by 27.2 to 34.6 ps on the add path from ``sum_pick`` and ``sum_slot`` to ``wr_back`` in the
+       first routed passes and the first sign-off run
+     - 111 more flops and one clock gate a unit
+   * - ``csr_axil`` takes write address and data on their own channels, with readies from registers
+     - Output hold missed by 5.7 to 9.7 ps on the combinational path from ``s_axil_wvalid`` to ``s_axil_wready`` in the
+       first sign-off run. A port-to-port path through the block is hard to budget at the chip level too.
+     - About 45 more flops
+   * - ``s_part_tready`` stays low after a core reset until the config reset is released
+     - Second review of the plan, case S5: a particle taken right after power-up latched an origin that the config
+       reset had not yet cleared
+     - Three more flops
+
 .. list-table::
    :header-rows: 1
    :widths: 28 72
@@ -267,7 +289,9 @@ Power grid
 ~~~~~~~~~~
 
 Rails run on M1 and M2, a coarse M5 to M7 mesh leaves signal tracks free, and straps on M8 and M9 carry the supply. The
-SRAMs' M4 supply pins are joined by a macro grid. Static IR drop is judged with the supplies fed at bump points on M9
+SRAMs' M4 supply pins are joined by a macro grid. Each bump feeds one M9 strap, and a rail's bumps stand 43.2 um apart,
+so the M8 and M9 straps must spread each bump's current sideways. They run at a 5.4 um pitch, a divisor of 43.2 um that
+keeps every bump over a strap of its own net. At the 21.6 um pitch of M7 they gave half of the worst drop. Static IR drop is judged with the supplies fed at bump points on M9
 and 3 mW per SRAM, and is at most 3% per rail. Signals route on M1 to M7.
 
 Verification

@@ -17,8 +17,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
+
+# bump straps
+# Each bump feeds a single M9 strap, and a rail's bumps stand 43.2 um apart, so
+# M8 and M9 spread the current sideways. At the 21.6 um pitch of M7 they gave
+# half of the worst drop, so they run at a quarter of it. The pitch must divide
+# 43.2 um at the same offset to keep every bump on a strap of its own net.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 5.4
 
 # connect the layers
 # Default via arrays between M6 and M7 and between M8 and M9 stand closer than
