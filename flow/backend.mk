@@ -6,7 +6,7 @@ VIEWS := $(PNR)/views
 BACKEND_TCL := flow/corners.tcl flow/report.tcl
 export SHIFT_SDC
 
-.PHONY: cts route finish gds views handoff signoff
+.PHONY: cts route eco finish gds views handoff signoff
 
 # Clock tree, useful skew at the SRAMs, and repair at SS and FF
 # SCAN_EN_FREE lets the repair see the shift paths, so hold is mended there too.
@@ -19,9 +19,23 @@ route: $(PNR)/5_route.odb
 $(PNR)/5_route.odb: $(PNR)/4_cts.odb flow/route.tcl $(BACKEND_TCL)
 	SCAN_EN_FREE=1 $(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR)/5_route.log
 
+# Extract the routed parasitics for the ECO
+# Extraction drops the router's patches from the database in memory, so it runs in a session of its own.
+$(PNR)/5_route.spef: $(PNR)/5_route.odb flow/eco.tcl $(BACKEND_TCL)
+	MODE=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/5_eco_extract.log
+
+# List the gates behind SRAM read nets that routed long
+$(PNR)/5_read_net_gates.txt: $(PNR)/5_route.odb flow/read_net_gates.py
+	$(ODB_PYTHON) flow/read_net_gates.py $< $@ 2>&1 | tee $(PNR)/5_read_net_gates.log
+
+# Repair slew, setup and hold on the routed database and route the change
+eco: $(PNR)/5_eco.odb
+$(PNR)/5_eco.odb: $(PNR)/5_route.odb $(PNR)/5_route.spef $(PNR)/5_read_net_gates.txt flow/eco.tcl $(BACKEND_TCL)
+	SCAN_EN_FREE=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/5_eco.log
+
 # Final database, DEF, netlist, parasitics, abstract and functional constraints
 finish: $(PNR)/6_final.odb
-$(PNR)/6_final.odb: $(PNR)/5_route.odb flow/finish.tcl $(BACKEND_TCL)
+$(PNR)/6_final.odb: $(PNR)/5_eco.odb flow/finish.tcl $(BACKEND_TCL)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR)/6_finish.log
 
 # Stream with the kit's cells as instances, and draw the layout

@@ -52,15 +52,21 @@ proc clock_group {pin} {
   }
 }
 
-# Measure the mean arrival below every tap and gate of the core clock at the slow corner
-# The divided clock is left as built. With both corners in one session its latency reads 55 ps low, and balancing
-# to that figure put it 55 ps behind the core clock once timed one corner at a time.
+# Measure the mean arrival below every tap and gate at the slow corner
+# With both corners in one session the divided clock's early arrival takes the fast corner's latency up to the
+# divider, which read its latency 55 ps low. Its registers are therefore measured on the late arrival less the 5%
+# late derate, which the session reads as sign-off does.
 proc group_means {} {
+  set slow [lindex $::corners 0]
   set groups {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    if {$clock ne "clk"} continue
     dict for {pin times} $pins {
-      dict lappend groups [clock_group [sta::sta_to_db_pin $pin]] [dict get $times [lindex $::corners 0]]
+      if {$clock eq "clk"} {
+        set time [dict get $times $slow]
+      } else {
+        set time [expr {[late_insertion [list $pin] $clock $slow] / 1.05}]
+      }
+      dict lappend groups [clock_group [sta::sta_to_db_pin $pin]] $time
     }
   }
   return [dict map {group times} $groups {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
@@ -106,12 +112,12 @@ proc balance_groups {} {
     estimate_parasitics -placement
   }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
-  for {set round 0} {$round < 6} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     set moved 0
     dict for {group mean} $means {
       set gap [expr {$latest - $mean}]
       if {$gap < 10e-12} continue
-      set cell [expr {$gap > 30e-12 ? "HB1xp67_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
+      set cell [expr {$gap > 75e-12 ? "HB4xp67_ASAP7_75t_SL" : $gap > 30e-12 ? "HB1xp67_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
       set name clock_balance[incr ::balance_count]
       insert_buffer -buffer_cell $cell -load_pins [sta_pin [group_input $group]] \
         -buffer_name $name -net_name ${name}_net
@@ -180,31 +186,24 @@ proc measure_feeds {} {
 }
 
 # Pick the tree net whose arrival plus the SRAM buffer lands nearest the target, not after it
-# Nets off the trunk come first, since an SRAM on the trunk slows every tap behind it.
 proc pick_feed {pin_x pin_y target delay} {
-  foreach trunk {0 1} {
-    set best ""
-    set best_cost 1.0
-    foreach candidate $::candidates {
-      lassign $candidate net driver box
-      if {[string match clock_trunk_* [$net getName]] != $trunk} continue
-      lassign $box left bottom right top
-      set dx [expr {max(0.0, $left - $pin_x, $pin_x - $right)}]
-      set dy [expr {max(0.0, $bottom - $pin_y, $pin_y - $top)}]
-      if {$dx + $dy > 80.0} continue
-      set arrival [expr {[dict get $::feed_arrivals [$net getName]] + $delay}]
-      if {$arrival > $target + 5e-12} continue
-      set cost [expr {$target - $arrival}]
-      if {$cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-      }
-    }
-    if {$best ne ""} {
-      return $best
+  set best ""
+  set best_cost 1.0
+  foreach candidate $::candidates {
+    lassign $candidate net driver box
+    lassign $box left bottom right top
+    set dx [expr {max(0.0, $left - $pin_x, $pin_x - $right)}]
+    set dy [expr {max(0.0, $bottom - $pin_y, $pin_y - $top)}]
+    if {$dx + $dy > 80.0} continue
+    set arrival [expr {[dict get $::feed_arrivals [$net getName]] + $delay}]
+    if {$arrival > $target + 5e-12} continue
+    set cost [expr {$target - $arrival}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
     }
   }
-  return ""
+  return $best
 }
 
 # Clone inverters next to their registers
@@ -284,6 +283,7 @@ set rise [expr {$band - $start_y}]
 set run [expr {$centre_x - $start_x}]
 set hops [expr {int(ceil(($rise + $run) / 125.0))}]
 set step [expr {($rise + $run) / $hops}]
+set band_feeds {}
 for {set count 1} {$count < $hops} {incr count} {
   set distance [expr {$count * $step}]
   if {$distance < $rise} {
@@ -294,17 +294,35 @@ for {set count 1} {$count < $hops} {incr count} {
     set y $band
   }
   set net [add_clock_buffer clock_trunk_repeater$count $trunk_buffer $x $y $net]
+  if {$y == $band} {
+    lappend band_feeds [list $x [add_clock_buffer clock_trunk_branch$count $tree_root_buffer $x $band $net]]
+  }
 }
-set before_centre $net
-set net [add_clock_buffer clock_trunk_centre $trunk_buffer $centre_x $band $net]
+set centre [add_clock_buffer clock_trunk_centre $trunk_buffer $centre_x $band $net]
+lappend band_feeds [list $centre_x $centre]
 
-# Drive a tap at the middle of each quarter of the band straight from the centre
+# Trunk net of the band buffer nearest in x
+proc nearest_feed {x} {
+  set best ""
+  set best_distance 1e9
+  foreach feed $::band_feeds {
+    lassign $feed feed_x net
+    if {abs($feed_x - $x) < $best_distance} {
+      set best $net
+      set best_distance [expr {abs($feed_x - $x)}]
+    }
+  }
+  return $best
+}
+
+# Drive a tap at the middle of each quarter of the band from the nearest trunk buffer
 # A level of half-band buffers cost more delay than the longer wires to the outer taps, and the balancing below
-# delays the inner taps to match.
+# delays the inner taps to match. West of the centre, taps and gate drivers hang on a branch buffer beside the
+# repeater, which keeps both the repeater's load and the balancing cells in front of them small.
 set taps {}
 foreach quarter {0 1 2 3} {
   set x [expr {$core_left + (2 * $quarter + 1) * $width / 8.0}]
-  lappend taps [add_clock_buffer clock_tap$quarter $tree_root_buffer $x $band $net]
+  lappend taps [add_clock_buffer clock_tap$quarter $tree_root_buffer $x $band [nearest_feed $x]]
 }
 
 # Hang each register on the tap of its quarter
@@ -316,13 +334,12 @@ foreach tap $taps {
   puts "cts: [$tap getName] drives [llength [$tap getITerms]] pins"
 }
 
-# Hang the clock gates on a branch of their own, taken off the trunk ahead of the centre
-# A gate below a tap would add its own delay and its subtree to the registers behind it. The tree builder then
-# gives the branch a balanced tree to every gate.
-set gate_branch [add_clock_buffer clock_gate_branch $tree_root_buffer $centre_x $band $before_centre]
+# Hang the clock gates on a holding buffer until the tree is built
+# Hung on the centre itself, they made the tree builder's wire repair put repeaters ahead of the taps.
+set holder [add_clock_buffer clock_gate_holder $tree_root_buffer $centre_x $band $centre]
 set gated {}
 foreach pin $gates {
-  $pin connect $gate_branch
+  $pin connect $holder
   lappend gated [[[$pin getInst] findITerm GCLK] getNet]
 }
 puts "cts: [llength $gated] gated clock nets"
@@ -330,21 +347,22 @@ puts "cts: [llength $gated] gated clock nets"
 # Build the tree below the taps and the gates
 # The names go as one plain string, since the tree builder splits on spaces and Tcl list quoting would add braces
 # around escaped names.
-set clock_nets [join [lmap net [concat $taps [list $gate_branch] $gated] {$net getName}] " "]
+set clock_nets [join [lmap net [concat $taps $gated] {$net getName}] " "]
 clock_tree_synthesis -clk_nets $clock_nets \
   -buf_list $tree_buffers \
   -root_buf $tree_root_buffer \
   -sink_clustering_enable \
+  -sink_clustering_buffer BUFx12f_ASAP7_75t_SL \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 50 \
   -apply_ndr none \
   -repair_clock_nets
 
-# Take out the root buffer that the tree builder puts right behind each tap, the gate branch and each gate
+# Take out the root buffer that the tree builder puts right behind each tap and each gate
 # The driver ahead of it already stands at the root, so the buffer only adds a stage. The gates are upsized to
 # drive the first level themselves.
 set removed 0
-foreach net [concat $taps [list $gate_branch] $gated] {
+foreach net [concat $taps $gated] {
   set loads {}
   foreach pin [$net getITerms] {
     if {[$pin getIoType] eq "INPUT"} {
@@ -365,9 +383,65 @@ foreach net [concat $taps [list $gate_branch] $gated] {
   incr removed
 }
 foreach net $gated {
-  [[$net getFirstOutput] getInst] swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  [[$net getFirstOutput] getInst] swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
 }
 puts "cts: $removed root buffers taken out"
+
+# Hang the clock gates on a driver for each column of gates
+# A gate below a tap would add its own delay and its subtree to the registers behind it, and a tree built by the
+# tree builder over all the gates took three levels and up to 95 ps to reach the far ones. The tree builder moves
+# each gate towards its registers, so the columns are found only now. Gates in the band and gates beside the SRAMs
+# form columns apart, and a new column starts 10 um or more away in x. Each column's driver sits on the band, fed
+# from the nearest trunk buffer like the taps. Gates hung straight on the trunk slowed it by 20 ps.
+set gate_columns {}
+foreach inside {1 0} {
+  set column_end -1e9
+  foreach entry [lsort -real -index 0 [lmap pin $gates {list [instance_x [$pin getInst]] $pin}]] {
+    lassign $entry x pin
+    set y [ord::dbu_to_microns [lindex [[$pin getInst] getLocation] 1]]
+    if {($y > $south_edge && $y < $north_edge) != $inside} continue
+    if {$x - $column_end >= 10.0} {
+      lappend gate_columns {}
+    }
+    lset gate_columns end [concat [lindex $gate_columns end] [list $pin]]
+    set column_end $x
+  }
+}
+set gate_drivers {}
+foreach pins $gate_columns {
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {instance_x [$pin getInst]}]] / [llength $pins]}]
+  set y [ord::dbu_to_microns [lindex [[[lindex $pins 0] getInst] getLocation] 1]]
+  set kind [expr {$y > $south_edge && $y < $north_edge ? "band" : "column"}]
+  set driver [add_clock_buffer clock_${kind}_gates[llength $gate_drivers] $tree_root_buffer $x $band [nearest_feed $x]]
+  lappend gate_drivers $driver
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $driver
+  }
+}
+puts "cts: [llength $gate_drivers] clock gate drivers"
+
+# Take out the holding buffer with any repeater that the wire repair hung below it
+set holding [list $holder]
+set buffers [list [[$holder getFirstOutput] getInst]]
+for {set index 0} {$index < [llength $holding]} {incr index} {
+  foreach pin [[lindex $holding $index] getITerms] {
+    if {[$pin getIoType] ne "INPUT"} continue
+    set inst [$pin getInst]
+    lappend buffers $inst
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend holding $output
+    }
+  }
+}
+foreach inst $buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net $holding {
+  odb::dbNet_destroy $net
+}
+puts "cts: [llength $buffers] holding buffers taken out"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -387,7 +461,9 @@ set buffer_delay 35e-12
 set slow [lindex $corners 0]
 
 # Collect the ungated tree nets that an SRAM may hang on
-# Only nets driven by tree buffers qualify. A balancing cell is too weak to drive an SRAM buffer's branch as well.
+# Only nets driven by the taps, the tree buffers below them and the drivers of the gates beside the SRAMs qualify.
+# A balancing cell is too weak to drive an SRAM buffer's branch as well, and an SRAM on the trunk or on a driver of
+# gates in the band slows the output gates, whose registers arrive last.
 set tree_nets [list [list $root 0]]
 set candidates {}
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
@@ -400,7 +476,7 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     if {$output eq "NULL"} continue
     set flip [expr {$inverted ^ [string match *INV* $master]}]
     lappend tree_nets [list $output $flip]
-    if {!$flip && [regexp {^(clkbuf_|clock_tap|clock_gate_branch|clock_trunk_)} [$inst getName]]} {
+    if {!$flip && [regexp {^(clkbuf_|clock_tap|clock_column_gates)} [$inst getName]]} {
       lappend candidates [list $output $inst [net_box $output]]
     }
   }
@@ -518,24 +594,37 @@ foreach entry [lsort -real -index 0 $failing] {
 puts "cts: $swapped cells on failing paths moved to SLVT"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 
-# Leave the config port's feed-through out of hold repair
-# With both corners in one session, cfg_clk takes the slow corner's latency at launch and the fast one's at capture,
-# so awvalid to awready shows a hold miss that a session with one corner does not. The repair stalls on it and leaves
-# every other endpoint unrepaired. This exception lives in the repair session only, never in the SDC.
-set_false_path -hold -from [get_ports {s_axil_awvalid s_axil_wvalid}] -to [get_ports {s_axil_awready s_axil_wready}]
-
 # Balance the tree again and touch up the SRAMs, since sizing and legalization moved the subtrees apart
 balance_groups
 adjust_srams
+detailed_placement
+
+# Repair slew, capacitance and fanout on the data nets
+# Once routed, the worst data nets showed 20 to 80% more slew than their placement estimate, so this repair keeps
+# a 20% margin. The clock nets keep the tree's own repair.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # Repair hold at SS and FF
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
+
+# Mend any design rule that the hold buffers broke
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement
 estimate_parasitics -placement
 report_stage 4_cts
 report_clock_tree_stage 4_cts
+
+# Count the slew, capacitance and fanout misses left
+set electrical [reports_folder]/4_cts_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
+set handle [open $electrical]
+puts "cts: [regexp -all {VIOLATED} [read $handle]] slew, capacitance and fanout misses left"
+close $handle
 
 write_db $pnr/4_cts.odb

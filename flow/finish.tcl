@@ -6,7 +6,7 @@ set pnr $::env(BUILD)/pnr
 set views $pnr/views
 file mkdir $views
 set ::clock_tree_built 1
-open_block $pnr/5_route.odb
+open_block $pnr/5_eco.odb
 set_propagated_clock [all_clocks]
 
 # Connect the supplies of every added cell

@@ -1,0 +1,180 @@
+# Chalk-CSU routed ECO
+
+source flow/corners.tcl
+source flow/report.tcl
+set pnr $::env(BUILD)/pnr
+set ::clock_tree_built 1
+open_block $pnr/5_route.odb
+set_propagated_clock [all_clocks]
+
+# Extract the routed parasitics and stop
+# Extraction drops the router's patches, so the repair runs in a second session on the database as routed.
+if {[info exists ::env(MODE)] && $::env(MODE) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $pnr/5_route.spef
+  exit
+}
+
+# Read the routed parasitics at each corner
+foreach corner $corners {
+  read_spef -corner $corner $pnr/5_route.spef
+}
+
+# Estimate from placement only the nets that the repair changes
+# Without a source the repair times a split net on its old wire, and a flop whose long output net had been buffered
+# passed hold in this session but missed it by 28 ps once routed. estimate_parasitics would drop the SPEF instead.
+est::set_parasitics_src placement
+
+# Leave the config clock's crossings out of the hold repair
+# With both corners loaded the divided clock's latency mixes the two corners, so these paths show hold misses of
+# over 100 ps that no session with one corner shows, and the hold repair stalls on them. The exceptions live in
+# this session only, and the one-corner reports of the final database still time these paths.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+# Report the routed timing
+report_stage 5_eco_before
+
+# Note each cell's master and place, and each net's pins
+set block [ord::get_db_block]
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Pins of a net as one sorted string
+proc net_pins {net} {
+  set pins [lmap pin [$net getITerms] {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]
+  foreach port [$net getBTerms] {
+    lappend pins [$port getName]
+  }
+  return [join [lsort $pins]]
+}
+set nets {}
+foreach net [$block getNets] {
+  dict set nets [$net getName] [net_pins $net]
+}
+
+# Keep the routing layers and derates of the route stage for the nets rerouted below
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.20
+
+# Open the routes for repair
+remove_fillers
+global_route -start_incremental
+
+# Repair slew, load, fanout and setup without the delay cells
+# The design repair otherwise takes HB1xp67 as a wire repeater, which put stages of 270 ps on setup paths.
+set_repair_cells
+set_dont_use {HB*}
+repair_design -verbose
+# Setup is mended by Vt swaps alone. Buffers, removed buffers, pin swaps, clones and new footprints leave a routed
+# net's guides short of its pins, and the incremental router then stops with GRT-0703.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap \
+  -skip_gate_cloning -match_cell_footprint -verbose
+
+# Repair hold at SS and FF with the delay cells
+# The 5 ps of hold margin covers the new and split nets, which are timed on placement estimates here.
+set_repair_cells
+repair_timing -hold -hold_margin 5 -verbose
+report_stage 5_eco_repair
+
+# Pull the gate behind each long SRAM read net next to its staging register
+# The placer leaves that gate up to 17 um from the SRAM pin, and a detour around the pin column can take the routed
+# net past the 30 um that the specification allows. read_net_gates.py lists the gates of nets routed over 25 um. Each
+# moves beside the fixed register that it feeds, and its nets are rerouted below.
+set listing [open $pnr/5_read_net_gates.txt]
+set pulled 0
+foreach name [split [string trim [read $listing]] "\n"] {
+  if {$name eq ""} continue
+  set gate [$block findInst $name]
+  foreach load [[[$gate getFirstOutput] getNet] getITerms] {
+    set register [$load getInst]
+    if {[$register getPlacementStatus] ne "FIRM"} continue
+    lassign [$register getLocation] x y
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+    incr pulled
+    break
+  }
+}
+close $listing
+puts "eco: $pulled read-net gates moved beside their registers"
+
+# Lock every cell that the repair left alone
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# Legalize the new and resized cells only
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Destroy the wires of every net whose pins changed or moved
+set touched {}
+foreach inst $changed {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
+
+# Route the touched nets globally
+global_route -end_incremental \
+  -congestion_report_file [reports_folder]/5_eco_congestion.rpt
+
+# Refill the rows
+set fill_cells {}
+foreach flavour {L SL R} {
+  if {[[ord::get_db] findMaster FILLER_ASAP7_75t_$flavour] eq "NULL"} continue
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# Route in detail
+detailed_route -output_drc [reports_folder]/5_eco_drc.rpt \
+  -output_maze $pnr/5_eco_maze.log \
+  -droute_end_iter 64 \
+  -verbose 1
+check_antennas
+
+write_db $pnr/5_eco.odb
