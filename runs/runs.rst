@@ -141,13 +141,67 @@ routing, and the overflow is from a trial global route where one was made.
      - 30,018
      - 102,176
      - d56505f
+   * - ``route_balanced_tree.rst``
+     - detailed route, finish
+     - -27.2
+     - -0.37
+     - -10.2 at FF
+     - 0
+     - 0 markers
+     - 30,077
+     - 102,778
+     - a4a5e05
+   * - ``cts_gate_columns.rst``, same placement as above
+     - clock tree
+     - -36.2
+     - -0.59
+     - -2.1 at FF
+     - not run
+     - not run
+     - not read
+     - 103,692
+     - b2c73a5
+   * - ``eco_first_round.rst``, on ``route_balanced_tree.rst``
+     - ECO, finish
+     - -18.9
+     - -0.07
+     - +1.6 at FF
+     - 0
+     - 0 markers
+     - 30,118
+     - 102,917
+     - b2c73a5
+   * - ``route_second_pass.rst``
+     - ECO, finish, GDS, views
+     - +0.5
+     - 0.0
+     - +4.9 at FF
+     - 0
+     - 0 markers
+     - 30,977
+     - 106,295
+     - b2c73a5
+   * - ``signoff_second_pass.rst``
+     - sign-off
+     - +0.5
+     - 0.0
+     - +4.9
+     - 0
+     - pass
+     - 30,977
+     - 106,295
+     - b2c73a5
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners
 (see ``cts_hold_repair.rst``), so the worst ``clk`` path is given too.
 
 The first three rows come from the first full netlist (99,607 cells), the
-others from the next one (15,960 flops, 11,666 um2 of cells).
+rows up to ``eco_first_round.rst`` from the next one (15,960 flops, 11,666 um2 of
+cells), and ``route_second_pass.rst`` from the netlist of commit 06b6818 (16,681
+flops, 91,311 cells). Rows from ``route_balanced_tree.rst`` on were timed one
+corner at a time from extracted parasitics, and their cells are the count of
+the stage report.
 Cell area is the figure of ``report_design_area``, standard cells and SRAMs
 together. Cells counts the placed standard cells without taps, endcaps and
 SRAMs. The placed picture is ``chalk_csu_place.png``.

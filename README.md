@@ -7,33 +7,42 @@ each charge is spread over its 4 x 4 x 4 stencil with cubic B-spline weights int
 AXI4-Stream port. An AXI4-Lite port on the divided 500 MHz clock holds the grid origin, a drop control, status and
 counters.
 
-![Placed layout](runs/chalk_csu_place.png)
+![Final layout](runs/chalk_csu_final.png)
 
-**Status: not signed off.** The RTL is frozen at commit e93038a with a 364.50 x 145.80 um outline (53,144 um2,
-524 rows). Placement meets timing with ideal clocks. The clock tree stage ends with 376.6 ps insertion and 62.4 ps register skew at SS,
-and the frozen netlist has been routed (no global overflow, 12 detailed-routing violations left) and streamed to
-GDS. A sign-off run on that layout, stopped before its end, passed bench, coverage, gatesim, equivalence, rtl,
-structure, crossings, LVS, power and the layout checks it reached, and failed slack, electrical and IR drop
-(runs/signoff_first_pass.rst). Those misses stand in `signoff/pending`.
+The picture shows the routed and filled layout of runs/route_second_pass.rst: the ten SRAMs in grey, the
+read-staging and write-back register columns beside their data pins in orange, other flops in dark blue, and the
+pins in red.
+
+**Status: not signed off.** The RTL was frozen at commit e93038a with a 364.50 x 145.80 um outline (53,144 um2,
+524 rows), and three changes with reasons from reports and a review followed (doc/plan.rst, RTL freeze). The netlist
+of commit 06b6818 was taken to GDS with the stage scripts of commit b2c73a5 (runs/route_second_pass.rst), and the
+full sign-off run on that layout (runs/signoff_second_pass.rst) met setup and hold in both modes at SS and FF and
+the IR drop limit. It fails on clock slew (3 clock pins at TT) and slew at SS, each listed in `signoff/pending`. The project's own checks pass except the
+clock tree targets. `make signoff` from a clean checkout of commit b2c73a5 had not finished when these figures were
+written.
 
 ## Targets and results
 
+Figures without another source come from the sign-off run of runs/signoff_second_pass.rst on the layout of
+runs/route_second_pass.rst (RTL of commit 06b6818, scripts of commit b2c73a5), or from the own checks on that layout.
+
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz | sign-off setup -34.6 ps on 35 endpoints (plane unit add path) | runs/signoff_first_pass.rst, commit d56505f |
-| Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990) | sign-off bench, commit 4b05f28 |
+| Core clock at SS | 1.0 GHz | setup met in both modes (worst `clk` path +0.5 ps in the flow's SS report) | sign-off slack |
+| Hold at FF and SS | met | met in both modes (+4.9 ps at FF in the flow's report) | sign-off slack |
+| Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 (ratio 1.000) | sign-off bench, commit 3e6735e |
 | LANES | 4 to 8, nearest 50,000 cells | 4 (synthesis: 88,689 cells at 4, 99,714 at 8) | first synthesis, commit aee303b |
-| Cells | about 50,000 (ceiling 100,000) | 90,217 synthesized, 93,649 placed | placement run, commit dfe96ce |
-| Bench runs | all pass | 12 of 12 | sign-off bench, commit 4b05f28 |
-| Coverage | 90% lines and branches | pass | sign-off coverage, commit be91310 |
-| Mutants | 26 of 30, 14 of 20 control | pass, one survivor | sign-off mutants, commit be91310 |
-| Outline | 5:2 at 54% | 364.50 x 145.80 um at 53.4% | floorplan, commit dfe96ce |
-| Scan | 16 balanced chains | 16 chains of 998 or 999 flops | placement run, commit dfe96ce |
-| Bank registers | at planned sites | 5,120 of 5,120 after placement | placement run, commit dfe96ce |
-| Clock insertion, skew | 350 ps (420 ps cfg_clk), 80 ps | routed: clk 396.8 ps, skew 90.8 ps; cfg_clk 331.5 ps (flow's extraction, not sign-off) | runs/route_first_pass.rst, commit d56505f |
-| SLVT share | at most 35% | open | |
-| Static IR drop | 3% per rail | VDD 3.07% at an SRAM | runs/signoff_first_pass.rst, commit d56505f |
-| Hold at FF | met | sign-off -10.2 ps on 46 endpoints, feed-through output hold -9.7 ps | runs/signoff_first_pass.rst, commit d56505f |
+| Cells | about 50,000 (ceiling 100,000) | 91,311 synthesized, 106,295 after the ECO | runs/route_second_pass.rst |
+| Bench runs | all pass | 12 of 12 (17 tests), and 12 of 12 at 8 lanes | sign-off bench; scripts/bench_lanes.sh 8 |
+| Coverage | 90% lines and branches | pass | sign-off coverage, commit 3e6735e |
+| Mutants | 26 of 30, 14 of 20 control | pass, one survivor (equivalent, see the plan) | sign-off mutants, commit 3e6735e |
+| Outline | 5:2 at 54% | 364.50 x 145.80 um at 54.4% | own check, floorplan and chains |
+| Scan | 16 balanced chains | 16 chains of 1,043 or 1,044 flops, every chain shifts its pattern | own check, scan shift |
+| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites, longest read net 26.3 um | own check, bank register sites |
+| Clock insertion | 350 ps (420 ps cfg_clk) | clk 397.7 ps (latest sink), cfg_clk 332.5 ps | own check, clock tree |
+| Clock skew | 80 ps over every sink | 107.7 ps, earliest an SRAM clock pin | own check, clock tree |
+| SLVT share | at most 35% | 1.5% of cells | own check, utilization and SLVT share |
+| Static IR drop | 3% per rail | VDD 1.65%, VSS 1.69% | sign-off ir |
 
 ## Test command
 
@@ -67,17 +76,21 @@ command `signoff`, which judges every result and is part of the project's requir
 
 ## Open items
 
-- The first routed pass (runs/route_first_pass.rst) left 12 detailed-routing violations on the double-width clock
-  trunk; the rule has since been dropped (runs/route_trunk_rule.rst) but not rerun. No ECO stage exists yet, the
-  hand-off views were not written, and `make signoff` has not run from a clean checkout.
-- The first sign-off run was stopped before routing, DRC, clocks, SDC, constrained, exceptions, mutants and goals
-  reported. Slack, electrical (715 slew misses at SS) and IR drop (3.07%) fail, as `signoff/pending` lists.
-- The own checks on the final layout (scripts/own_checks.sh) have not been run on it.
-- Clock insertion at SS is 396.8 ps against 350 ps after routing, and register skew 90.8 ps against 80 ps. Balancing
-  the gated groups again after setup repair is being tried (runs/cts_touch_up.rst).
-- The plane units' add path (`sum_slot` to `wr_back`) is 3.6 ps short after the clock tree and is the worst
-  `clk` path. Registering the slot-selected products one stage earlier would take the slot select out of it. That
-  is an RTL change after freeze, to be made with this report as its reason.
-- The cell count is 90,217 after synthesis and 102,176 after the clock tree and repair, against the estimate of
-  about 50,000 (and the specification's ceiling of 100,000 cells). LANES = 4 is the setting that comes nearest.
+- Sign-off fails on clock slew: three clock pins of one leaf net of `clock_tap2` reach 97.9 ps at TT against 60 ps.
+  A repair of that leaf in the ECO stage is the next step.
+- Sign-off fails on slew at SS: about 60 data pins miss the 320 ps limit (worst 435 ps), on long nets from small
+  drivers whose routed load is above the placement estimate (runs/eco_first_round.rst). A second ECO round or a
+  design repair with slew margin has not been tried.
+- The clock targets are missed: clk insertion 397.7 ps against 350 ps and skew 107.7 ps against 80 ps over every
+  sink, the SRAM clock pins being the earliest sinks (own check, runs/route_second_pass.rst). Three tree designs
+  were tried: the stock tree (396.8 ps, runs/route_first_pass.rst), the rebalanced trunk (runs/route_balanced_tree.rst)
+  and the gate columns (runs/cts_gate_columns.rst). The gated groups are padded up to the latest group, and the far
+  units sit 364 um from the corner root.
+- `make signoff` from a clean checkout (commit b2c73a5) was started and had not finished when these figures were
+  written. The layout of the figures above was built stage by stage in a working tree with the same scripts.
+- The cell count is 91,311 after synthesis and 106,295 after the ECO, against the estimate of about 50,000 (and the
+  specification's ceiling of 100,000 cells, which sign-off reads on the synthesized netlist). LANES = 4 is the
+  setting that comes nearest.
 - One mutant survives (an inverted pointer of two equal product slots); the plan explains why no test can catch it.
+- The bench is limited to twelve runs by sign-off, so the five tests of the second review share runs with earlier
+  tests (`+test=a,b`).
