@@ -305,7 +305,9 @@ read-modify-write pipeline and the buffer rotation (see the Chalk-CSU protocol m
 
 The sign-off bench check runs the built width of 4 lanes. ``scripts/bench_lanes.sh 8`` runs the same twelve runs on a
 copy of the RTL at 8 lanes, with a behavioural model of the clock gate cell from ``tests/models``, and CI runs it too.
-At 8 lanes the workload gives 7.934 cycles per particle.
+At 8 lanes the workload gives 7.934 cycles per particle. The sign-off bench allows twelve runs, so a run can name
+several tests (``+test=advance,sparse``), each starting from power-up. The ``exact16`` test streams planes of exactly
+16 particles and must reach max(8, 64/LANES) cycles per particle, which it does exactly at 4 and at 8 lanes.
 
 Mutant 93 of the sign-off draw survives: it inverts ``slot_select`` in ``plane_unit``, the pointer of the two product
 slots that alternate between rows. Every read of the pointer is inverted with it, so rows are written to the other slot

@@ -16,10 +16,10 @@ pins in red.
 **Status: not signed off.** The RTL was frozen at commit e93038a with a 364.50 x 145.80 um outline (53,144 um2,
 524 rows), and three changes with reasons from reports and a review followed (doc/plan.rst, RTL freeze). The netlist
 of commit 06b6818 was taken to GDS with the stage scripts of commit b2c73a5 (runs/route_second_pass.rst), and the
-full sign-off run on that layout (runs/signoff_second_pass.rst) met setup and hold in both modes at SS and FF and
-the IR drop limit. It fails on clock slew (3 clock pins at TT) and slew at SS, each listed in `signoff/pending`. The project's own checks pass except the
-clock tree targets. `make signoff` from a clean checkout of commit b2c73a5 had not finished when these figures were
-written.
+full sign-off run on that layout (runs/signoff_second_pass.rst) passed 24 checks, among them setup and hold in both
+modes at SS and FF, IR drop, DRC and LVS. It fails on clock slew (3 clock pins at TT) and data slew (42 pins at SS),
+both listed in `signoff/pending`. The project's own checks pass except the clock tree targets. `make signoff` from a
+clean checkout of commit b2c73a5 had not finished when these figures were written.
 
 ## Targets and results
 
@@ -28,8 +28,8 @@ runs/route_second_pass.rst (RTL of commit 06b6818, scripts of commit b2c73a5), o
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz | setup met in both modes (worst `clk` path +0.5 ps in the flow's SS report) | sign-off slack |
-| Hold at FF and SS | met | met in both modes (+4.9 ps at FF in the flow's report) | sign-off slack |
+| Core clock at SS | 1.0 GHz | setup slack +0.5 ps over both modes and corners | sign-off slack |
+| Hold at FF and SS | met | hold slack +4.9 ps over both modes and corners | sign-off slack |
 | Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 (ratio 1.000) | sign-off bench, commit 3e6735e |
 | LANES | 4 to 8, nearest 50,000 cells | 4 (synthesis: 88,689 cells at 4, 99,714 at 8) | first synthesis, commit aee303b |
 | Cells | about 50,000 (ceiling 100,000) | 91,311 synthesized, 106,295 after the ECO | runs/route_second_pass.rst |
