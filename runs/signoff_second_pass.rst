@@ -43,9 +43,11 @@ SS, TT and FF with the extracted parasitics::
      - n/a
      - nothing is frozen or rebuilt, the kit has no antenna rules, no macro is a hardened block, and no fault is listed
 
-The three clock pins hang on one leaf net below ``clock_tap2`` (``clkbuf_1_0__f_clock_tap2_net``, a BUFx16f driving
-16 sinks over 102 um of wire). Neither the tree stage's repair nor the ECO touches clock nets after routing, so the
-next step is to split or resize that leaf in the ECO stage. The slew misses are the long data nets from small drivers
+The three clock pins hang on one leaf net below ``clock_tap2`` (``clknet_1_0__leaf_clock_tap2_net``, a BUFx16f
+driving 16 sinks over 102 um of wire). Its wire was decoded from the final database: 22.3 um on M2, 44.3 um on M3 and
+35.1 um on M4, none on the M5 to M7 range that the routing stage sets for clocks, so the leaf runs entirely on the
+thin lower layers. Neither the tree stage's repair nor the ECO touches clock nets after routing. The next step is to
+keep leaf nets shorter (a smaller cluster diameter below the taps) or to give them a wider rule. The slew misses are the long data nets from small drivers
 that :doc:`eco_first_round` left too. Both stand in ``signoff/pending``.
 
 The project's own checks (``scripts/own_checks.sh``) on the same layout pass five of six:
