@@ -77,9 +77,10 @@ command `signoff`, which judges every result and is part of the project's requir
 ## Open items
 
 - Sign-off fails on clock slew: three clock pins of one leaf net of `clock_tap2` reach 97.9 ps at TT against 60 ps.
-  A repair of that leaf in the ECO stage is the next step.
-- Sign-off fails on slew at SS: about 60 data pins miss the 320 ps limit (worst 435 ps), on long nets from small
-  drivers whose routed load is above the placement estimate (runs/eco_first_round.rst). A second ECO round or a
+  That leaf runs 102 um on M2 to M4 only (runs/signoff_second_pass.rst). Shorter leaves or a wider rule for them is
+  the next step.
+- Sign-off fails on slew: 42 data pins miss the 320 ps limit at SS (worst 435 ps) and 16 at FF, on long nets from
+  small drivers whose routed load is above the placement estimate (runs/eco_first_round.rst). A second ECO round or a
   design repair with slew margin has not been tried.
 - The clock targets are missed: clk insertion 397.7 ps against 350 ps and skew 107.7 ps against 80 ps over every
   sink, the SRAM clock pins being the earliest sinks (own check, runs/route_second_pass.rst). Three tree designs
