@@ -191,6 +191,16 @@ routing, and the overflow is from a trial global route where one was made.
      - 30,977
      - 106,295
      - b2c73a5
+   * - ``signoff_clean_checkout.rst``
+     - ``make signoff``, clean checkout
+     - -5.6
+     - -0.01
+     - +1.6
+     - 0
+     - pass
+     - 30,984
+     - 106,361
+     - b2c73a5
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners

@@ -18,8 +18,10 @@ pins in red.
 of commit 06b6818 was taken to GDS with the stage scripts of commit b2c73a5 (runs/route_second_pass.rst), and the
 full sign-off run on that layout (runs/signoff_second_pass.rst) passed 24 checks, among them setup and hold in both
 modes at SS and FF, IR drop, DRC and LVS. It fails on clock slew (3 clock pins at TT) and data slew (42 pins at SS),
-both listed in `signoff/pending`. The project's own checks pass except the clock tree targets. `make signoff` from a
-clean checkout of commit b2c73a5 had not finished when these figures were written.
+both listed in `signoff/pending`. The project's own checks pass except the clock tree targets. `make signoff THREADS=6`
+from a clean checkout of the same commit then rebuilt everything to GDS and ran sign-off and the own checks
+(runs/signoff_clean_checkout.rst). Its route, made on six threads instead of eight, misses setup by 5.6 ps on four
+output FIFO paths, and the rest matches.
 
 ## Targets and results
 
@@ -87,8 +89,11 @@ command `signoff`, which judges every result and is part of the project's requir
   were tried: the stock tree (396.8 ps, runs/route_first_pass.rst), the rebalanced trunk (runs/route_balanced_tree.rst)
   and the gate columns (runs/cts_gate_columns.rst). The gated groups are padded up to the latest group, and the far
   units sit 364 um from the corner root.
-- `make signoff` from a clean checkout (commit b2c73a5) was started and had not finished when these figures were
-  written. The layout of the figures above was built stage by stage in a working tree with the same scripts.
+- The clean-checkout run of `make signoff THREADS=6` misses setup at SS by 5.6 ps on four endpoints
+  (`u_grid_out.read_index` to `beat_data`), where the working build of the same scripts on eight threads met it
+  (runs/signoff_clean_checkout.rst). Routing repeats exactly only at one thread count, so keep the default of eight.
+  The ECO's setup repair, held to Vt swaps, did not close it.
+- The sign-off record check wants `timed_endpoints` in runs/signoff.csv, which the recording run left out.
 - The cell count is 91,311 after synthesis and 106,295 after the ECO, against the estimate of about 50,000 (and the
   specification's ceiling of 100,000 cells, which sign-off reads on the synthesized netlist). LANES = 4 is the
   setting that comes nearest.
