@@ -15,4 +15,5 @@ chalk_csu,period_ns,1
 chalk_csu,power_mw,84.2156
 chalk_csu,setup_slack_ns,0.000519
 chalk_csu,synth_cells,91301
+chalk_csu,timed_endpoints,72830
 chalk_csu,wire_length_um,1.08641e+06

@@ -93,7 +93,8 @@ command `signoff`, which judges every result and is part of the project's requir
   (`u_grid_out.read_index` to `beat_data`), where the working build of the same scripts on eight threads met it
   (runs/signoff_clean_checkout.rst). Routing repeats exactly only at one thread count, so keep the default of eight.
   The ECO's setup repair, held to Vt swaps, did not close it.
-- The sign-off record check wants `timed_endpoints` in runs/signoff.csv, which the recording run left out.
+- The clean-checkout sign-off failed its record check because `timed_endpoints` was missing from runs/signoff.csv.
+  A recording run of the constrained check on the working build's layout has since added it (72,830 endpoints).
 - The cell count is 91,311 after synthesis and 106,295 after the ECO, against the estimate of about 50,000 (and the
   specification's ceiling of 100,000 cells, which sign-off reads on the synthesized netlist). LANES = 4 is the
   setting that comes nearest.
