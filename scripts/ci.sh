@@ -40,9 +40,12 @@ signoff_step() {
 mkdir -p build/ci
 
 step "model self-test" python3 model/test_model.py
-step "sign-off lock, design, bench, coverage, mutants and goals" signoff_step build/ci/function --only lock,design,bench,coverage,mutants,goals -j "$THREADS"
-step "bench at 8 lanes" bash scripts/bench_lanes.sh 8
 step "flow through global placement" bash .ci/flow_check.sh
+
+# The outline goal is read off the placed database, so the placement check runs on it too.
+step "sign-off lock, design, bench, coverage, mutants, placement and goals" signoff_step build/ci/function \
+  --only lock,design,bench,coverage,mutants,placement,goals -D stage=3_place -j "$THREADS"
+step "bench at 8 lanes" bash scripts/bench_lanes.sh 8
 step "own checks fail on bad inputs" bash tests/run_check_faults.sh
 
 if [ $failed -gt 0 ]; then

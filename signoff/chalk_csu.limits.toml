@@ -93,3 +93,9 @@ max = 8
 figure = "particle_rate_ratio"
 value = "bench_cycles_per_particle / max(8, 64 / bench_lanes)"
 max = 1.0
+
+# outline fixed at RTL freeze: 364.50 x 145.80 um, 5:2
+[[goal]]
+figure = "die_area_um2"
+min = 53140
+max = 53150

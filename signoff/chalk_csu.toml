@@ -3,9 +3,13 @@
 include = "signoff/chalk_csu.limits.toml"
 design = "design.json"
 
+# CI judges the placed database with -D stage=3_place
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/chalk_csu.v"
-odb = "build/pnr/6_final.odb"
+odb = "build/pnr/$stage.odb"
 gds = "build/pnr/6_final.gds"
 
 # Modes

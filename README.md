@@ -52,9 +52,11 @@ runs/route_second_pass.rst (RTL of commit 06b6818, scripts of commit b2c73a5), o
 make ci
 ```
 
-It runs the model self-test, `signoff run signoff/chalk_csu.toml --only lock,design,bench,coverage,mutants,goals`, the flow
-through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database,
-the floorplan and scan target check, and the fault runs of the project's own checks. It prints `ci: N passed, N
+It runs the model self-test, the flow through global placement with its constraint, macro and supply checks,
+`signoff run --early` on the placed database and the floorplan and scan target check, then
+`signoff run signoff/chalk_csu.toml --only lock,design,bench,coverage,mutants,placement,goals -D stage=3_place`
+(the outline goal is read off the placed database), the bench at eight lanes, and the fault runs of the project's own
+checks. It prints `ci: N passed, N
 failed` at the end. `.ci/run` installs what is missing and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make model` (the Murphi models, outside
