@@ -30,6 +30,8 @@ hierarchy -check -top chalk_csu
 
 # Keep every plane unit apart so that equal registers of two units are never merged.
 setattr -mod -set keep_hierarchy 1 plane_unit*
+# Keep the copies of the output FIFO's beat select apart too.
+setattr -mod -set keep_hierarchy 1 grid_select*
 puts "synth: generic synthesis"
 synth -top chalk_csu -flatten -noabc -run :fine
 synth -top chalk_csu -noabc -extra-map [file dirname $platform]/common/lcu_kogge_stone.v -run fine:check

@@ -20,4 +20,7 @@ package chalk_csu_pkg;
   // retires meet, so that window holds at most half its length plus one.
   parameter int PAIR_DEPTH = (PRODUCT_LATENCY + 11) / 2 + 1;
 
+  // grid_out beat bits behind each copy of the one-hot read select
+  parameter int SELECT_SLICE = 32;
+
 endpackage

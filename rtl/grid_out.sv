@@ -23,6 +23,8 @@ module grid_out
 
   localparam int INDEX_BITS = $clog2(PAIR_DEPTH);
   localparam int COUNT_BITS = $clog2(PAIR_DEPTH + 1);
+  localparam int WAYS = 2 * PAIR_DEPTH;
+  localparam int SLICES = 256 / SELECT_SLICE;
 
   typedef struct packed {
     logic         frame_last;
@@ -38,7 +40,6 @@ module grid_out
   pair_t                  pair_entry [PAIR_DEPTH];
   logic [PAIR_DEPTH-1:0]  entry_clock;
   logic [INDEX_BITS-1:0]  write_index;
-  logic [INDEX_BITS-1:0]  read_index;
   logic [COUNT_BITS-1:0]  pair_count;
   logic                   pair_ready;
   logic                   high_half;
@@ -47,8 +48,13 @@ module grid_out
   logic                   beat_done;
   logic                   beat_change;
   logic                   beat_clock;
-  pair_t                  head;
+  logic                   select_clock;
+  logic [WAYS-1:0]        data_select [SLICES];
+  logic [WAYS-1:0]        field_select;
   logic [255:0]           head_beat;
+  logic                   head_last;
+  logic                   head_frame_last;
+  logic [7:0]             head_plane;
   logic                   beat_valid;
   logic [255:0]           beat_data;
   logic                   beat_last;
@@ -106,27 +112,67 @@ module grid_out
     assign pair_entry[entry] = stored;
   end
 
-  // Select the next beat
-  assign head = pair_entry[read_index];
-  assign head_beat = high_half ? head.data[511:256] : head.data[255:0];
   assign pair_ready = pair_count != '0;
   assign beat_done = beat_valid && m_grid_tready;
   assign beat_load = pair_ready && (!beat_valid || m_grid_tready);
   assign beat_change = beat_load || beat_done || !rst_n;
 
+  // Select the next beat
+  // The next beat is one of WAYS choices, an entry's low or high half, taken
+  // in order. A one-hot ring register names it, and each 32-bit slice of the
+  // beat has a copy of its own, so that a select bit drives 32 gates of the
+  // AND-OR tree rather than a decoder driving the whole 256-bit mux. A further
+  // copy selects the entry's plane and last flags. The copies sit in their own
+  // module, which synthesis keeps apart so that they are not merged.
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (beat_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (select_clock)
+  );
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+    grid_select u_select (
+      .clk    (select_clock),
+      .rst_n  (rst_n),
+      .select (data_select[slice])
+    );
+
+    always_comb begin
+      head_beat[SELECT_SLICE*slice +: SELECT_SLICE] = '0;
+      for (int way = 0; way < WAYS; way++) begin
+        head_beat[SELECT_SLICE*slice +: SELECT_SLICE] |= {SELECT_SLICE{data_select[slice][way]}}
+          & pair_entry[way / 2].data[256*(way % 2) + SELECT_SLICE*slice +: SELECT_SLICE];
+      end
+    end
+  end
+
+  grid_select u_field_select (
+    .clk    (select_clock),
+    .rst_n  (rst_n),
+    .select (field_select)
+  );
+
+  always_comb begin
+    head_last = 1'b0;
+    head_frame_last = 1'b0;
+    head_plane = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      head_last |= field_select[way] & pair_entry[way / 2].last;
+      head_frame_last |= field_select[way] & pair_entry[way / 2].frame_last;
+      head_plane |= {8{field_select[way]}} & pair_entry[way / 2].plane;
+    end
+  end
+
   // Move the buffer pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
-      read_index <= '0;
       pair_count <= '0;
       high_half <= 1'b0;
     end else begin
       if (gather_valid) begin
         write_index <= (write_index == INDEX_BITS'(PAIR_DEPTH - 1)) ? '0 : write_index + 1'b1;
-      end
-      if (beat_load && high_half) begin
-        read_index <= (read_index == INDEX_BITS'(PAIR_DEPTH - 1)) ? '0 : read_index + 1'b1;
       end
       if (beat_load) begin
         high_half <= !high_half;
@@ -163,8 +209,8 @@ module grid_out
   always_ff @(posedge beat_clock) begin
     if (pair_ready && rst_n) begin
       beat_data <= head_beat;
-      beat_last <= high_half && head.last;
-      beat_user <= {head.frame_last, head.plane};
+      beat_last <= high_half && head_last;
+      beat_user <= {head_frame_last, head_plane};
     end else begin
       beat_data <= '0;
       beat_last <= 1'b0;
@@ -190,6 +236,27 @@ module grid_out
       pair_credit <= beat_done && beat_second;
       plane_event <= beat_done && beat_last;
       frame_event <= beat_done && beat_last && beat_user[8];
+    end
+  end
+
+endmodule
+
+// One copy of the grid_out beat select
+// A one-hot ring over the WAYS choices of the pair FIFO, which moves on by one
+// at every beat load. Its clock runs only at a beat load or in reset.
+module grid_select
+  import chalk_csu_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  output logic [2*PAIR_DEPTH-1:0] select
+);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select <= (2*PAIR_DEPTH)'(1);
+    end else begin
+      select <= {select[2*PAIR_DEPTH-2:0], select[2*PAIR_DEPTH-1]};
     end
   end
 
