@@ -2,6 +2,7 @@
 
 source flow/corners.tcl
 source flow/report.tcl
+source flow/clock_cells.tcl
 set pnr $::env(BUILD)/pnr
 open_block $pnr/3_place.odb
 set_repair_cells
@@ -72,32 +73,10 @@ proc group_means {} {
   return [dict map {group times} $groups {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
 }
 
-# Timing pin of a database pin
-proc sta_pin {pin} {
-  return [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
-}
-
 # Input pin of a tap or a gate
 proc group_input {group} {
   set inst [$::block findInst $group]
   return [$inst findITerm [expr {[string match clock_tap* $group] ? "A" : "CLK"}]]
-}
-
-# Take out the delay cell right ahead of a clock pin, and tell whether there was one
-proc remove_delay_ahead {pin} {
-  set net [$pin getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^clock_(balance|sram_delay)} [[$driver getInst] getName]]} {
-    return 0
-  }
-  set cell [$driver getInst]
-  set input [[$cell findITerm A] getNet]
-  $pin disconnect
-  $pin connect $input
-  [$cell findITerm A] disconnect
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $net
-  return 1
 }
 
 # Bring the mean arrival below every tap and gate to a common target
@@ -167,13 +146,6 @@ proc net_box {net} {
     lappend ys [ord::dbu_to_microns $pin_y]
   }
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-
-# Clock arrival at the slow corner, midway between early and late
-proc slow_arrival {pin} {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [dict get $times clk $::slow]
 }
 
 # Measure the arrival at the driver of every candidate net once
@@ -346,15 +318,18 @@ puts "cts: [llength $gated] gated clock nets"
 
 # Build the tree below the taps and the gates
 # The names go as one plain string, since the tree builder splits on spaces and Tcl list quoting would add braces
-# around escaped names.
+# around escaped names. The router keeps only non-leaf clock nets on M5 to M7 and routes every leaf net as a signal,
+# mostly on M2 to M4, where the wire has over twice the resistance that the clock estimate assumes. Leaf clusters
+# are therefore kept to 16 sinks within 30 um, because one of 50 um took 102 um of wire and broke the 60 ps clock
+# slew limit at TT.
 set clock_nets [join [lmap net [concat $taps $gated] {$net getName}] " "]
 clock_tree_synthesis -clk_nets $clock_nets \
   -buf_list $tree_buffers \
   -root_buf $tree_root_buffer \
   -sink_clustering_enable \
   -sink_clustering_buffer BUFx12f_ASAP7_75t_SL \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 50 \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 30 \
   -apply_ndr none \
   -repair_clock_nets
 
@@ -452,11 +427,12 @@ set balance_count 0
 balance_groups
 report_clock_tree_stage 4_cts_balanced
 
-# Hang each SRAM on the tree about 40 ps ahead of its bank registers
+# Hang each SRAM on the tree about 20 ps ahead of its bank registers
 # Each SRAM gets a buffer of its own, fed from the nearby ungated tree net whose arrival fits best, and delay
 # buffers close what is left. The lead covers part of the SRAM inputs' 50 ps hold and gives the read path the
-# same time back.
-set lead 40e-12
+# same time back. After routing the registers spread over about 60 ps, so a lead of 20 ps keeps the earliest SRAM
+# pin within the 80 ps skew window, and hold cells at the SRAM inputs cover the rest of their hold.
+set lead 20e-12
 set buffer_delay 35e-12
 set slow [lindex $corners 0]
 
@@ -546,15 +522,25 @@ detailed_placement
 # Re-read the SDC with port budgets at the mean clock arrival
 set ::clock_tree_built 1
 read_constraints
+
+# Leave hold from the core clock into the config clock out of this session's repair
+# With both corners loaded the divided clock takes the slow corner's latency at the fast corner too, so these
+# paths show hold misses of 60 to 80 ps that no session with one corner shows. The repair then put delay cells on
+# the counter reads into the register port and took their setup slack. Sign-off and the one-corner reports of the
+# final database still time these paths. The other direction is read optimistically here and stays timed.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_before_repair
 
 # Repair setup at SS and FF
+# Setup is repaired with a margin of 15 ps, which covers the 6 ps by which two routes of the same scripts
+# differed and leaves the rest for the hold cells and the tree's rebalancing below.
+set setup_margin 15
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
-# Move every cell on a failing setup path to SLVT, worst first, up to 30% of the cells
+# Move every cell on a setup path within the margin to SLVT, worst first, up to 30% of the cells
 # The repair swaps flavours a gate at a time and stops far below the SLVT share that the specification allows.
 report_worst_slack -max
 set failing {}
@@ -578,7 +564,7 @@ foreach inst [$block getInsts] {
   }
   if {$output eq "" || ![string match *_ASAP7_75t_L $name]} continue
   set slack [get_property [get_pins [$inst getName]/[$output getName]] slack_max]
-  if {$slack ne "INF" && $slack < 0} {
+  if {$slack ne "INF" && $slack < $setup_margin} {
     lappend failing [list $slack $inst]
   }
 }
@@ -591,8 +577,8 @@ foreach entry [lsort -real -index 0 $failing] {
   incr slvt
   incr swapped
 }
-puts "cts: $swapped cells on failing paths moved to SLVT"
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+puts "cts: $swapped cells on paths within the margin moved to SLVT"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Balance the tree again and touch up the SRAMs, since sizing and legalization moved the subtrees apart
 balance_groups

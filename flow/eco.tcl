@@ -2,6 +2,7 @@
 
 source flow/corners.tcl
 source flow/report.tcl
+source flow/clock_cells.tcl
 set pnr $::env(BUILD)/pnr
 set ::clock_tree_built 1
 open_block $pnr/5_route.odb
@@ -67,11 +68,36 @@ set_global_routing_layer_adjustment M5-M7 0.20
 remove_fillers
 global_route -start_incremental
 
+# Bring each SRAM clock back to its lead on the routed parasitics
+# Routing slows the long register leaves more than an SRAM's own feed, so the leads set by the tree stage grow.
+# A delay cell goes in front of the SRAM's buffer, or comes out, where the lead is 10 ps or more off.
+set lead 20e-12
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set sram_delays 0
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  set name [$sram getName]
+  set input [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
+  set input [$input findITerm A]
+  set banks [dict get [bank_register_latency $sram $latencies] [lindex $corners 0]]
+  set arrival [slow_arrival [get_pins $name/clk]]
+  set gap [expr {$banks - $lead - $arrival}]
+  puts [format "eco: %s leads its bank registers by %.1f ps" $name [expr {($banks - $arrival) * 1e12}]]
+  if {$gap < -10e-12} {
+    remove_delay_ahead $input
+  } elseif {$gap >= 10e-12} {
+    set cell [expr {$gap > 25e-12 ? "HB1xp67_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
+    set delay clock_sram_delay_eco[incr sram_delays]
+    insert_buffer -buffer_cell $cell -load_pins [sta_pin $input] -buffer_name $delay -net_name ${delay}_net
+  }
+}
+
 # Repair slew, load, fanout and setup without the delay cells
 # The design repair otherwise takes HB1xp67 as a wire repeater, which put stages of 270 ps on setup paths.
+# The margins cover the new and split nets, which are timed on placement estimates here.
 set_repair_cells
 set_dont_use {HB*}
-repair_design -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Setup is mended by Vt swaps alone. Buffers, removed buffers, pin swaps, clones and new footprints leave a routed
 # net's guides short of its pins, and the incremental router then stops with GRT-0703.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap \

@@ -65,6 +65,20 @@ proc report_clock_tree_stage {stage} {
     }
   }
 
+  # Count the register clock pins over the slew limit
+  # Sign-off holds clock pins to 60 ps at TT. This session has no TT views, so the slow corner's slews are listed
+  # from 60 ps up, the worst first.
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "INF" && $slew > 60.0} {
+      lappend slews [list [get_full_name $pin] $slew]
+    }
+  }
+  set slews [lsort -real -decreasing -index 1 $slews]
+  lappend lines [format "clock_pins_over_60ps %d worst_ps %s" [llength $slews] \
+    [expr {[llength $slews] ? [format "%.1f at %s" [lindex $slews 0 1] [lindex $slews 0 0]] : "none"}]]
+
   # Compare each SRAM with the registers beside it
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue

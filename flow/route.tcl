@@ -26,8 +26,17 @@ global_route -congestion_iterations 100 \
 estimate_parasitics -global_routing
 report_stage 5_global_route
 
-# Repair nothing between the two routers
-# An incremental repair here stops detailed routing with DRT-9419 when the clock is missed by far.
+# Repair slew and load on the global routes
+# Long nets from small drivers routed up to 50% above their placement estimate, so the design repair runs again
+# on the global-route parasitics, with a margin. Timing is left to the tree stage and the ECO.
+set_repair_cells
+set_dont_use {HB*}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file [reports_folder]/5_global_repair_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_global_repair
 
 # Repair antennas
 # The ASAP7 technology LEF has no antenna rules, so this is expected to find nothing.
