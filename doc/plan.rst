@@ -197,6 +197,148 @@ Full scan has sixteen balanced chains, stitched by location after placement, wit
 Every ``clock_gate`` and the divider gate take ``scan_en`` on their test enable, so every register shifts on ``clk`` at
 200 MHz without lockup latches. Capture is at speed in ``func``. The SRAMs are not on the chains.
 
+Size
+----
+
+The planned size is the flat synthesis of the table below, 93,069 cells with 16,839 flops at ``LANES`` = 4. It
+replaces the early estimate of about 50,000 cells, which was little more than half of every count that synthesis has
+given. The first RTL (commit aee303b) gave 88,689 cells at ``LANES`` = 4 and 99,714 at ``LANES`` = 8, and the netlist
+of commit 06b6818 gave 91,311. The cells of a synthesis report include the ten SRAMs. Sign-off counts the standard
+cells alone against the specification's ceiling of 100,000 (91,301 for commit 06b6818).
+
+``scripts/module_sizes.sh`` gives the table. It copies the RTL at ``LANES`` = 4 and 8 into ``$BUILD/sizes`` (default
+``/var/cache/chalk-csu/sizes``) and synthesizes each copy twice, once with ``flow/synth.tcl`` as it is and once with a
+copy of that script that keeps the hierarchy. The four runs take about four minutes on four threads. Each row counts
+the cells below one instance of the top, and the SRAMs have a row of their own.
+
+.. list-table:: Synthesized size, RTL of commit aa4ef03
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Cells, 4 lanes
+     - Flops, 4 lanes
+     - Cells, 8 lanes
+     - Flops, 8 lanes
+   * - ``chalk_csu``
+     - top-level glue
+     - 1
+     - 0
+     - 1
+     - 0
+   * - ``reset_stage``
+     - ``u_core_reset``
+     - 2
+     - 1
+     - 2
+     - 1
+   * - ``reset_stage``
+     - ``u_config_reset``
+     - 2
+     - 1
+     - 2
+     - 1
+   * - ``clock_divider``
+     - ``u_divider``
+     - 5
+     - 1
+     - 5
+     - 1
+   * - ``particle_in``
+     - ``u_particle_in``
+     - 1,851
+     - 329
+     - 1,851
+     - 329
+   * - ``bspline_weights``
+     - ``u_weights``
+     - 6,866
+     - 739
+     - 6,859
+     - 739
+   * - ``plane_sequencer``
+     - ``u_sequencer``
+     - 2,382
+     - 548
+     - 2,411
+     - 561
+   * - ``charge_products``
+     - ``u_products``
+     - 12,587
+     - 1,014
+     - 24,496
+     - 1,692
+   * - ``plane_unit``
+     - ``u_unit0``
+     - 10,625
+     - 1,664
+     - 10,683
+     - 1,664
+   * - ``plane_unit``
+     - ``u_unit1``
+     - 10,628
+     - 1,664
+     - 10,645
+     - 1,664
+   * - ``plane_unit``
+     - ``u_unit2``
+     - 10,628
+     - 1,664
+     - 10,645
+     - 1,664
+   * - ``plane_unit``
+     - ``u_unit3``
+     - 10,677
+     - 1,664
+     - 10,788
+     - 1,664
+   * - ``plane_unit``
+     - ``u_unit4``
+     - 10,626
+     - 1,664
+     - 10,645
+     - 1,664
+   * - ``grid_out``
+     - ``u_grid_out``
+     - 15,368
+     - 5,663
+     - 15,349
+     - 5,663
+   * - ``csr_axil``
+     - ``u_csr``
+     - 1,772
+     - 257
+     - 1,780
+     - 257
+   * - ``fakeram7_64x256``
+     - ten SRAMs
+     - 10
+     - 0
+     - 10
+     - 0
+   * - Sum by module
+     -
+     - 94,030
+     - 16,873
+     - 106,172
+     - 17,564
+   * - Flat synthesis
+     -
+     - 93,069
+     - 16,839
+     - 104,288
+     - 17,523
+
+The sum by module is larger than the flat count because flat synthesis merges equal registers and shares logic across
+unit boundaries. It is 961 cells (1.0%) and 34 flops larger at ``LANES`` = 4, and 1,884 cells (1.8%) and 41 flops larger
+at ``LANES`` = 8. The back end takes the flat netlist, so its count is the planned size.
+
+The five plane units take 57% of the cells and half of the flops. Of each unit's 1,664 flops, 1,024 are the
+read-staging and write-back registers of its two banks. ``grid_out`` takes 16% of the cells and a third of the flops,
+most of them in its pair FIFO. Nearly all the growth with the lane count lies in ``charge_products``, from 12,587 to
+24,496 cells. At ``LANES`` = 8 the flat netlist holds 104,278 standard cells, over the specification's ceiling, so
+``LANES`` stays at 4.
+
 Floorplan
 ---------
 
@@ -254,6 +396,11 @@ Changes after the freeze:
      - Second review of the plan, case S5: a particle taken right after power-up latched an origin that the config
        reset had not yet cleared
      - Three more flops
+   * - ``grid_out`` selects the next beat with a one-hot ring register, one copy for each 32-bit slice of the beat
+       and one for the plane and last flags, in place of the binary read index
+     - Setup at SS missed by 5.6 ps on four paths from ``read_index`` to ``beat_data`` in the clean-checkout sign-off
+       run, where the read index fanned out through a decoder to the 256-bit mux of all nine entries
+     - 162 select flops in place of 4, and 1,758 more cells (93,069 in all)
 
 .. list-table::
    :header-rows: 1

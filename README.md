@@ -34,7 +34,7 @@ runs/route_second_pass.rst (RTL of commit 06b6818, scripts of commit b2c73a5), o
 | Hold at FF and SS | met | hold slack +4.9 ps over both modes and corners | sign-off slack |
 | Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 (ratio 1.000) | sign-off bench, commit 3e6735e |
 | LANES | 4 to 8, nearest 50,000 cells | 4 (synthesis: 88,689 cells at 4, 99,714 at 8) | first synthesis, commit aee303b |
-| Cells | about 50,000 (ceiling 100,000) | 91,311 synthesized, 106,295 after the ECO | runs/route_second_pass.rst |
+| Cells | 93,069 planned at LANES = 4 (the plan, Size), ceiling 100,000 | 91,311 synthesized, 106,295 after the ECO | runs/route_second_pass.rst |
 | Bench runs | all pass | 12 of 12 (17 tests), and 12 of 12 at 8 lanes | sign-off bench; scripts/bench_lanes.sh 8 |
 | Coverage | 90% lines and branches | pass | sign-off coverage, commit 3e6735e |
 | Mutants | 26 of 30, 14 of 20 control | pass, one survivor (equivalent, see the plan) | sign-off mutants, commit 3e6735e |
@@ -74,6 +74,7 @@ command `signoff`, which judges every result and is part of the project's requir
 
 - `doc/plan.rst`: the specification, with its floorplan and clocking
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
+- `doc/integration.rst`: how to place, clock, supply, reset and scan the macro in a chip
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them
 - `doc/protocol_models.rst`: the two Murphi models
 - `runs/`: the runs table and a record of each run that decided something
