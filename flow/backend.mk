@@ -6,7 +6,7 @@ VIEWS := $(PNR)/views
 BACKEND_TCL := flow/corners.tcl flow/report.tcl flow/clock_cells.tcl
 export SHIFT_SDC
 
-.PHONY: cts route eco finish gds views handoff signoff
+.PHONY: cts route eco finish gds views handoff copy-views signoff
 
 # Clock tree, useful skew at the SRAMs, and repair at SS and FF
 # SCAN_EN_FREE lets the repair see the shift paths, so hold is mended there too.
@@ -44,17 +44,47 @@ $(PNR)/6_final.gds: $(PNR)/6_final.odb flow/stream.py flow/picture.py
 	$(PYTHON_EXE) flow/stream.py 2>&1 | tee $(PNR)/6_stream.log
 	$(PYTHON_EXE) flow/picture.py
 
-# Timing models and timing reports, one session a corner, and the shift constraints
-views: $(VIEWS)/chalk_csu_ss.lib $(VIEWS)/chalk_csu_ff.lib $(VIEWS)/chalk_csu_shift.sdc \
-  $(PNR)/reports/6_final_ss.txt $(PNR)/reports/6_final_ff.txt
-$(VIEWS)/chalk_csu_%.lib: $(PNR)/6_final.odb flow/views.tcl
+# Hand-off views of the final database, in $(VIEWS)
+# finish.tcl writes the netlists, the SPEF, the functional constraints and the raw abstract beside the database.
+# flow/lef_abstract.py makes the LEF from the raw abstract. The Liberty models of each mode (with their min libraries),
+# the reports and the boundary slacks take one session a corner, and the shift constraints one over both corners.
+CORNER_NAMES := ss ff
+FUNC_LIBS := $(CORNER_NAMES:%=$(VIEWS)/chalk_csu_%.lib)
+SHIFT_LIBS := $(CORNER_NAMES:%=$(VIEWS)/chalk_csu_shift_%.lib)
+MIN_LIBS := $(FUNC_LIBS:.lib=_min.lib) $(SHIFT_LIBS:.lib=_min.lib)
+STAGE_REPORTS := $(CORNER_NAMES:%=$(PNR)/reports/6_final_%.txt)
+FUNC_PORTS := $(CORNER_NAMES:%=$(PNR)/reports/6_final_%_ports.txt)
+SHIFT_PORTS := $(CORNER_NAMES:%=$(PNR)/reports/6_final_shift_%_ports.txt)
+VIEW_FILES := $(VIEWS)/chalk_csu.lef $(FUNC_LIBS) $(SHIFT_LIBS) $(MIN_LIBS) $(VIEWS)/chalk_csu_func.sdc \
+  $(VIEWS)/chalk_csu_shift.sdc
+FINISH_VIEWS := $(VIEWS)/chalk_csu.v $(VIEWS)/chalk_csu_pwr.v $(VIEWS)/chalk_csu_func.sdc $(VIEWS)/chalk_csu_ss.spef \
+  $(VIEWS)/chalk_csu_ff.spef $(PNR)/6_final_abstract.lef
+MODEL_TCL := flow/views.tcl flow/model_arcs.tcl flow/corners.tcl
+views: $(VIEW_FILES) $(FINISH_VIEWS) $(STAGE_REPORTS) $(FUNC_PORTS) $(SHIFT_PORTS)
+$(FINISH_VIEWS): $(PNR)/6_final.odb
+$(VIEWS)/chalk_csu.lef: $(PNR)/6_final.odb $(PNR)/6_final_abstract.lef flow/lef_abstract.py
+	$(ODB_PYTHON) flow/lef_abstract.py $< $(PNR)/6_final_abstract.lef $@ 2>&1 | tee $(PNR)/6_views_lef.log
+$(FUNC_LIBS): $(VIEWS)/chalk_csu_%.lib: $(PNR)/6_final.odb $(MODEL_TCL) $(FUNC_SDC)
 	CORNERS=$* MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/6_views_$*.log
-$(PNR)/reports/6_final_%.txt: $(PNR)/6_final.odb flow/views.tcl flow/report.tcl
+$(SHIFT_LIBS): $(VIEWS)/chalk_csu_shift_%.lib: $(PNR)/6_final.odb $(MODEL_TCL) $(SHIFT_SDC)
+	CORNERS=$* MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/6_views_shift_$*.log
+$(MIN_LIBS): %_min.lib: %.lib
+$(STAGE_REPORTS): $(PNR)/reports/6_final_%.txt: $(PNR)/6_final.odb $(VIEWS)/chalk_csu_func.sdc flow/views.tcl \
+  flow/report.tcl flow/port_slacks.tcl $(FUNC_SDC)
 	CORNERS=$* MODE=report $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/6_report_$*.log
+$(FUNC_PORTS): $(PNR)/reports/6_final_%_ports.txt: $(PNR)/reports/6_final_%.txt
+$(SHIFT_PORTS): $(PNR)/reports/6_final_shift_%_ports.txt: $(PNR)/6_final.odb $(VIEWS)/chalk_csu_shift.sdc flow/views.tcl \
+  flow/report.tcl flow/port_slacks.tcl $(SHIFT_SDC)
+	CORNERS=$* MODE=shift_report $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/6_report_shift_$*.log
 $(VIEWS)/chalk_csu_shift.sdc: $(PNR)/6_final.odb flow/views.tcl $(SHIFT_SDC)
-	CORNERS=ss MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/6_views_shift.log
+	CORNERS="ss ff" MODE=sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/6_views_shift_sdc.log
 
 handoff: gds views
+
+# Copy the small text views into views/ for a commit, from a closing run's build
+copy-views: $(VIEW_FILES)
+	mkdir -p views
+	cp $(VIEW_FILES) views/
 
 # Rebuild every stage from a clean tree, then judge it
 # Every step runs even after a failure, and the target fails if any did.

@@ -44,5 +44,11 @@ report_clock_tree_stage 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [reports_folder]/6_final_electrical.txt
 
 # Write the abstract and the functional constraints
-write_abstract_lef -bloat_occupied_layers $views/chalk_csu.lef
+# flow/lef_abstract.py turns the raw abstract into views/chalk_csu.lef, with the M8 and M9 straps as supply pins and
+# obstructions on M1 to M7 only. The constraints are written as read, with the reference pins resolved, so that
+# they stand without the sign-off helper.
+write_abstract_lef -bloat_occupied_layers $pnr/6_final_abstract.lef
 write_sdc -no_timestamp $views/chalk_csu_func.sdc
+
+# Write the netlist with supply pins for the chip's LVS, without fill, decap and taps as above
+write_verilog -include_pwr_gnd -remove_cells $physical $views/chalk_csu_pwr.v

@@ -30,6 +30,8 @@ check "bank register sites" openroad -python -exit scripts/check_register_sites.
   --db "$pnr/6_final.odb" --sites "$pnr/register_sites.csv"
 check "floorplan, pins and chains" openroad -python -exit scripts/check_floorplan.py \
   --db "$pnr/6_final.odb" --sites "$pnr/register_sites.csv"
+check "hand-off views" openroad -python -exit scripts/check_views.py --views "$pnr/views" --reports "$pnr/reports" \
+  --db "$pnr/6_final.odb"
 
 if [ $failed -gt 0 ]; then
   echo "own checks: failed: ${failures[*]}"

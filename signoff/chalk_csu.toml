@@ -110,3 +110,51 @@ sources.VSS = [
   ["M9", 266.76, 122.16], ["M9", 266.76, 128.16], ["M9", 266.76, 134.16],
   ["M9", 353.16, 122.16], ["M9", 353.16, 128.16], ["M9", 353.16, 134.16],
 ]
+
+# Hand-off views
+# The committed views in views/ equal the ones just built in build/pnr/views (Liberty figures within 1%); `make
+# copy-views` copies them from a closing run's build. Each model has its min library (_min.lib) with the early
+# clock-to-output arcs.
+[[rebuilt]]
+committed = "views/chalk_csu.lef"
+built = "build/pnr/views/chalk_csu.lef"
+
+[[rebuilt]]
+committed = "views/chalk_csu_ss.lib"
+built = "build/pnr/views/chalk_csu_ss.lib"
+
+[[rebuilt]]
+committed = "views/chalk_csu_ss_min.lib"
+built = "build/pnr/views/chalk_csu_ss_min.lib"
+
+[[rebuilt]]
+committed = "views/chalk_csu_ff.lib"
+built = "build/pnr/views/chalk_csu_ff.lib"
+
+[[rebuilt]]
+committed = "views/chalk_csu_ff_min.lib"
+built = "build/pnr/views/chalk_csu_ff_min.lib"
+
+[[rebuilt]]
+committed = "views/chalk_csu_shift_ss.lib"
+built = "build/pnr/views/chalk_csu_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/chalk_csu_shift_ss_min.lib"
+built = "build/pnr/views/chalk_csu_shift_ss_min.lib"
+
+[[rebuilt]]
+committed = "views/chalk_csu_shift_ff.lib"
+built = "build/pnr/views/chalk_csu_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/chalk_csu_shift_ff_min.lib"
+built = "build/pnr/views/chalk_csu_shift_ff_min.lib"
+
+[[rebuilt]]
+committed = "views/chalk_csu_func.sdc"
+built = "build/pnr/views/chalk_csu_func.sdc"
+
+[[rebuilt]]
+committed = "views/chalk_csu_shift.sdc"
+built = "build/pnr/views/chalk_csu_shift.sdc"

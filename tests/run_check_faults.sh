@@ -97,6 +97,35 @@ expect sites_moved FAIL "off their planned site" \
 expect sites_far FAIL "longer than 30 um" \
   openroad -python -exit scripts/check_register_sites.py --db "$layout/sites_far.odb" --sites "$layout/sites_far.csv"
 
+# Hand-off views of a tiny block made like the final one, by the flow's own view scripts
+# The bad abstract is the good one without the pin s_part_tvalid, cut out here.
+views=$work/views
+view_env=(env BUILD="$views" PLATFORM_DIR="${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}"
+  FUNC_SDC=flow/constraints/chalk_csu_func.sdc SHIFT_SDC=flow/constraints/chalk_csu_shift.sdc)
+build "views block" "${view_env[@]}" CORNERS="ss ff" openroad -no_init -exit tests/cases/make_view_cases.tcl
+build "views abstract" "${view_env[@]}" openroad -python -exit flow/lef_abstract.py "$views/pnr/6_final.odb" \
+  "$views/pnr/6_final_abstract.lef" "$views/pnr/views/chalk_csu.lef"
+build "views shift constraints" "${view_env[@]}" CORNERS="ss ff" MODE=sdc openroad -no_init -exit flow/views.tcl
+for corner in ss ff; do
+  for mode in func shift report shift_report; do
+    build "views $mode $corner" "${view_env[@]}" CORNERS=$corner MODE=$mode openroad -no_init -exit flow/views.tcl
+  done
+done
+build "views missing pin" python3 -c '
+import re, sys
+text = open(sys.argv[1]).read()
+cut = re.sub(r"\n  PIN s_part_tvalid\n.*?\n  END s_part_tvalid\n", "\n", text, flags=re.S)
+if cut == text:
+    sys.exit("no pin s_part_tvalid to cut")
+open(sys.argv[2], "w").write(cut)' "$views/pnr/views/chalk_csu.lef" "$work/views_missing_pin.lef"
+
+expect views_good PASS "" \
+  "${view_env[@]}" openroad -python -exit scripts/check_views.py --views "$views/pnr/views" \
+  --reports "$views/pnr/reports" --db "$views/pnr/6_final.odb" --scratch "$work/views_good"
+expect views_missing_pin FAIL "pins missing from the LEF \['s_part_tvalid'\]" \
+  "${view_env[@]}" openroad -python -exit scripts/check_views.py --views "$views/pnr/views" \
+  --reports "$views/pnr/reports" --lef "$work/views_missing_pin.lef" --scratch "$work/views_missing_pin"
+
 echo "check_faults: $passed as expected, $failed not"
 if [ $failed -ne 0 ]; then
   echo "check_faults: FAIL"

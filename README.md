@@ -70,6 +70,40 @@ KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/as
 command `signoff`, which judges every result and is part of the project's required tools. Rumur (Debian package
 `rumur`) runs the protocol models.
 
+## Hand-off views
+
+`make handoff` builds the views for chip integration from the final database, build/pnr/6_final.odb (`make signoff`
+calls it). They lie in build/pnr/views:
+
+| View | File | Made by |
+|---|---|---|
+| Layout | build/pnr/6_final.gds (kit cells as instances, SRAMs as black boxes) | flow/stream.py |
+| Abstract | chalk_csu.lef: outline, signal pins on their edges and layers, VDD and VSS as pins on the M8 and M9 straps, obstructions on M1 to M7 with a window at each pin | flow/lef_abstract.py (a generator) from write_abstract_lef |
+| Netlist | chalk_csu.v, and chalk_csu_pwr.v with supply pins for the chip's LVS, both without fill, taps and decap | flow/finish.tcl |
+| Parasitics | chalk_csu_ss.spef, chalk_csu_ff.spef (one extraction; the kit has one rule set) | flow/finish.tcl |
+| Timing models | chalk_csu_ss.lib, chalk_csu_ff.lib (functional), chalk_csu_shift_ss.lib, chalk_csu_shift_ff.lib (scan shift), each with a min library *_min.lib for `read_liberty -min` | flow/views.tcl, flow/model_arcs.tcl |
+| Constraints | chalk_csu_func.sdc, chalk_csu_shift.sdc, stand-alone (port budgets count from a named register's clock pin) | flow/finish.tcl, flow/views.tcl |
+
+The models carry the block's derated boundary timing at the pins, with the clock insertion inside the
+clock-to-output and the setup and hold arcs: the late arrivals in the model, the early ones in its min library. The
+divided clock has no pin of its own; its ports are timed from `clk`, and the chip's constraints say which edge
+captures them (every other edge for `cfg_clk`). The small text views (LEF, Liberty, SDC) are committed in views/ from
+a closing run's build (`make copy-views`), and sign-off's `rebuilt` check compares them with the ones just built.
+`scripts/check_views.py`, one of the own checks, places the macro in a small top, times it with the models and the
+SDCs' budgets, and compares each interface group's worst setup and hold slack with the block's own final reports
+(build/pnr/reports/6_final_CORNER_ports.txt).
+
+The bank register placement, flow/place_registers.py, runs on any database whose SRAMs are placed and whose bank
+registers are scan flops (after flow/scan_swap.py), the way flow/backend.mk's stage 3_2 calls it:
+
+```
+openroad -python -exit flow/place_registers.py IN.odb OUT.odb SITES.csv
+```
+
+It fixes the read-staging and write-back registers of every bank at their sites beside the bank's data pins, writes
+OUT.odb, and writes the plan, one register a line with its bank, pin, site and orientation, to SITES.csv, which the
+bank register check reads.
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with its floorplan and clocking
