@@ -99,8 +99,9 @@ set_repair_cells
 set_dont_use {HB*}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Setup is mended by Vt swaps alone. Buffers, removed buffers, pin swaps, clones and new footprints leave a routed
-# net's guides short of its pins, and the incremental router then stops with GRT-0703.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap \
+# net's guides short of its pins, and the incremental router then stops with GRT-0703. The 10 ps margin keeps the
+# result clear of the 6 ps by which two routes of the same scripts differed.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap \
   -skip_gate_cloning -match_cell_footprint -verbose
 
 # Repair hold at SS and FF with the delay cells

@@ -66,12 +66,9 @@ if {$latest eq ""} {
 puts [format "segments: latest of %d sinks%s is %s at %.1f ps" [llength $sinks] \
   [expr {$unbalanced ? " without a balancing cell" : ""}] [get_full_name $latest] $latest_time]
 
-# Routed length of a net in um, or the half perimeter of its pins when it has no wire
+# Half perimeter of a net's pins in um
+# The routed length is not read here, since dbWire gives its length to Tcl only as a 64-bit pointer.
 proc net_length {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    return [format "%.1f routed" [ord::dbu_to_microns [$wire getLength]]]
-  }
   set xs {}
   set ys {}
   foreach pin [$net getITerms] {
@@ -87,7 +84,7 @@ proc net_length {net} {
     lappend ys [$box yMin]
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [format "%.1f hpwl" [ord::dbu_to_microns $span]]
+  return [format "%.1f" [ord::dbu_to_microns $span]]
 }
 
 # Walk from the sink back to the port, one driving cell at a time
@@ -116,7 +113,7 @@ while {1} {
 }
 
 # Print each stage with its cell delay and the wire delay to the next stage
-puts "segments: stage | cell | arrival in | cell delay | wire delay | loads | net length um"
+puts "segments: stage | cell | arrival in | cell delay | wire delay | loads | pins span um"
 foreach stage $stages {
   lassign $stage kind name master in_time out_time pin_time loads length
   if {$kind eq "port"} {

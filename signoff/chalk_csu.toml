@@ -66,7 +66,7 @@ reason = "the register port answers only OKAY (0) or SLVERR (2), so bit 0 of a r
 
 # Supply bumps
 # Bumps form an array 43.2 um wide and 36 um high, with VDD and VSS alternating
-# like a checkerboard. The column pitch is two M9 strap pairs, so every bump
+# like a checkerboard. The column pitch is eight M9 strap pitches, so every bump
 # sits over a strap of its own net, and a bump feeds that strap at three
 # points 6 um apart, as a 16 um pad would. The rows start 18 um inside the core.
 [power]
