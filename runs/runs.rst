@@ -201,6 +201,36 @@ routing, and the overflow is from a trial global route where one was made.
      - 30,984
      - 106,361
      - b2c73a5
+   * - ``closure_setup.rst``, working build, tree before its hold exception
+     - detailed route, before the ECO
+     - 0.0
+     - 0.0
+     - not timed one corner at a time
+     - 0
+     - 0 markers
+     - 31,377
+     - 109,851
+     - 4610eed, tree without the hold exception
+   * - ``signoff_closing_run.rst``, clean checkout
+     - detailed route, before the ECO
+     - -4.5
+     - -0.01
+     - -4.3 (SS, two corners)
+     - 0
+     - 0 markers
+     - 
+     - 
+     - 4610eed
+   * - ``signoff_closing_run.rst``, clean checkout
+     - sign-off
+     - +8.9
+     - 0.0
+     - +1.2
+     - 0
+     - pass
+     - 31,372
+     - 109,779
+     - 4610eed to route, 29d129c after it
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners
