@@ -59,9 +59,9 @@ centre, with repeaters at most 125 um apart. The trunk drives a tap in the middl
 columns of clock gates. ``cfg_clk`` is generated inside the block by the divider's clock gate and rises on every other
 ``clk`` edge, so it needs no port.
 
-The clock figures below were read at SS from the extracted parasitics of the layout in the run record *Second routed
-pass with the ECO stage*, which the *Second sign-off run* judged. The latest register is taken midway between its
-early and late arrival, and the late figure includes the 5% derate.
+The clock figures below were read at SS from the extracted parasitics of the final layout of the run record *Closing
+run*. The latest register is taken midway between its early and late arrival, and the late figure includes the 5%
+derate.
 
 .. list-table::
    :header-rows: 1
@@ -71,24 +71,24 @@ early and late arrival, and the late figure includes the 5% derate.
      - ``cfg_clk``
      - Specification
    * - Mean arrival at the registers
-     - 343.1 ps
-     - 303.7 ps
+     - 341.1 ps
+     - 307.5 ps
      -
    * - Latest register
      - 370.3 ps
-     - 307.2 ps
+     - 309.5 ps
      -
    * - Latest register, late
-     - 397.7 ps
-     - 332.5 ps
+     - 398.4 ps
+     - 334.9 ps
      - 350 ps (``clk``), 420 ps (``cfg_clk``)
-   * - Register skew
-     - 62.7 ps
-     - 6.9 ps
-     -
+   * - Spread over all sinks, late
+     - 76.6 ps
+     - 7.3 ps
+     - 80 ps
 
-The project's clock tree check on the same layout reads ``clk`` from 290.0 to 397.7 ps over 16,581 sinks, the
-earliest an SRAM clock pin. The records give the tree at SS only.
+The project's clock tree check on the same layout reads ``clk`` from 321.8 to 398.4 ps over 16,739 sinks, SRAM clock
+pins included. The records give the tree at SS only.
 
 The port budgets below count from the mean arrival, so you must clock the chip registers that talk to the block at
 about that time. In your clock tree, give the macro's ``clk`` pin an insertion delay equal to the mean arrival at the
@@ -148,6 +148,12 @@ In the shift mode every port has a budget of 2,000 ps on a 5.0 ns ``clk``, and `
 SDCs drive every input from a BUFx4_ASAP7_75t_L and count 30 ps of clock uncertainty for setup and 8 ps for hold.
 These budgets are the specification's, and sign-off checks that both SDCs assume at least them.
 
+The AXI4-Lite inputs need more hold margin from you than their budget suggests. Sign-off credits their hold with the
+clock path that the budget's reference register shares with the capturing registers behind the divider's gate
+(44 ps at SS and 26 ps at FF in the *Closing run*). The Liberty models cannot carry that credit, so a chip timed with
+them sees the ``s_axil`` input hold 15.3 ps short at SS and 17.2 ps short at FF where sign-off passes. Give the
+``s_axil`` inputs a minimum delay of at least 20 ps at the chip level.
+
 Supply
 ------
 
@@ -200,22 +206,22 @@ longer holds and must be analysed again.
 
 The specification allows a static drop of 3% per rail, 21 mV of the 0.7 V supply, from the supply to every cell. The
 drop inside the block and the drop in your grid up to the bumps add, so your grid may use only what the block leaves.
-The *Second sign-off run* measured the block's own drop at the power given below.
+The sign-off run of the *Closing run* measured the block's own drop at the power given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block drop, *Second sign-off run*
+     - Block drop, *Closing run*
      - Left to the chip grid
    * - VDD
-     - 1.65% (11.6 mV)
-     - 1.35% (9.4 mV)
+     - 1.64% (11.5 mV)
+     - 1.36% (9.5 mV)
    * - VSS
-     - 1.69% (11.8 mV)
-     - 1.31% (9.2 mV)
+     - 1.61% (11.2 mV)
+     - 1.39% (9.8 mV)
 
-The same run gives 84.2 mW at TT in the functional mode on the sustained workload. That figure comes from the
+The same run gives 85.6 mW at TT in the functional mode on the sustained workload. That figure comes from the
 activity of the testbench's workload run on the final netlist with extracted parasitics. The run streams one long
 frame at the full particle rate with ``m_grid_tready`` high, and the figure counts 3 mW for each SRAM as the
 specification sets.
@@ -249,8 +255,8 @@ Scan
 Full scan has sixteen chains between ``scan_in[n]`` and ``scan_out[n]``, stitched by location after placement. The
 stitching splits the scan flops into sixteen regions of equal count (four vertical slices of four bands each) and
 runs each chain through its region from the south end, so the chain lengths differ by one flop at most and the
-first chains take the extra flops. The SRAMs are not on the chains. The layout of the *Second routed pass with the
-ECO stage* has 16,696 registers, so chains 0 to 7 hold 1,044 flops and chains 8 to 15 hold 1,043. Any change of the
+first chains take the extra flops. The SRAMs are not on the chains. The layout of the *Closing run* has 16,854
+registers, so chains 0 to 5 hold 1,054 flops and chains 6 to 15 hold 1,053. Any change of the
 netlist changes these lengths, and the stitching step writes the order of every chain to
 ``build/pnr/scan_chains.txt``.
 
@@ -298,11 +304,9 @@ flow and several hours. The small text views are committed in ``views/``.
 Open items
 ----------
 
-- Sign-off fails on clock slew at TT, 97.9 ps against 60 ps on three clock pins of one leaf net that runs on M2 to
-  M4 only (*Second sign-off run*).
-- Sign-off fails on data slew, 42 pins over the 320 ps limit at SS and 16 at FF (*Second sign-off run*).
-- The clock targets are missed, with ``clk`` insertion at 397.7 ps against 350 ps and skew at 107.7 ps against 80 ps
-  over every sink (own checks of the *Second sign-off run*).
-- A route on six threads instead of the default eight missed setup at SS by 5.6 ps on four paths from
-  ``u_grid_out.read_index`` to ``beat_data`` (*Clean-checkout run*).
+- Sign-off leaves data slew open on 2 pins at SS, worst 377.8 ps against 320 ps (*Closing run*).
+- The ``clk`` insertion target is missed, 398.4 ps against 350 ps at the latest sink (own checks of the *Closing
+  run*). Skew over every sink meets its 80 ps.
+- Hold at FF is met by 1.2 ps, and the AXI4-Lite input hold at the chip boundary needs the minimum delay given under
+  `Port budgets`_.
 - The SRAM model has a typical view only (see `SRAM model`_).

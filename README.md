@@ -9,42 +9,46 @@ counters.
 
 ![Final layout](runs/chalk_csu_final.png)
 
-The picture shows the routed and filled layout of runs/route_second_pass.rst: the ten SRAMs in grey, the
-read-staging and write-back register columns beside their data pins in orange, other flops in dark blue, and the
-pins in red.
+The picture shows the routed and filled layout of the closing run (runs/signoff_closing_run.rst): the ten SRAMs in
+grey, the read-staging and write-back register columns beside their data pins in orange, other flops in dark blue,
+and the pins in red.
 
-**Status: not signed off.** The RTL was frozen at commit e93038a with a 364.50 x 145.80 um outline (53,144 um2,
-524 rows), and three changes with reasons from reports and a review followed (doc/plan.rst, RTL freeze). The netlist
-of commit 06b6818 was taken to GDS with the stage scripts of commit b2c73a5 (runs/route_second_pass.rst), and the
-full sign-off run on that layout (runs/signoff_second_pass.rst) passed 24 checks, among them setup and hold in both
-modes at SS and FF, IR drop, DRC and LVS. It fails on clock slew (3 clock pins at TT) and data slew (42 pins at SS),
-both listed in `signoff/pending`. The project's own checks pass except the clock tree targets. `make signoff THREADS=6`
-from a clean checkout of the same commit then rebuilt everything to GDS and ran sign-off and the own checks
-(runs/signoff_clean_checkout.rst). Its route, made on six threads instead of eight, misses setup by 5.6 ps on four
-output FIFO paths, and the rest matches.
+**Status: not signed off.** The closing run rebuilt every stage from a clean checkout on eight threads: synthesis to
+detailed routing with the scripts of commit 4610eed, then the ECO, finishing and hand-off views with those of commit
+29d129c, which change no earlier stage, then the full sign-off run and the own checks at commit 970573a
+(runs/signoff_closing_run.rst). Sign-off passed 26 checks, among them setup and hold in both modes at SS, TT and
+FF (setup +8.9 ps, hold +1.2 ps), clock slew (44.1 ps at TT), IR drop, DRC, LVS, the gate-level bench and the
+rebuilt views. It ended SIGNOFF FAIL, because two rows of `signoff/pending` (setup and clock slew) had nothing left
+failing under them and sign-off requires such rows to be removed; they were removed after the run. The one open
+sign-off item is data slew, 2 pins at SS (worst 377.8 ps against 320 ps). The own checks pass six of seven: the clock tree check
+fails on `clk` insertion (398.4 ps against 350 ps), while skew now passes (76.6 ps against 80 ps). The open rows
+stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures without another source come from the sign-off run of runs/signoff_second_pass.rst on the layout of
-runs/route_second_pass.rst (RTL of commit 06b6818, scripts of commit b2c73a5), or from the own checks on that layout.
+Figures without another source come from the closing run: its sign-off run, its one-corner flow reports or its own
+checks.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz | setup slack +0.5 ps over both modes and corners | sign-off slack |
-| Hold at FF and SS | met | hold slack +4.9 ps over both modes and corners | sign-off slack |
-| Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 (ratio 1.000) | sign-off bench, commit 3e6735e |
-| LANES | 4 to 8, nearest 50,000 cells | 4 (synthesis: 88,689 cells at 4, 99,714 at 8) | first synthesis, commit aee303b |
-| Cells | 93,069 planned at LANES = 4 (the plan, Size), ceiling 100,000 | 91,311 synthesized, 106,295 after the ECO | runs/route_second_pass.rst |
-| Bench runs | all pass | 12 of 12 (17 tests), and 12 of 12 at 8 lanes | sign-off bench; scripts/bench_lanes.sh 8 |
-| Coverage | 90% lines and branches | pass | sign-off coverage, commit 3e6735e |
-| Mutants | 26 of 30, 14 of 20 control | pass, one survivor (equivalent, see the plan) | sign-off mutants, commit 3e6735e |
-| Outline | 5:2 at 54% | 364.50 x 145.80 um at 54.4% | own check, floorplan and chains |
-| Scan | 16 balanced chains | 16 chains of 1,043 or 1,044 flops, every chain shifts its pattern | own check, scan shift |
-| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites, longest read net 26.3 um | own check, bank register sites |
-| Clock insertion | 350 ps (420 ps cfg_clk) | clk 397.7 ps (latest sink), cfg_clk 332.5 ps | own check, clock tree |
-| Clock skew | 80 ps over every sink | 107.7 ps, earliest an SRAM clock pin | own check, clock tree |
-| SLVT share | at most 35% | 1.5% of cells | own check, utilization and SLVT share |
-| Static IR drop | 3% per rail | VDD 1.65%, VSS 1.69% | sign-off ir |
+| Core clock at SS | 1.0 GHz | setup slack +8.9 ps at SS in func | flow report 6_final_ss, sign-off slack |
+| Hold at FF and SS | met | hold slack +8.5 ps at SS and +1.2 ps at FF in func | flow reports 6_final_ss and 6_final_ff, sign-off slack |
+| Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 (ratio 1.000) | sign-off bench |
+| LANES | 4 to 8, nearest the planned size | 4 (synthesis: 93,069 cells at 4, 104,288 at 8) | doc/plan.rst, Size |
+| Cells | 93,069 planned at LANES = 4 (the plan, Size), ceiling 100,000 | 93,069 synthesized, 109,779 after the ECO | flow reports |
+| Bench runs | all pass | 12 of 12 (17 tests), and 12 of 12 at 8 lanes | sign-off bench; scripts/bench_lanes.sh 8 in CI |
+| Coverage | 90% lines and branches | pass | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | pass, one survivor (equivalent, see the plan) | sign-off mutants |
+| Outline | 364.50 x 145.80 um, 5:2 at 54% | 53,144 um2, 54.7% start utilization | sign-off goals; own check, floorplan and chains |
+| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, every chain shifts its pattern | own check, scan shift |
+| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites | own check, bank register sites |
+| Clock insertion | 350 ps (420 ps cfg_clk) | clk 398.4 ps (latest sink), cfg_clk 334.9 ps | own check, clock tree |
+| Clock skew | 80 ps over every sink | clk 76.6 ps, cfg_clk 7.3 ps | own check, clock tree |
+| Clock slew | 60 ps at TT | 44.1 ps at TT, no clock pin over | sign-off clocks |
+| Data slew | Liberty and SDC limits | 2 pins over 320 ps at SS (worst 377.8 ps), none at TT and FF | sign-off electrical |
+| SLVT share | at most 35% | 1.9% of cells | own check, utilization and SLVT share |
+| Static IR drop | 3% per rail | VDD 1.64%, VSS 1.61% | sign-off ir |
+| Hand-off views | match the final database | 11 of 11 committed views equal the rebuilt ones; boundary slacks within 5 ps | sign-off rebuilt; own check, hand-off views |
 
 ## Test command
 
@@ -113,28 +117,45 @@ bank register check reads.
 - `doc/protocol_models.rst`: the two Murphi models
 - `runs/`: the runs table and a record of each run that decided something
 
+## Release 1.0
+
+Release 1.0 is the build of the closing run (runs/signoff_closing_run.rst), with the views and sign-off figures of
+commit ed63d0b. **The block is
+not signed off:** data slew and the clock insertion target are still open, and the closing sign-off run ended
+SIGNOFF FAIL on two stale pending rows, removed since.
+
+- Signed off by sign-off's checks on the closing build: function (bench, coverage, mutants, gate-level bench on the
+  synthesized and final netlists), logic (size, equivalence, RTL match, structure, crossings), layout (placement,
+  macros, grid, routing, power, IR drop), decks (DRC and LVS), timing (corners, parasitics, setup and hold in both
+  modes at SS, TT and FF, clocks, SDC, constrained paths, exceptions) and project (lock, rebuilt views, goals).
+- Own checks: six of seven pass (reset values, scan shift, utilization and SLVT share, bank register sites, floorplan,
+  pins and chains, hand-off views). The clock tree check fails on insertion alone.
+- `signoff run signoff/chalk_csu.toml --release` on the same build, with the pending rows as now, was still running
+  when this section was written; runs/signoff_closing_run.rst gives its verdict once it has ended.
+- Views (runs/signoff_closing_run.rst gives their checksums): GDS 150.4 MB, netlist 13.6 MB and 16.9 MB with supply
+  pins, SPEF 186.8 MB, and in `views/` the LEF (116 kB), eight Liberty files (0.44 MB each) and two SDCs (0.22 MB
+  each).
+
 ## Open items
 
-- Sign-off fails on clock slew: three clock pins of one leaf net of `clock_tap2` reach 97.9 ps at TT against 60 ps.
-  That leaf runs 102 um on M2 to M4 only (runs/signoff_second_pass.rst). Shorter leaves or a wider rule for them is
-  the next step.
-- Sign-off fails on slew: 42 data pins miss the 320 ps limit at SS (worst 435 ps) and 16 at FF, on long nets from
-  small drivers whose routed load is above the placement estimate (runs/eco_first_round.rst). A second ECO round or a
-  design repair with slew margin has not been tried.
-- The clock targets are missed: clk insertion 397.7 ps against 350 ps and skew 107.7 ps against 80 ps over every
-  sink, the SRAM clock pins being the earliest sinks (own check, runs/route_second_pass.rst). Three tree designs
-  were tried: the stock tree (396.8 ps, runs/route_first_pass.rst), the rebalanced trunk (runs/route_balanced_tree.rst)
-  and the gate columns (runs/cts_gate_columns.rst). The gated groups are padded up to the latest group, and the far
-  units sit 364 um from the corner root.
-- The clean-checkout run of `make signoff THREADS=6` misses setup at SS by 5.6 ps on four endpoints
-  (`u_grid_out.read_index` to `beat_data`), where the working build of the same scripts on eight threads met it
-  (runs/signoff_clean_checkout.rst). Routing repeats exactly only at one thread count, so keep the default of eight.
-  The ECO's setup repair, held to Vt swaps, did not close it.
-- The clean-checkout sign-off failed its record check because `timed_endpoints` was missing from runs/signoff.csv.
-  A recording run of the constrained check on the working build's layout has since added it (72,830 endpoints).
-- The cell count is 91,311 after synthesis and 106,295 after the ECO, against the estimate of about 50,000 (and the
-  specification's ceiling of 100,000 cells, which sign-off reads on the synthesized netlist). LANES = 4 is the
-  setting that comes nearest.
+- Data slew: 2 pins over the 320 ps limit at SS in both modes, worst 377.8 ps at `_092396_/C` on `retire_data[1056]`,
+  a NOR2x1 driving 26 fF of routed wire (sign-off electrical, closing run). The global-route repair took the count
+  from 45 to 11 before the ECO, and the ECO's design repair left these two nets as they were, probably because it
+  reads their short placement estimate rather than their routed wire (runs/closure_data_slew.rst). A scripted
+  upsize or buffer of each driver left over a limit on the extracted parasitics is the next step.
+- Clock insertion: `clk` reaches its latest sink at 398.4 ps against 350 ps at SS (own check, clock tree). Three tree
+  designs were tried (runs/route_first_pass.rst, runs/route_balanced_tree.rst, runs/cts_gate_columns.rst).
+  runs/closure_clock_tree.rst lists the latency of the latest sink by segment against its floor: the trunk with the
+  centre's star to 14 drivers is about 85 ps over a repeated trunk, the balancing cells add 39 ps and one built level
+  more than the fanout needs adds 49 ps. A fourth design against the trunk has not been tried.
+- Hold at FF is met by 1.2 ps (sign-off slack), less than the few picoseconds the closure aimed to keep.
+- The AXI4-Lite inputs' hold at the chip boundary has less margin in the Liberty models than in sign-off, which credits
+  the clock path that the budget's reference register shares with the capturing registers (doc/integration.rst,
+  Port budgets).
+- The GDS, netlists and SPEF were built once, so whether they repeat byte for byte is not known. The text views
+  repeated exactly in two builds on a development database.
+- The cell count is 93,069 after synthesis and 109,779 after the ECO. LANES = 4 is the setting nearest the planned
+  size, and LANES = 8 would exceed the specification's ceiling of 100,000 cells (104,288 synthesized).
 - One mutant survives (an inverted pointer of two equal product slots); the plan explains why no test can catch it.
 - The bench is limited to twelve runs by sign-off, so the five tests of the second review share runs with earlier
   tests (`+test=a,b`).
