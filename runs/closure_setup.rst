@@ -67,11 +67,15 @@ both corners in one session; the routed rows were read one corner at a time on e
    * - Detailed route, setup at SS (ps)
      - -15.0
      - 0.0
-     - see :doc:`signoff_closing_run`
-   * - After the ECO, setup at SS / hold (ps)
+     - -4.5
+   * - After the ECO, setup at SS / hold at FF (ps)
      - +0.5 / +4.9
      - not run
-     - see :doc:`signoff_closing_run`
+     - +8.9 / +1.2 (sign-off: +8.863 / +1.231)
 
-The worst routed path of the working build of 4610eed's tree is the product lanes' multiply stage
-(``u_products.gen_lane[0].point_low[81]``), no longer the output FIFO.
+The worst routed path of both routes of 4610eed's tree is the product lanes' multiply stage
+(``u_products.gen_lane[0].point_low[81]``), no longer the output FIFO. On that path the clean checkout's route came
+out 16 ps worse than the tree stage's estimate (+11.6 ps to -4.5 ps), so the tree stage's 15 ps margin was just
+enough, and the ECO's Vt swaps (9 cells) took it to +10.3 ps in its own session and +8.9 ps once rerouted and
+extracted again. That is above the 6.1 ps spread between routes. Hold at FF ended at +1.2 ps, less than the few
+picoseconds aimed at, and stays an open item.
