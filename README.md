@@ -140,8 +140,8 @@ SIGNOFF FAIL on two stale pending rows, removed since.
 
 - Data slew: 2 pins over the 320 ps limit at SS in both modes, worst 377.8 ps at `_092396_/C` on `retire_data[1056]`,
   a NOR2x1 driving 26 fF of routed wire (sign-off electrical, closing run). The global-route repair took the count
-  from 45 to 11 before the ECO, and the ECO's design repair left these two nets as they were, probably because it
-  reads their short placement estimate rather than their routed wire (runs/closure_data_slew.rst). A scripted
+  from 45 to 11 before the ECO, and the ECO's design repair left these two nets as they were, for a reason not yet
+  found (runs/closure_data_slew.rst). A scripted
   upsize or buffer of each driver left over a limit on the extracted parasitics is the next step.
 - Clock insertion: `clk` reaches its latest sink at 398.4 ps against 350 ps at SS (own check, clock tree). Three tree
   designs were tried (runs/route_first_pass.rst, runs/route_balanced_tree.rst, runs/cts_gate_columns.rst).
