@@ -48,8 +48,9 @@ Pins over the limit, read one corner at a time on extracted parasitics with the 
 
 The ECO's design repair found 50 slew misses within its 10% margin on the routed parasitics and inserted 48 buffers
 in 50 nets, but it left the two worst nets as they were. ``_092396_/C`` hangs on ``retire_data[1056]``, a NOR2x1
-whose single load is 45 um away but whose routed net carries 26 fF of wire. Why the repair passed over both nets was
-not found in this pass. The ECO session also sets placement estimates as the source for the nets it changes, and one
-guess is that the repair read this net's short estimate rather than its extracted wire. The pins stay in
+whose single load is 45 um away but whose routed net carries 26 fF of wire. A session set up like the ECO's (both
+corners, the final SPEF, placement estimates for changed nets) reports both pins over the limit, so the repair was
+shown them. Why it passed over them was not settled in this pass. The likely cause is that the repair plans each net
+on its own Steiner estimate, which for a 45 um net is far shorter than the detour the router took. The pins stay in
 ``signoff/pending``. A scripted step that upsizes or buffers each driver still over a limit on
 the extracted parasitics, and routes the change, is the next step.
