@@ -98,8 +98,16 @@ the run. Data slew stays open.
 Release run
 -----------
 
-``signoff run signoff/chalk_csu.toml --release --out build/signoff_release`` was started on the same build at
-commit ed63d0b, with the stale pending rows removed. Its verdict had not come when this record was written.
+``signoff run signoff/chalk_csu.toml --release --out build/signoff_release`` ran on the same build at commit ed63d0b,
+with the stale pending rows removed and ``runs/signoff.csv`` recorded. It took 39 minutes and ended::
+
+    SIGNOFF FAIL chalk_csu (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels,
+    faults
+
+Slack (36 of 36 items), clocks and record (20 of 20 figures within 2%) pass. The release bars allow nothing open, so
+the two slew pins at SS fail it:
+
+    fail slew/func/SS: 2 pins over; worst _092396_/C 0.3778 ns (at most 0.32), _092160_/B 0.3297 ns (at most 0.32)
 
 
 Own checks

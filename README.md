@@ -130,8 +130,9 @@ SIGNOFF FAIL on two stale pending rows, removed since.
   modes at SS, TT and FF, clocks, SDC, constrained paths, exceptions) and project (lock, rebuilt views, goals).
 - Own checks: six of seven pass (reset values, scan shift, utilization and SLVT share, bank register sites, floorplan,
   pins and chains, hand-off views). The clock tree check fails on insertion alone.
-- `signoff run signoff/chalk_csu.toml --release` on the same build, with the pending rows as now, was still running
-  when this section was written; runs/signoff_closing_run.rst gives its verdict once it has ended.
+- `signoff run signoff/chalk_csu.toml --release` on the same build, with the pending rows as now, ended
+  `SIGNOFF FAIL chalk_csu (not signed off): 29 passed; failed: electrical`. Slack, clocks and record pass there, and
+  the release bars fail the one open sign-off row, data slew (2 pins at SS).
 - Views (runs/signoff_closing_run.rst gives their checksums): GDS 150.4 MB, netlist 13.6 MB and 16.9 MB with supply
   pins, SPEF 186.8 MB, and in `views/` the LEF (116 kB), eight Liberty files (0.44 MB each) and two SDCs (0.22 MB
   each).
