@@ -105,7 +105,7 @@ with the stale pending rows removed and ``runs/signoff.csv`` recorded. It took 3
     faults
 
 Slack (36 of 36 items), clocks and record (20 of 20 figures within 2%) pass. The release bars allow nothing open, so
-the two slew pins at SS fail it:
+the two slew pins at SS fail it::
 
     fail slew/func/SS: 2 pins over; worst _092396_/C 0.3778 ns (at most 0.32), _092160_/B 0.3297 ns (at most 0.32)
 
