@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
-threads=8
+threads=${THREADS:-8}
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 pnr=$build/pnr
 start=$SECONDS
@@ -42,7 +42,7 @@ done
 
 # early sign-off on the placed block
 echo "flow check: early sign-off"
-signoff run signoff/chalk_csu.toml --early "$pnr/3_place.odb" --out "$build/signoff_early" 2>&1 | tee "$pnr/signoff_early.log"
+signoff run signoff/chalk_csu.toml --early "$pnr/3_place.odb" --out "$build/signoff_early" -j $threads 2>&1 | tee "$pnr/signoff_early.log"
 verdict=$(tail -n 1 "$pnr/signoff_early.log")
 case "$verdict" in
   "SIGNOFF PARTIAL"*|"SIGNOFF PASS"*) ;;

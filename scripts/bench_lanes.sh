@@ -3,7 +3,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-lanes=${1:?usage: scripts/bench_lanes.sh LANES}
+lanes=${1:?usage: scripts/bench_lanes.sh LANES [JOBS]}
+jobs=${2:-4}
 copy=build/bench_lanes$lanes
 
 # copy the RTL with LANES changed
@@ -25,9 +26,10 @@ for file in "${files[@]}"; do
 done
 
 # build and run every bench run on the copy
+echo "bench_lanes: building with $jobs jobs"
 mkdir -p "$copy/bench"
 cp tb/chalk_csu_tb.sv "$copy/bench/"
-verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "$jobs" --build-jobs "$jobs" -Wno-fatal -Wno-lint -Wno-style \
   --top-module chalk_csu_tb --Mdir "$copy/obj" -o chalk_csu_tb \
   tests/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram7_64x256.sv "${sources[@]}" tb/chalk_csu_tb.sv > "$copy/build.log" 2>&1 || {
   tail -30 "$copy/build.log"

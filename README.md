@@ -56,12 +56,22 @@ checks.
 make ci
 ```
 
-It runs the model self-test, the flow through global placement with its constraint, macro and supply checks,
-`signoff run --early` on the placed database and the floorplan and scan target check, then
-`signoff run signoff/chalk_csu.toml --only lock,design,bench,coverage,mutants,placement,goals -D stage=3_place`
-(the outline goal is read off the placed database), the bench at eight lanes, and the fault runs of the project's own
-checks. It prints `ci: N passed, N
-failed` at the end. `.ci/run` installs what is missing and calls it.
+It runs the model self-test and then four lanes side by side, which share the machine's 15 cores:
+
+| Lane | Cores | Steps, in order |
+|---|---|---|
+| Flow | 8 | the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database and the floorplan and scan target check, then the fault runs of the project's own checks |
+| Coverage | 2 | `signoff run signoff/chalk_csu.toml --only lock,design,coverage` |
+| Mutants | 3 | `signoff run signoff/chalk_csu.toml --only mutants` |
+| Bench | 2 | the bench at eight lanes, then `signoff run signoff/chalk_csu.toml --only bench,placement,goals -D stage=3_place` |
+
+The outline goal is read off the placed database, and goals are judged only in a run that also measures their
+figures, so the bench, placement and goals checks share one run. That run starts once the flow has written
+build/pnr/3_place.odb, while the flow's own checks go on. Coverage and mutants need only the sources. They run as two
+sign-off runs, because in one run the mutant runs wait for the coverage build. Each step writes its log to
+build/ci/steps. When all lanes are done, the logs are printed in step order, then a line for each step with its
+result, its time and when it ended, and `ci: N passed, N failed` at the end. A step that fails or leaves no result
+fails CI. `.ci/run` installs what is missing and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make model` (the Murphi models, outside
 CI), `make signoff` (every stage from a clean checkout to GDS, then the full sign-off run and the project's own checks;
