@@ -53,11 +53,11 @@ proc clock_group {pin} {
   }
 }
 
-# Measure the mean arrival below every tap and gate at the slow corner
+# Collect the arrivals below every tap and gate at the slow corner
 # With both corners in one session the divided clock's early arrival takes the fast corner's latency up to the
 # divider, which read its latency 55 ps low. Its registers are therefore measured on the late arrival less the 5%
 # late derate, which the session reads as sign-off does.
-proc group_means {} {
+proc group_arrivals {} {
   set slow [lindex $::corners 0]
   set groups {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -70,7 +70,7 @@ proc group_means {} {
       dict lappend groups [clock_group [sta::sta_to_db_pin $pin]] $time
     }
   }
-  return [dict map {group times} $groups {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  return [dict remove $groups ""]
 }
 
 # Input pin of a tap or a gate
@@ -79,22 +79,45 @@ proc group_input {group} {
   return [$inst findITerm [expr {[string match clock_tap* $group] ? "A" : "CLK"}]]
 }
 
-# Bring the mean arrival below every tap and gate to a common target
-# The latest group sets the target once it has lost any delay cell that an earlier pass put ahead of it. The tree
-# builder balances none of these subtrees against another, so delay cells go in front of the early ones.
-proc balance_groups {} {
-  for {set round 0} {$round < 8} {incr round} {
-    set means [dict remove [group_means] ""]
-    set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
-    if {![remove_delay_ahead [group_input $latest]]} break
-    puts "cts: $latest arrives last, its delay cell taken out"
-    estimate_parasitics -placement
+# Take every balancing cell out of the tree
+proc strip_balance_cells {} {
+  set names [lsearch -all -inline -glob [lmap inst [$::block getInsts] {$inst getName}] clock_balance*]
+  foreach name $names {
+    set cell [$::block findInst $name]
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm Y] getNet]
+    foreach pin [$output getITerms] {
+      if {[$pin getIoType] eq "INPUT"} {
+        $pin disconnect
+        $pin connect $input
+      }
+    }
+    [$cell findITerm A] disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
   }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  return [llength $names]
+}
+
+# Bring every tap and gate up to a common mean arrival, without passing the latest sink
+# Each pass starts from a tree without balancing cells, so that delay put ahead of a group in an earlier pass never
+# stays on the group that sets the target. A group's delay is the smaller of what brings its mean up to the latest
+# mean and what brings its latest sink up to the latest sink of the tree. A delay cell's delay changes with its load
+# by up to 20 ps, so a group that ends past that sink has its cell stepped down afterwards.
+proc balance_groups {} {
+  puts "cts: [strip_balance_cells] balancing cells taken out"
+  estimate_parasitics -placement
+  set arrivals [group_arrivals]
+  set means [dict map {group times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  set target_mean [tcl::mathfunc::max {*}[dict values $means]]
+  set target_late [tcl::mathfunc::max {*}[concat {*}[dict values $arrivals]]]
+  puts [format "cts: balancing to a mean of %.1f ps and a latest sink of %.1f ps" [expr {$target_mean * 1e12}] \
+    [expr {$target_late * 1e12}]]
   for {set round 0} {$round < 8} {incr round} {
     set moved 0
-    dict for {group mean} $means {
-      set gap [expr {$latest - $mean}]
+    dict for {group times} $arrivals {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set gap [expr {min($target_mean - $mean, $target_late - [tcl::mathfunc::max {*}$times])}]
       if {$gap < 10e-12} continue
       set cell [expr {$gap > 75e-12 ? "HB4xp67_ASAP7_75t_SL" : $gap > 30e-12 ? "HB1xp67_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
       set name clock_balance[incr ::balance_count]
@@ -105,7 +128,46 @@ proc balance_groups {} {
     }
     if {$moved == 0} break
     estimate_parasitics -placement
-    set means [dict remove [group_means] ""]
+    set arrivals [group_arrivals]
+  }
+  trim_balance
+}
+
+# Shorten the delay ahead of every balanced group whose latest sink has drifted past the unbalanced groups
+# Sizing, hold cells and legalization after the balancing move the delay cells by up to 12 ps, and a balanced group
+# then sets the insertion. The cell right ahead of such a group steps down one size at a time.
+proc trim_balance {} {
+  set smaller {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
+  for {set round 0} {$round < 6} {incr round} {
+    set latest 0.0
+    set balanced {}
+    dict for {group times} [group_arrivals] {
+      set input [group_input $group]
+      set driver [[[$input getNet] getFirstOutput] getInst]
+      if {[string match clock_balance* [$driver getName]]} {
+        dict set balanced $group [list $driver [tcl::mathfunc::max {*}$times]]
+      } else {
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
+      }
+    }
+    set trimmed 0
+    dict for {group entry} $balanced {
+      lassign $entry cell high
+      if {$high < $latest + 2e-12} continue
+      set master [regsub {_ASAP7_75t_SL$} [[$cell getMaster] getName] ""]
+      if {$master eq "BUFx2"} {
+        remove_delay_ahead [group_input $group]
+      } else {
+        set index [lsearch $smaller $master]
+        if {$index < 0} continue
+        $cell swapMaster [$::db findMaster [lindex $smaller [expr {$index + 1}]]_ASAP7_75t_SL]
+      }
+      puts [format "cts: %s ends %.1f ps after the unbalanced groups, its delay shortened" $group \
+        [expr {($high - $latest) * 1e12}]]
+      incr trimmed
+    }
+    if {$trimmed == 0} break
+    estimate_parasitics -placement
   }
 }
 
@@ -270,11 +332,17 @@ for {set count 1} {$count < $hops} {incr count} {
     lappend band_feeds [list $x [add_clock_buffer clock_trunk_branch$count $tree_root_buffer $x $band $net]]
   }
 }
+set trunk_end $net
 set centre [add_clock_buffer clock_trunk_centre $trunk_buffer $centre_x $band $net]
-lappend band_feeds [list $centre_x $centre]
+lappend band_feeds [list $centre_x [add_clock_buffer clock_trunk_branch_centre $tree_root_buffer $centre_x $band $centre]]
 
-# Trunk net of the band buffer nearest in x
+# Trunk net that feeds a tap or a driver at x
+# East of the centre they hang on the centre buffer itself. West of it they hang on the nearest branch buffer, one
+# beside the repeater and one beside the centre, which keeps the trunk buffers' loads small.
 proc nearest_feed {x} {
+  if {$x > $::centre_x} {
+    return $::centre
+  }
   set best ""
   set best_distance 1e9
   foreach feed $::band_feeds {
@@ -287,10 +355,9 @@ proc nearest_feed {x} {
   return $best
 }
 
-# Drive a tap at the middle of each quarter of the band from the nearest trunk buffer
+# Drive a tap at the middle of each quarter of the band from its trunk feed
 # A level of half-band buffers cost more delay than the longer wires to the outer taps, and the balancing below
-# delays the inner taps to match. West of the centre, taps and gate drivers hang on a branch buffer beside the
-# repeater, which keeps both the repeater's load and the balancing cells in front of them small.
+# delays the inner taps to match.
 set taps {}
 foreach quarter {0 1 2 3} {
   set x [expr {$core_left + (2 * $quarter + 1) * $width / 8.0}]
@@ -362,6 +429,52 @@ foreach net $gated {
 }
 puts "cts: $removed root buffers taken out"
 
+# Buffers driven by a net, or an empty list where anything else hangs on it
+proc buffer_loads {net} {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] ne "INPUT"} continue
+    set inst [$pin getInst]
+    if {![string match clkbuf_* [$inst getName]]} {
+      return {}
+    }
+    lappend loads $inst
+  }
+  return $loads
+}
+
+# Hang the second level straight on the gate where the first level only splits the net
+# Under the output buffer's 522-sink gates the tree builder put two or three buffers that each drive two buffers
+# more. Taking that level out took 7 ps off the latest sink. A gate drives up to six buffers itself.
+set lifted 0
+foreach net [concat $taps $gated] {
+  set first [buffer_loads $net]
+  if {[llength $first] == 0} continue
+  set second {}
+  foreach inst $first {
+    set children [buffer_loads [[$inst findITerm Y] getNet]]
+    if {[llength $children] == 0} {
+      set second {}
+      break
+    }
+    lappend second {*}$children
+  }
+  if {[llength $second] == 0 || [llength $second] > 6} continue
+  foreach inst $first {
+    set output [[$inst findITerm Y] getNet]
+    foreach pin [$output getITerms] {
+      if {[$pin getIoType] eq "INPUT"} {
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr lifted
+  }
+}
+puts "cts: $lifted first-level buffers taken out below the gates"
+
 # Hang the clock gates on a driver for each column of gates
 # A gate below a tap would add its own delay and its subtree to the registers behind it, and a tree built by the
 # tree builder over all the gates took three levels and up to 95 ps to reach the far ones. The tree builder moves
@@ -382,12 +495,59 @@ foreach inside {1 0} {
     set column_end $x
   }
 }
+
+# Run a second trunk line to the largest column of gates in the band east of the centre
+# The output buffer's gates there set the insertion. A repeater beside the centre buffer and an east end at the
+# column carry nothing else, and the gates hang on the east end without a driver of their own, so that they miss
+# both the centre's star and a driver stage. They are upsized to the largest gate, which took 7 ps off their
+# subtrees. The output buffer's other gates in the band between the centre and the east end hang straight on the
+# line on its way, and those further out get a driver on the centre buffer.
+set east_column {}
+foreach pins $gate_columns {
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {instance_x [$pin getInst]}]] / [llength $pins]}]
+  set y [ord::dbu_to_microns [lindex [[[lindex $pins 0] getInst] getLocation] 1]]
+  if {$x < $centre_x + $width / 8.0 || $y <= $south_edge || $y >= $north_edge} continue
+  if {[llength $pins] > [llength $east_column]} {
+    set east_column $pins
+    set east_x $x
+  }
+}
+if {[llength $east_column] == 0} {
+  puts "cts: no column of gates in the band east of the centre"
+  exit 1
+}
+set express [add_clock_buffer clock_trunk_express $trunk_buffer $centre_x $band $trunk_end]
+set east [add_clock_buffer clock_trunk_east $trunk_buffer $east_x $band $express]
+foreach pin $east_column {
+  [$pin getInst] swapMaster [$db findMaster ICGx8DC_ASAP7_75t_SL]
+}
+puts [format "cts: trunk east end at x %.1f um drives %d gates" $east_x [llength $east_column]]
+
 set gate_drivers {}
 foreach pins $gate_columns {
   set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {instance_x [$pin getInst]}]] / [llength $pins]}]
   set y [ord::dbu_to_microns [lindex [[[lindex $pins 0] getInst] getLocation] 1]]
   set kind [expr {$y > $south_edge && $y < $north_edge ? "band" : "column"}]
-  set driver [add_clock_buffer clock_${kind}_gates[llength $gate_drivers] $tree_root_buffer $x $band [nearest_feed $x]]
+  set output [llength [lsearch -all -glob [lmap pin $pins {[$pin getInst] getName}] u_grid_out.*]]
+  set line ""
+  if {$pins eq $east_column} {
+    set line $east
+  } elseif {$output && $kind eq "band" && $x > $centre_x && $x < $east_x} {
+    set line $express
+  }
+  if {$line ne ""} {
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $line
+    }
+    continue
+  }
+  set feed $centre
+  if {!$output} {
+    set feed [nearest_feed $x]
+  }
+  set buffer [expr {$kind eq "column" ? $trunk_buffer : $tree_root_buffer}]
+  set driver [add_clock_buffer clock_${kind}_gates[llength $gate_drivers] $buffer $x $band $feed]
   lappend gate_drivers $driver
   foreach pin $pins {
     $pin disconnect
@@ -422,14 +582,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree_stage 4_cts_tree
 
-# Balance the taps and gates
-set balance_count 0
-balance_groups
-report_clock_tree_stage 4_cts_balanced
-
 # Hang each SRAM on the tree about 20 ps ahead of its bank registers
 # Each SRAM gets a buffer of its own, fed from the nearby ungated tree net whose arrival fits best, and delay
-# buffers close what is left. The lead covers part of the SRAM inputs' 50 ps hold and gives the read path the
+# buffers close what is left once the groups are balanced. The SRAMs are hung first, because their buffers slow the
+# gate drivers that they share by up to 30 ps, and the balancing must see that. The lead covers part of the SRAM inputs' 50 ps hold and gives the read path the
 # same time back. After routing the registers spread over about 60 ps, so a lead of 20 ps keeps the earliest SRAM
 # pin within the 80 ps skew window, and hold cells at the SRAM inputs cover the rest of their hold.
 set lead 20e-12
@@ -510,6 +666,11 @@ for {set round 0} {$round < 3} {incr round} {
   if {$moved == 0} break
   estimate_parasitics -placement
 }
+
+# Balance the taps and gates
+set balance_count 0
+balance_groups
+report_clock_tree_stage 4_cts_balanced
 
 # Delay the SRAMs that arrive well ahead of their bank registers
 set delay_count 0
@@ -600,6 +761,11 @@ detailed_placement
 # Mend any design rule that the hold buffers broke
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Take back the delay that drifted onto balanced groups
+estimate_parasitics -placement
+trim_balance
 detailed_placement
 check_placement
 estimate_parasitics -placement

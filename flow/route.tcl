@@ -25,6 +25,7 @@ global_route -congestion_iterations 100 \
   -verbose
 estimate_parasitics -global_routing
 report_stage 5_global_route
+report_clock_tree_stage 5_global_route
 
 # Repair slew and load on the global routes
 # Long nets from small drivers routed up to 50% above their placement estimate, so the design repair runs again
