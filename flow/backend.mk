@@ -28,10 +28,32 @@ $(PNR)/5_route.spef: $(PNR)/5_route.odb flow/eco.tcl $(BACKEND_TCL)
 $(PNR)/5_read_net_gates.txt: $(PNR)/5_route.odb flow/read_net_gates.py
 	$(ODB_PYTHON) flow/read_net_gates.py $< $@ 2>&1 | tee $(PNR)/5_read_net_gates.log
 
+# Time the AXI4-Lite input hold without the reference register's credit, one corner a session
+AXIL_HOLD := $(PNR)/5_axil_hold_ss.txt $(PNR)/5_axil_hold_ff.txt
+$(AXIL_HOLD): $(PNR)/5_axil_hold_%.txt: $(PNR)/5_route.odb $(PNR)/5_route.spef flow/axil_hold.tcl flow/corners.tcl \
+  $(FUNC_SDC)
+	CORNERS=$* $(OPENROAD) flow/axil_hold.tcl 2>&1 | tee $(PNR)/5_axil_hold_$*.log
+
 # Repair slew, setup and hold on the routed database and route the change
 eco: $(PNR)/5_eco.odb
-$(PNR)/5_eco.odb: $(PNR)/5_route.odb $(PNR)/5_route.spef $(PNR)/5_read_net_gates.txt flow/eco.tcl $(BACKEND_TCL)
+$(PNR)/5_eco_routed.odb: $(PNR)/5_route.odb $(PNR)/5_route.spef $(PNR)/5_read_net_gates.txt $(AXIL_HOLD) flow/eco.tcl \
+  flow/electrical.tcl $(BACKEND_TCL)
 	SCAN_EN_FREE=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/5_eco.log
+
+# Extract, check both modes at SS, TT and FF, and mend what is still over a limit, until nothing is
+# Each round extracts in a session of its own. A round that finds nothing writes 5_eco.odb, and the last round fails
+# if it still finds pins.
+ELECTRICAL_ROUNDS := 3
+$(PNR)/5_eco.odb: $(PNR)/5_eco_routed.odb flow/eco_electrical.tcl flow/electrical.tcl $(BACKEND_TCL) $(FUNC_SDC) \
+  $(SHIFT_SDC)
+	rm -f $@
+	for round in $$(seq $(ELECTRICAL_ROUNDS)); do \
+	  export ROUND=$$round ROUNDS=$(ELECTRICAL_ROUNDS); \
+	  MODE=extract $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(PNR)/5_eco_round$${round}_extract.log; \
+	  CORNERS="ss tt ff" $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(PNR)/5_eco_round$$round.log; \
+	  if [ -e $@ ]; then break; fi; \
+	done
+	test -e $@
 
 # Final database, DEF, netlist, parasitics, abstract and functional constraints
 finish: $(PNR)/6_final.odb

@@ -3,6 +3,7 @@
 source flow/corners.tcl
 source flow/report.tcl
 source flow/clock_cells.tcl
+source flow/electrical.tcl
 set pnr $::env(BUILD)/pnr
 set ::clock_tree_built 1
 open_block $pnr/5_route.odb
@@ -22,11 +23,6 @@ foreach corner $corners {
   read_spef -corner $corner $pnr/5_route.spef
 }
 
-# Estimate from placement only the nets that the repair changes
-# Without a source the repair times a split net on its old wire, and a flop whose long output net had been buffered
-# passed hold in this session but missed it by 28 ps once routed. estimate_parasitics would drop the SPEF instead.
-est::set_parasitics_src placement
-
 # Leave the config clock's crossings out of the hold repair
 # With both corners loaded the divided clock's latency mixes the two corners, so these paths show hold misses of
 # over 100 ps that no session with one corner shows, and the hold repair stalls on them. The exceptions live in
@@ -36,6 +32,37 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # Report the routed timing
 report_stage 5_eco_before
+
+# Worst hold slack in ps of each port's paths at each corner
+proc port_hold_slacks {ports} {
+  set slacks {}
+  foreach port $ports {
+    foreach corner $::corners {
+      set worst ""
+      foreach path [find_timing_paths -from [find_object ports $port] -path_delay min -scenes $corner -group_path_count 1 \
+        -endpoint_path_count 1] {
+        set slack [expr {[$path slack] * 1e12}]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      dict set slacks $port $corner $worst
+    }
+  }
+  return $slacks
+}
+
+# Read the AXI4-Lite input hold without the clock reconvergence credit, and time the same inputs here with it
+set axil_hold {}
+foreach corner $corners {
+  set handle [open $pnr/5_axil_hold_$corner.txt]
+  foreach line [split [string trim [read $handle]] \n] {
+    lassign $line port slack
+    dict set axil_hold $port $corner $slack
+  }
+  close $handle
+}
+set axil_before [port_hold_slacks [dict keys $axil_hold]]
 
 # Note each cell's master and place, and each net's pins
 set block [ord::get_db_block]
@@ -67,6 +94,21 @@ set_global_routing_layer_adjustment M5-M7 0.20
 # Open the routes for repair
 remove_fillers
 global_route -start_incremental
+
+# Mend the pins over a limit on the routed parasitics
+# The design repair finds these pins on the extracted wire but plans its buffers on its own Steiner estimate, which
+# for a detoured route holds a third of the wire or less, so it leaves them as they are. The drivers are sized here
+# on the extracted wire, before a parasitics source is set, since the estimate would replace it.
+set_repair_cells
+set violators [electrical_violators 5_eco_before]
+print_violators $violators
+puts "eco: [llength $violators] pins over a limit on the routed parasitics"
+repair_electrical $violators 10 BUFx4_ASAP7_75t_L
+
+# Estimate from placement only the nets that the repair changes
+# Without a source the repair times a split net on its old wire, and a flop whose long output net had been buffered
+# passed hold in this session but missed it by 28 ps once routed. estimate_parasitics would drop the SPEF instead.
+est::set_parasitics_src placement
 
 # Bring each SRAM clock back to its lead on the routed parasitics
 # Routing slows the long register leaves more than an SRAM's own feed, so the leads set by the tree stage grow.
@@ -105,9 +147,64 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buff
   -skip_gate_cloning -match_cell_footprint -verbose
 
 # Repair hold at SS and FF with the delay cells
-# The 5 ps of hold margin covers the new and split nets, which are timed on placement estimates here.
+# A 5 ps margin ended at +1.2 ps at FF once routed and extracted, and two routes of the same scripts differ by 6 ps,
+# so the repair aims at 12 ps. The setup margin keeps the delay cells off paths within 10 ps at SS.
 set_repair_cells
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 12 -setup_margin 10 -verbose
+
+# Delay the AXI4-Lite inputs for the models' hold
+# Sign-off credits hold on these inputs with the clock path that the budget's reference register shares with the
+# capture registers, which the Liberty models cannot carry. Each input whose hold without that credit is under 6 ps
+# gets delay cells between the port and its first cells, which sit beside the port. This session mixes the corners
+# in the divided clock's arrivals, so the slacks without the credit come from one-corner sessions, and the cells
+# are sized by how far they move the slack with the credit here. Setup on these inputs has about 470 ps to spare.
+set axil_margin 6.0
+set axil_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set axil_delays 0
+proc axil_short {port} {
+  set now [port_hold_slacks [list $port]]
+  set short -1e30
+  foreach corner $::corners {
+    set bare [expr {[dict get $::axil_hold $port $corner] + [dict get $now $port $corner] \
+      - [dict get $::axil_before $port $corner]}]
+    set short [expr {max($short, $::axil_margin - $bare)}]
+  }
+  return $short
+}
+foreach port [dict keys $axil_hold] {
+  set short [axil_short $port]
+  if {$short <= 0} continue
+  set net [find_object nets [[[$block findBTerm $port] getNet] getName]]
+  set added {}
+  while {$short > 0 && [llength $added] < 3} {
+    set x 0.0
+    set y 0.0
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    foreach load $loads {
+      lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set microns [expr {double([ord::microns_to_dbu 1])}]
+    set location [list [expr {$x / [llength $loads] / $microns}] [expr {$y / [llength $loads] / $microns}]]
+    set delay [insert_buffer -load_pins $loads -buffer_cell [lindex $axil_cells 0] -location $location \
+      -buffer_name axil_delay -net_name axil_delay_net]
+    if {[string match *dbInst* $delay]} {
+      set delay [find_object cells [$delay getName]]
+    }
+    lappend added $delay
+    incr axil_delays
+    foreach cell $axil_cells {
+      replace_cell $delay $cell
+      set short [axil_short $port]
+      if {$short <= 0} break
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $delay -filter "direction == output"]]
+  }
+  puts [format "eco: %s delayed by %s, hold without the credit now %.1f ps" $port \
+    [join [lmap delay $added {get_property $delay ref_name}] " and "] [expr {$axil_margin - $short}]]
+}
+puts "eco: $axil_delays delay cells on the AXI4-Lite inputs"
 report_stage 5_eco_repair
 
 # Pull the gate behind each long SRAM read net next to its staging register
@@ -204,4 +301,4 @@ detailed_route -output_drc [reports_folder]/5_eco_drc.rpt \
   -verbose 1
 check_antennas
 
-write_db $pnr/5_eco.odb
+write_db $pnr/5_eco_routed.odb
