@@ -427,10 +427,153 @@ such register must still be at its planned site and no SRAM read-data net may be
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the southwest corner and runs on a buffered trunk along the middle band, with the far units
-farthest from the root. Insertion delay is at most 350 ps on ``clk`` and 420 ps on ``cfg_clk``, and skew at most 80 ps
-over every sink at SS. Port budgets count from the mean clock arrival at the registers, so insertion delay does not eat
-into them.
+The clock enters at the southwest corner. Insertion delay is at most 350 ps on ``clk`` and 420 ps on ``cfg_clk``, and
+skew at most 80 ps over every sink at SS, SRAM clock pins included. Port budgets count from the mean clock arrival at
+the registers, so insertion delay does not eat into them.
+
+The output buffer's entry registers set the insertion. Each of the nine entry gates clocks 522 registers spread over
+160 um of the band's east half, so its subtree takes about 120 ps, where a unit's gate takes about 70 ps. These gates
+also stand farthest from the root, about 360 um of wire away. The tree is therefore built around one fast path to
+them, and every other group is delayed to match. The levels are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Level
+     - Cells
+     - Placement and loads
+   * - Trunk
+     - BUFx24
+     - A root at the port, a repeater where the west strip meets the band, and a centre buffer at the middle of the
+       band, about 125 um apart
+   * - Express line
+     - BUFx24
+     - A repeater beside the centre buffer, fed like it, and an east end at the entry gates' column. The east end
+       drives the nine entry gates and the select gate, and the gather gate hangs on the line on its way. Nothing
+       else loads the line
+   * - Branch buffers
+     - BUFx16f
+     - One beside the repeater and one beside the centre. Taps and gate drivers west of the centre hang on the nearest
+       one, those east of it on the centre buffer itself
+   * - Taps
+     - BUFx16f
+     - At the middle of each quarter of the band, each driving the ungated registers of its quarter
+   * - Gate drivers
+     - BUFx16f in the band, BUFx24 beside the SRAMs
+     - One for each column of clock gates, 10 um or more apart in x. Those beside the SRAMs also drive SRAM clock
+       buffers
+   * - Built levels
+     - BUFx4 to BUFx16f, leaves BUFx12f
+     - The tree builder's levels below each tap and gate, with leaves of at most 16 sinks within 30 um. Where a
+       gate's first level only splits its net, and the gate can drive the second level (six buffers at most), the
+       first level is taken out
+   * - SRAM feeds
+     - BUFx6f, HB1xp67, BUFx2
+     - One buffer for each SRAM, hung on the nearby ungated net that reaches it closest to 20 ps ahead of its bank
+       registers, with delay cells for the rest
+   * - Balancing
+     - HB4xp67 to HB1xp67, BUFx2
+     - Delay cells ahead of the taps and gates, described below
+
+The entry gates are ICGx8DC, the other gates ICGx5. The leaves are kept small because the router keeps only non-leaf
+clock nets on M5 to M7 and routes the leaves as signals on M2 to M4, where their wire has about twice the resistance
+that the clock estimate assumes.
+
+Balancing
+^^^^^^^^^
+
+Each tap and gate heads a group. The balancing takes every delay cell out, measures the groups at SS, and adds delay
+cells ahead of each group until its mean arrival reaches the latest mean or its latest sink reaches the latest sink of
+the tree, whichever comes first. The group that holds the latest sink gets no delay, so the balancing adds no
+insertion. A delay cell's delay changes with its load by up to 20 ps, so a group that then ends more than 2 ps past the
+latest unbalanced sink has the cell ahead of it stepped down one size, and a BUFx2 is taken out. The SRAMs are hung
+on the tree before the balancing, because their buffers slow the gate drivers that they share by up to 30 ps. The
+balancing runs again after the setup repair, and the step-down runs once more at the end of the tree stage, because
+sizing, hold cells and legalization move the delay cells by up to 12 ps.
+
+Budget
+^^^^^^
+
+The budget below follows the latest sink, an entry register, through the tree stage's database at SS on placement
+estimates, with the 5% late derate (commit ba4d813, ``scripts/clock_segments.tcl``). The span is the half perimeter
+of the net's pins.
+
+.. list-table:: Latest sink at the tree stage
+   :header-rows: 1
+   :widths: 34 20 12 12 10 12
+
+   * - Stage
+     - Cell
+     - Cell (ps)
+     - Wire (ps)
+     - Loads
+     - Span (um)
+   * - ``clk`` port
+     -
+     -
+     - 5.5
+     - 1
+     - 4
+   * - Trunk root
+     - BUFx24
+     - 25.9
+     - 18.9
+     - 2
+     - 123
+   * - Trunk repeater
+     - BUFx24
+     - 34.9
+     - 20.3
+     - 4
+     - 125
+   * - Express repeater
+     - BUFx24
+     - 34.5
+     - 13.7
+     - 3
+     - 112
+   * - East end
+     - BUFx24
+     - 39.2
+     - 11.6
+     - 11
+     - 11
+   * - Entry gate
+     - ICGx8DC
+     - 30.7
+     - 7.6
+     - 5
+     - 103
+   * - Second built level (the first is taken out)
+     - BUFx16f
+     - 36.4
+     - 11.7
+     - 13
+     - 78
+   * - Leaf
+     - BUFx12f
+     - 26.5
+     - 5.9
+     - 17
+     - 43
+   * - Total at the register clock pin
+     -
+     - 228.1
+     - 95.0
+     -
+     - 323.1 ps
+
+The trunk and the express line take 154 ps to the east end for about 360 um of wire, near the 0.35 to 0.4 ps/um
+of a BUFx24 every 125 um on M5 to M7. The entry gate's subtree takes 119 ps, because its 522 registers spread over
+160 um by 70 um. No balancing cell stands on this path, since its group sets the target.
+
+
+Routing added 17.8 ps to the latest sink and 33.2 ps to the skew in the closing run of the previous tree (late
+insertion 380.6 ps after the tree stage and 398.4 ps on the final layout, skew 38.2 and 71.4 ps), because the leaves
+are routed on the lower layers. The tree stage must therefore leave the latest sink at no more than 332 ps and the
+skew at no more than 46 ps, both at SS on placement estimates with the 5% late derate. The tree of commit ba4d813
+leaves 323.1 ps and 32.4 ps at the end of the tree stage, 8.9 ps and 14 ps inside those bounds.
 
 Power grid
 ~~~~~~~~~~
