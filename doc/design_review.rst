@@ -158,3 +158,61 @@ design, which had settled those points in its own way, and the runs pass unchang
      - Fixed. ``s_part_tready`` stays low after a core reset until two ``cfg_clk`` edges have passed and the
        registered config reset is released.
      - Testbench test ``reset_ready``, four-state simulation
+
+Fourth clock tree
+-----------------
+
+The revised clock tree section of the plan (express line, balancing with step-down, latency budget) was reviewed in
+the same way, by a reader who got only the requirements and the plan. The plan text was then corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The SRAM feeds hang on gate-driver nets ahead of the balancing cells, so a bank gate delayed by 49 to 70 ps
+       would leave its SRAM 69 to 90 ps ahead of its bank registers, 87 ps of skew after routing.
+     - serious as written
+     - The plan did not say that the SRAM delay cells are set again after every balancing pass and in the ECO. The
+       text now says so. The flow already did it.
+     - Tree stage of commit ba4d813: SRAM leads 18.9 to 29.7 ps, skew 32.4 ps with the SRAMs
+   * - C2
+     - ``cfg_clk`` insertion, divider phase and the paths between the two clocks
+     - none found
+     - The divider's gate heads a balanced group like any other gate (now named in the plan).
+     - Tree stage of commit ba4d813: ``cfg_clk`` 301.0 ps late
+   * - C3
+     - Hold from the gather register into the entry registers across up to 95 ps of delay cells, whose delay scales
+       differently from buffers between SS and FF, and the last step-down runs after the tree stage's hold repair
+     - minor
+     - The ECO repairs hold at SS and FF on extracted parasitics with a 12 ps margin after the step-down (plan text
+       added)
+     - ECO stage of the next routed run (open)
+   * - C4
+     - A scan hop from a unit group with about 70 ps of delay cells to an entry register, hold in the shift mode
+     - minor
+     - Already handled. Every hold repair runs with the scan enable free, so the shift paths are repaired (plan text
+       added). No lockup latch.
+     - Sign-off slack in the shift mode of the next routed run (open)
+   * - C5
+     - The latest sink's leaf has 16 sinks over 43 um, wider than the 30 um aimed at, and its leaf wire on M2 to M4
+       will be slower than estimated. No slew failure shown.
+     - minor
+     - The plan now calls 16 sinks within 30 um the builder's aim and gives the wider leaf.
+     - Sign-off clocks (clock slew at TT) of the next routed run (open)
+   * - C6
+     - Trunk and express line against the M5 to M7 mesh and the M8 and M9 straps
+     - none found
+     - The plan now gives the M6 strap share that the east-west lines run between.
+     - Global and detailed route of the next routed run (open)
+   * - C7
+     - The budget's wire column sums to 95.2 ps, not 95.0, the loads counted the driving pin, and 154 ps over about
+       370 um is 0.41 ps/um, not 0.35 to 0.4
+     - minor
+     - Corrected in the plan.
+     - Not applicable

@@ -465,18 +465,22 @@ them, and every other group is delayed to match. The levels are:
        buffers
    * - Built levels
      - BUFx4 to BUFx16f, leaves BUFx12f
-     - The tree builder's levels below each tap and gate, with leaves of at most 16 sinks within 30 um. Where a
+     - The tree builder's levels below each tap and gate. Its leaf clusters aim at 16 sinks within 30 um, and a
+       few come out wider (the latest sink's leaf spans 43 um). Where a
        gate's first level only splits its net, and the gate can drive the second level (six buffers at most), the
        first level is taken out
    * - SRAM feeds
      - BUFx6f, HB1xp67, BUFx2
      - One buffer for each SRAM, hung on the nearby ungated net that reaches it closest to 20 ps ahead of its bank
-       registers, with delay cells for the rest
+       registers. Delay cells ahead of the buffer bring the SRAM back to that lead after every balancing pass, and
+       the ECO does the same on the extracted parasitics
    * - Balancing
      - HB4xp67 to HB1xp67, BUFx2
      - Delay cells ahead of the taps and gates, described below
 
-The entry gates are ICGx8DC, the other gates ICGx5. The leaves are kept small because the router keeps only non-leaf
+The entry gates are ICGx8DC, the other gates ICGx5, the divider's gate among them. The trunk and the express line run
+east and west on M6, between M6 straps that take 0.67 um of every 10.8 um, and cross the vertical M5 and M7 straps.
+The leaves are kept small because the router keeps only non-leaf
 clock nets on M5 to M7 and routes the leaves as signals on M2 to M4, where their wire has about twice the resistance
 that the clock estimate assumes.
 
@@ -490,7 +494,11 @@ insertion. A delay cell's delay changes with its load by up to 20 ps, so a group
 latest unbalanced sink has the cell ahead of it stepped down one size, and a BUFx2 is taken out. The SRAMs are hung
 on the tree before the balancing, because their buffers slow the gate drivers that they share by up to 30 ps. The
 balancing runs again after the setup repair, and the step-down runs once more at the end of the tree stage, because
-sizing, hold cells and legalization move the delay cells by up to 12 ps.
+sizing, hold cells and legalization move the delay cells by up to 12 ps. That last step-down moves a group earlier by
+up to one cell size after the tree stage's hold repair, and delay cells scale differently from buffers between SS and
+FF, so hold is repaired again at SS and FF in the ECO on the extracted parasitics, with a 12 ps margin. The hold repairs
+run with the scan enable free, so the shift paths between groups, which cross up to 100 ps of delay cells, are
+repaired too.
 
 Budget
 ^^^^^^
@@ -519,53 +527,53 @@ of the net's pins.
      - BUFx24
      - 25.9
      - 18.9
-     - 2
+     - 1
      - 123
    * - Trunk repeater
      - BUFx24
      - 34.9
      - 20.3
-     - 4
+     - 3
      - 125
    * - Express repeater
      - BUFx24
      - 34.5
      - 13.7
-     - 3
+     - 2
      - 112
    * - East end
      - BUFx24
      - 39.2
      - 11.6
-     - 11
+     - 10
      - 11
    * - Entry gate
      - ICGx8DC
      - 30.7
      - 7.6
-     - 5
+     - 4
      - 103
    * - Second built level (the first is taken out)
      - BUFx16f
      - 36.4
      - 11.7
-     - 13
+     - 12
      - 78
    * - Leaf
      - BUFx12f
      - 26.5
      - 5.9
-     - 17
+     - 16
      - 43
-   * - Total at the register clock pin
+   * - Sum
      -
      - 228.1
-     - 95.0
+     - 95.2
      -
-     - 323.1 ps
+     - 
 
-The trunk and the express line take 154 ps to the east end for about 360 um of wire, near the 0.35 to 0.4 ps/um
-of a BUFx24 every 125 um on M5 to M7. The entry gate's subtree takes 119 ps, because its 522 registers spread over
+The rounded stages sum to 323.3 ps, and the latest sink reads 323.1 ps. The trunk and the express line take 154 ps
+to the east end for about 370 um of wire, 0.41 ps/um. The entry gate's subtree takes 119 ps, because its 522 registers spread over
 160 um by 70 um. No balancing cell stands on this path, since its group sets the target.
 
 
@@ -573,7 +581,8 @@ Routing added 17.8 ps to the latest sink and 33.2 ps to the skew in the closing 
 insertion 380.6 ps after the tree stage and 398.4 ps on the final layout, skew 38.2 and 71.4 ps), because the leaves
 are routed on the lower layers. The tree stage must therefore leave the latest sink at no more than 332 ps and the
 skew at no more than 46 ps, both at SS on placement estimates with the 5% late derate. The tree of commit ba4d813
-leaves 323.1 ps and 32.4 ps at the end of the tree stage, 8.9 ps and 14 ps inside those bounds.
+leaves 323.1 ps and 32.4 ps at the end of the tree stage, 8.9 ps and 13.6 ps inside those bounds. Its SRAMs lead their
+bank registers by 18.9 to 29.7 ps there.
 
 Power grid
 ~~~~~~~~~~
