@@ -148,11 +148,13 @@ In the shift mode every port has a budget of 2,000 ps on a 5.0 ns ``clk``, and `
 SDCs drive every input from a BUFx4_ASAP7_75t_L and count 30 ps of clock uncertainty for setup and 8 ps for hold.
 These budgets are the specification's, and sign-off checks that both SDCs assume at least them.
 
-The AXI4-Lite inputs need more hold margin from you than their budget suggests. Sign-off credits their hold with the
-clock path that the budget's reference register shares with the capturing registers behind the divider's gate
-(44 ps at SS and 26 ps at FF in the *Closing run*). The Liberty models cannot carry that credit, so a chip timed with
-them sees the ``s_axil`` input hold 15.3 ps short at SS and 17.2 ps short at FF where sign-off passes. Give the
-``s_axil`` inputs a minimum delay of at least 20 ps at the chip level.
+Sign-off credits the AXI4-Lite input hold with the clock path that the budget's reference register shares with the
+capturing registers behind the divider's gate (44 ps at SS and 26 ps at FF). The Liberty models cannot carry that
+credit, so the ECO puts delay cells right behind each ``s_axil`` input whose hold without the credit is under 6 ps,
+timed one corner a session. With these cells, a chip timed with the models sees the ``s_axil`` input hold met with
+a zero minimum delay. In a trial of that ECO on a copy of the *Closing run* build (commit d17311c), the views check
+read +23.7 ps at SS and +5.3 ps at FF, and sign-off read hold +4.9 ps at FF over the whole block. The committed views of Release 1.0 predate these cells and read 15.3 ps short
+at SS and 17.2 ps short at FF, so with them you must give the ``s_axil`` inputs a minimum delay of at least 20 ps.
 
 Supply
 ------
@@ -304,9 +306,12 @@ flow and several hours. The small text views are committed in ``views/``.
 Open items
 ----------
 
-- Sign-off leaves data slew open on 2 pins at SS, worst 377.8 ps against 320 ps (*Closing run*).
-- The ``clk`` insertion target is missed, 398.4 ps against 350 ps at the latest sink (own checks of the *Closing
-  run*). Skew over every sink meets its 80 ps.
-- Hold at FF is met by 1.2 ps, and the AXI4-Lite input hold at the chip boundary needs the minimum delay given under
-  `Port budgets`_.
+- Release 1.0 leaves data slew open on 2 pins at SS, worst 377.8 ps against 320 ps (*Closing run*). The ECO of
+  commit d17311c mends them (in its trial on the same build, sign-off's electrical check passed every item).
+- Release 1.0 misses the ``clk`` insertion target, 398.4 ps against 350 ps at the latest sink (own checks of the
+  *Closing run*). Skew over every sink meets its 80 ps. The tree of commit ba4d813 aims at the target (see the plan,
+  Clock tree), and no release has been built with it yet.
+- Hold at FF is met by 1.2 ps in the Release 1.0 views, and their AXI4-Lite input hold at the chip boundary needs the
+  minimum delay given under `Port budgets`_. The ECO of commit d17311c widens both (trial figures under `Port
+  budgets`_), but no release has been built with it yet.
 - The SRAM model has a typical view only (see `SRAM model`_).
