@@ -231,6 +231,26 @@ routing, and the overflow is from a trial global route where one was made.
      - 31,372
      - 109,779
      - 4610eed to route, 29d129c after it
+   * - ``closure_eco_electrical.rst``, ECO of d17311c on a copy of the closing build
+     - sign-off electrical and slack
+     - +8.9
+     - 0.0
+     - +4.9
+     - 0
+     - not run
+     -
+     - 110,511
+     - 4610eed to route, d17311c after it
+   * - ``clock_tree_express.rst``, run I
+     - tree stage
+     - +7.0
+     - 0.0
+     - +1.2
+     -
+     -
+     - 31,083
+     - 107,224
+     - ba4d813
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners
