@@ -231,6 +231,16 @@ routing, and the overflow is from a trial global route where one was made.
      - 31,372
      - 109,779
      - 4610eed to route, 29d129c after it
+   * - ``signoff_repeat.rst``, clean checkout of 2af78b5
+     - sign-off
+     - +8.9
+     - 0.0
+     - +1.2
+     - 0
+     - pass
+     - 31,372
+     - 109,779
+     - 2af78b5
    * - ``closure_eco_electrical.rst``, ECO of d17311c on a copy of the closing build
      - sign-off electrical and slack
      - +8.9
