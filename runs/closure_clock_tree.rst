@@ -139,4 +139,7 @@ driver from its own repeater, and would let the builder put 522 sinks below a ga
 this pass, so the insertion target stays in ``signoff/pending`` with the figure of the closing run and this table as
 its cause.
 
-The closing run's figures are in :doc:`signoff_closing_run`.
+The closing run's figures are in :doc:`signoff_closing_run`. The fourth design, built from this table, is recorded
+in :doc:`clock_tree_express`. Its tree stage showed that the two balancing cells came from the second pass, which met a
+stale target, and that a trunk repeater of its own gains far less than the 85 ps estimated above, because each
+repeater adds a cell stage of 30 to 39 ps. The express line gained 11.3 ps (runs C and D there).
