@@ -24,6 +24,26 @@ sign-off item is data slew, 2 pins at SS (worst 377.8 ps against 320 ps). The ow
 fails on `clk` insertion (398.4 ps against 350 ps), while skew now passes (76.6 ps against 80 ps). The open rows
 stand in `signoff/pending`.
 
+**Since Release 1.0**, commits ba4d813 to HEAD change the clock tree, the ECO and CI, and no release has been built
+with them yet. The release build of these scripts (one `make signoff THREADS=8` from a clean checkout) is the next
+step, so the figures below come from trial runs of single stages, each named.
+
+| Item | Release 1.0 | Since 1.0 | Run |
+|---|---|---|---|
+| `clk` insertion, tree stage (SS, placement estimate) | 380.6 ps | 323.1 ps (budget 332 ps) | runs/clock_tree_express.rst, run I |
+| `clk` skew, tree stage | 38.2 ps | 32.4 ps (budget 46 ps) | the same |
+| `clk` insertion and skew, global route estimate | 408.4 ps and 51.3 ps (1.0 tree routed again globally) | 347.2 ps and 43.3 ps | the same, global route |
+| Data pins over the slew limit (sign-off electrical) | 2 at SS | 0 at SS, TT and FF | runs/closure_eco_electrical.rst (ECO of d17311c on the 1.0 route) |
+| Hold at FF (sign-off slack) | +1.2 ps | +4.9 ps | the same |
+| AXI4-Lite input hold in the models, SS / FF | -15.3 / -17.2 ps | +23.7 / +5.3 ps | the same, views check |
+| CI (.ci/run on a clean clone) | 2256 s, steps one after another | 1365 s in four lanes, with a detailed route on eight threads beside it | a clean clone of c0f1a89 |
+
+A clean-checkout `make signoff THREADS=8` of commit 2af78b5 with an empty build folder ran 164 minutes and repeated
+the closing run exactly (setup +8.863 ps, hold +1.231 ps, record 20 of 20). The GDS, the netlist and the power-pin
+netlist had the SHA-256 sums that runs/signoff_closing_run.rst gives, and the SPEF had the same size and another sum
+(its `*DATE` line differs). It ended `SIGNOFF OPEN chalk_csu (not signed off): 29 passed; open: electrical`, with the
+own checks at six of seven (`clk` insertion 398.4 ps).
+
 ## Targets and results
 
 Figures without another source come from the closing run: its sign-off run, its one-corner flow reports or its own
@@ -149,22 +169,20 @@ SIGNOFF FAIL on two stale pending rows, removed since.
 
 ## Open items
 
-- Data slew: 2 pins over the 320 ps limit at SS in both modes, worst 377.8 ps at `_092396_/C` on `retire_data[1056]`,
-  a NOR2x1 driving 26 fF of routed wire (sign-off electrical, closing run). The global-route repair took the count
-  from 45 to 11 before the ECO, and the ECO's design repair left these two nets as they were, for a reason not yet
-  found (runs/closure_data_slew.rst). A scripted
-  upsize or buffer of each driver left over a limit on the extracted parasitics is the next step.
-- Clock insertion: `clk` reaches its latest sink at 398.4 ps against 350 ps at SS (own check, clock tree). Three tree
-  designs were tried (runs/route_first_pass.rst, runs/route_balanced_tree.rst, runs/cts_gate_columns.rst).
-  runs/closure_clock_tree.rst lists the latency of the latest sink by segment against its floor: the trunk with the
-  centre's star to 14 drivers is about 85 ps over a repeated trunk, the balancing cells add 39 ps and one built level
-  more than the fanout needs adds 49 ps. A fourth design against the trunk has not been tried.
-- Hold at FF is met by 1.2 ps (sign-off slack), less than the few picoseconds the closure aimed to keep.
-- The AXI4-Lite inputs' hold at the chip boundary has less margin in the Liberty models than in sign-off, which credits
-  the clock path that the budget's reference register shares with the capturing registers (doc/integration.rst,
-  Port budgets).
-- The GDS, netlists and SPEF were built once, so whether they repeat byte for byte is not known. The text views
-  repeated exactly in two builds on a development database.
+- Release 1.1: the clean-checkout `make signoff THREADS=8` of the current scripts, its `--release` run and the
+  committed text views (`make copy-views`) have not been made. Expect it to take longer than 1.0's 164 minutes,
+  because the ECO's 12 ps hold margin put 719 hold buffers into the 1.0 route and took its ECO from 53 minutes to
+  nearly two hours on four threads.
+- Clock insertion: the fourth tree (commit ba4d813, plan section Clock tree) ends the tree stage at 323.1 ps against
+  a budget of 332 ps, which leaves room for the 17.8 ps that routing added to the third tree. Its routed figure is
+  ROUTED_FIGURE. Until a routed and extracted run of it reads 350 ps or less, the `clock_tree` row stays in
+  `signoff/pending`, with Release 1.0's 398.4 ps.
+- Hold at FF: the ECO now aims at 12 ps (+4.9 ps at sign-off in the trial on the 1.0 route). On the fourth tree the
+  tree stage ends at +1.2 ps at FF after the last step-down, and the ECO's figure there is not yet known.
+- Data slew and the AXI4-Lite model hold are mended by the ECO of commit d17311c in its trial on the 1.0 route, but
+  Release 1.0's views still carry both (doc/integration.rst).
+- CI time: 1365 s on a clean clone of c0f1a89, with a detailed route on eight threads running beside it. A measurement on an
+  idle machine has not been made. The aim is 20 minutes.
 - The cell count is 93,069 after synthesis and 109,779 after the ECO. LANES = 4 is the setting nearest the planned
   size, and LANES = 8 would exceed the specification's ceiling of 100,000 cells (104,288 synthesized).
 - One mutant survives (an inverted pointer of two equal product slots); the plan explains why no test can catch it.
