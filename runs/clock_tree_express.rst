@@ -178,4 +178,7 @@ figures for both trees and is used here only to compare them.
 What is open
 ------------
 
-OPEN_TEXT
+The detailed route of run I, its extraction and the ECO on it had not finished when this record was written, so the
+routed insertion and skew of the fourth tree are not yet known, and the ``clock_tree`` row stays in
+``signoff/pending``. The tree stage's hold at FF (+1.2 ps after the last step-down) is left to the ECO's 12 ps hold
+repair, whose result on this tree is not yet known either.

@@ -174,9 +174,9 @@ SIGNOFF FAIL on two stale pending rows, removed since.
   because the ECO's 12 ps hold margin put 719 hold buffers into the 1.0 route and took its ECO from 53 minutes to
   nearly two hours on four threads.
 - Clock insertion: the fourth tree (commit ba4d813, plan section Clock tree) ends the tree stage at 323.1 ps against
-  a budget of 332 ps, which leaves room for the 17.8 ps that routing added to the third tree. Its routed figure is
-  ROUTED_FIGURE. Until a routed and extracted run of it reads 350 ps or less, the `clock_tree` row stays in
-  `signoff/pending`, with Release 1.0's 398.4 ps.
+  a budget of 332 ps, which leaves room for the 17.8 ps that routing added to the third tree. It reads 347.2 ps at
+  global route, where the 1.0 tree read 408.4 ps and ended at 398.4 ps extracted. Until a routed and extracted run
+  of it reads 350 ps or less, the `clock_tree` row stays in `signoff/pending`, with Release 1.0's 398.4 ps.
 - Hold at FF: the ECO now aims at 12 ps (+4.9 ps at sign-off in the trial on the 1.0 route). On the fourth tree the
   tree stage ends at +1.2 ps at FF after the last step-down, and the ECO's figure there is not yet known.
 - Data slew and the AXI4-Lite model hold are mended by the ECO of commit d17311c in its trial on the 1.0 route, but
