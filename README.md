@@ -42,7 +42,7 @@ A clean-checkout `make signoff THREADS=8` of commit 2af78b5 with an empty build 
 the closing run exactly (setup +8.863 ps, hold +1.231 ps, record 20 of 20). The GDS, the netlist and the power-pin
 netlist had the SHA-256 sums that runs/signoff_closing_run.rst gives, and the SPEF had the same size and another sum
 (its `*DATE` line differs). It ended `SIGNOFF OPEN chalk_csu (not signed off): 29 passed; open: electrical`, with the
-own checks at six of seven (`clk` insertion 398.4 ps).
+own checks at six of seven (`clk` insertion 398.4 ps), as runs/signoff_repeat.rst records.
 
 ## Targets and results
 
