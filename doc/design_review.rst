@@ -209,7 +209,7 @@ the same way, by a reader who got only the requirements and the plan. The plan t
      - Trunk and express line against the M5 to M7 mesh and the M8 and M9 straps
      - none found
      - The plan now gives the M6 strap share that the east-west lines run between.
-     - Global and detailed route of the next routed run (open)
+     - Run I of the fourth tree: global route without overflow, detailed route without violations
    * - C7
      - The budget's wire column sums to 95.2 ps, not 95.0, the loads counted the driving pin, and 154 ps over about
        370 um is 0.41 ps/um, not 0.35 to 0.4

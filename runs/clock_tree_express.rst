@@ -175,10 +175,46 @@ M7 with the platform's layer parasitics. It read 443.7 ps and 102.8 ps of skew f
 122.5 ps for the closing run's tree (``cfg_clk`` 365.0 against 420.5 ps). That estimate is far above the routed
 figures for both trees and is used here only to compare them.
 
+Detailed route
+--------------
+
+The route stage went on to detailed routing on eight threads (``make route``, scripts of commit ba4d813, 111 minutes
+from the tree stage's database, with a CI run beside it), which ended with no violations::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0001] Found 0 pin violations.
+
+``scripts/check_clock_tree.py`` on the routed database, with its own OpenRCX extraction of the routed nets, before
+the ECO::
+
+    clock      sinks   min ps   max ps  skew ps  limit ins  limit skew
+    clk        16739    270.3    342.3     72.0        350          80
+    cfg_clk      125    274.1    281.1      6.9        420          80
+    check_clock_tree: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at SS, late, every sink
+     - Release 1.0 (third tree, final database)
+     - Run I (routed, before the ECO)
+   * - Insertion
+     - 398.4 ps
+     - 342.3 ps
+   * - Skew
+     - 76.6 ps
+     - 72.0 ps
+   * - ``cfg_clk`` insertion
+     - 334.9 ps
+     - 281.1 ps
+
+Routing added 19.2 ps to the latest sink (323.1 ps at the tree stage), close to the 17.8 ps of the third tree, and
+the global-route estimate ran 4.9 ps high.
+
 What is open
 ------------
 
-The detailed route of run I, its extraction and the ECO on it had not finished when this record was written, so the
-routed insertion and skew of the fourth tree are not yet known, and the ``clock_tree`` row stays in
-``signoff/pending``. The tree stage's hold at FF (+1.2 ps after the last step-down) is left to the ECO's 12 ps hold
-repair, whose result on this tree is not yet known either.
+The ECO has not run on this route, so the figures on the final database, after the SRAM clock rebalancing and the
+hold cells, are not yet known. They come with the Release 1.1 build, and the ``clock_tree`` row stays in
+``signoff/pending`` until the own check passes there. The tree stage's hold at FF (+1.2 ps after the last step-down)
+is left to the ECO's 12 ps hold repair, whose result on this tree is not yet known either.

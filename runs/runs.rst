@@ -251,6 +251,16 @@ routing, and the overflow is from a trial global route where one was made.
      -
      - 110,511
      - 4610eed to route, d17311c after it
+   * - ``clock_tree_express.rst``, run I routed
+     - detailed route (global route -18.6 ps setup, clock 342.3 ps)
+     - not timed
+     -
+     -
+     - 0
+     - 0
+     -
+     - 108,500 at global route
+     - ba4d813
    * - ``clock_tree_express.rst``, run I
      - tree stage
      - +7.0

@@ -33,6 +33,7 @@ step, so the figures below come from trial runs of single stages, each named.
 | `clk` insertion, tree stage (SS, placement estimate) | 380.6 ps | 323.1 ps (budget 332 ps) | runs/clock_tree_express.rst, run I |
 | `clk` skew, tree stage | 38.2 ps | 32.4 ps (budget 46 ps) | the same |
 | `clk` insertion and skew, global route estimate | 408.4 ps and 51.3 ps (1.0 tree routed again globally) | 347.2 ps and 43.3 ps | the same, global route |
+| `clk` insertion and skew, routed and extracted | 398.4 ps and 76.6 ps (final database) | 342.3 ps and 72.0 ps (before the ECO; own clock tree check passes) | the same, detailed route |
 | Data pins over the slew limit (sign-off electrical) | 2 at SS | 0 at SS, TT and FF | runs/closure_eco_electrical.rst (ECO of d17311c on the 1.0 route) |
 | Hold at FF (sign-off slack) | +1.2 ps | +4.9 ps | the same |
 | AXI4-Lite input hold in the models, SS / FF | -15.3 / -17.2 ps | +23.7 / +5.3 ps | the same, views check |
@@ -175,8 +176,9 @@ SIGNOFF FAIL on two stale pending rows, removed since.
   nearly two hours on four threads.
 - Clock insertion: the fourth tree (commit ba4d813, plan section Clock tree) ends the tree stage at 323.1 ps against
   a budget of 332 ps, which leaves room for the 17.8 ps that routing added to the third tree. It reads 347.2 ps at
-  global route, where the 1.0 tree read 408.4 ps and ended at 398.4 ps extracted. Until a routed and extracted run
-  of it reads 350 ps or less, the `clock_tree` row stays in `signoff/pending`, with Release 1.0's 398.4 ps.
+  global route and 342.3 ps (skew 72.0 ps) routed and extracted before the ECO, where the 1.0 tree ended at 398.4 ps.
+  The ECO has not run on it yet, so the `clock_tree` row stays in `signoff/pending` until the own check passes on a
+  final database.
 - Hold at FF: the ECO now aims at 12 ps (+4.9 ps at sign-off in the trial on the 1.0 route). On the fourth tree the
   tree stage ends at +1.2 ps at FF after the last step-down, and the ECO's figure there is not yet known.
 - Data slew and the AXI4-Lite model hold are mended by the ECO of commit d17311c in its trial on the 1.0 route, but
