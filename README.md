@@ -37,7 +37,7 @@ step, so the figures below come from trial runs of single stages, each named.
 | Data pins over the slew limit (sign-off electrical) | 2 at SS | 0 at SS, TT and FF | runs/closure_eco_electrical.rst (ECO of d17311c on the 1.0 route) |
 | Hold at FF (sign-off slack) | +1.2 ps | +4.9 ps | the same |
 | AXI4-Lite input hold in the models, SS / FF | -15.3 / -17.2 ps | +23.7 / +5.3 ps | the same, views check |
-| CI (.ci/run on a clean clone) | 2256 s, steps one after another | 1365 s in four lanes, with a detailed route on eight threads beside it | a clean clone of c0f1a89 |
+| CI (.ci/run on a clean clone) | 2256 s, steps one after another | 1530 s in four lanes on an otherwise idle machine (1365 s at c0f1a89 with a route beside it) | a clean clone of 31ccb02 |
 
 A clean-checkout `make signoff THREADS=8` of commit 2af78b5 with an empty build folder ran 164 minutes and repeated
 the closing run exactly (setup +8.863 ps, hold +1.231 ps, record 20 of 20). The GDS, the netlist and the power-pin
@@ -183,8 +183,9 @@ SIGNOFF FAIL on two stale pending rows, removed since.
   tree stage ends at +1.2 ps at FF after the last step-down, and the ECO's figure there is not yet known.
 - Data slew and the AXI4-Lite model hold are mended by the ECO of commit d17311c in its trial on the 1.0 route, but
   Release 1.0's views still carry both (doc/integration.rst).
-- CI time: 1365 s on a clean clone of c0f1a89, with a detailed route on eight threads running beside it. A measurement on an
-  idle machine has not been made. The aim is 20 minutes.
+- CI time: 1530 s (25.5 minutes) on a clean clone of 31ccb02 with nothing else running, 7 of 7 steps passed, against
+  the aim of 20 minutes. The critical path is the flow to the placed database (839 s) followed by the sign-off run
+  of bench, placement and goals (691 s), whose bench build is one long single-core compile.
 - The cell count is 93,069 after synthesis and 109,779 after the ECO. LANES = 4 is the setting nearest the planned
   size, and LANES = 8 would exceed the specification's ceiling of 100,000 cells (104,288 synthesized).
 - One mutant survives (an inverted pointer of two equal product slots); the plan explains why no test can catch it.
