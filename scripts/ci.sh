@@ -74,26 +74,31 @@ wait_for_placement() {
   echo "=== ci: placed database ready at $((SECONDS - start)) s"
 }
 
-# Flow lane
-# The fault runs of the own checks need one thread, and the flow lane is free by then.
-flow_lane() {
-  step flow bash .ci/flow_check.sh
-  step faults bash tests/run_check_faults.sh
+# wait for the coverage step, whose cores the last sign-off run takes over
+wait_for_coverage() {
+  until [ -f "$ci/steps/coverage.result" ]; do
+    sleep 10
+  done
 }
 
 # Bench lane
-# Goals need the figures of bench and placement from one run, and placement needs the placed database, so
-# those three checks wait here for the flow.
+# The fault runs of the own checks build their own small cases and need one thread, so they run here while the flow
+# builds the placed database. Goals need the figures of bench and placement from one run, and placement needs the
+# placed database, so those three checks wait here for the flow. Their bench is a C++ compile split into as many
+# parts as the run has jobs, so the run takes the coverage lane's cores as well once coverage is done.
 bench_lane() {
   step lanes8 bash scripts/bench_lanes.sh 8 "$bench_cores"
+  step faults bash tests/run_check_faults.sh
   wait_for_placement
-  step placement signoff_step "$ci/placement" --only bench,placement,goals -D stage=3_place -j "$bench_cores"
+  wait_for_coverage
+  step placement signoff_step "$ci/placement" --only bench,placement,goals -D stage=3_place \
+    -j $((bench_cores + coverage_cores))
 }
 
 # Lanes
 # Coverage and mutants read only the sources, so they run beside the flow. They are two sign-off runs because
 # in one run the mutant runs wait for the coverage build, and each build is a single long compile.
-flow_lane &
+step flow bash .ci/flow_check.sh &
 step coverage signoff_step "$ci/coverage" --only lock,design,coverage -j "$coverage_cores" &
 step mutants signoff_step "$ci/mutants" --only mutants -j "$mutants_cores" &
 bench_lane &

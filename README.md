@@ -81,14 +81,15 @@ It runs the model self-test and then four lanes side by side, which share the ma
 
 | Lane | Cores | Steps, in order |
 |---|---|---|
-| Flow | 8 | the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database and the floorplan and scan target check, then the fault runs of the project's own checks |
+| Flow | 8 | the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database and the floorplan and scan target check |
 | Coverage | 2 | `signoff run signoff/chalk_csu.toml --only lock,design,coverage` |
 | Mutants | 3 | `signoff run signoff/chalk_csu.toml --only mutants` |
-| Bench | 2 | the bench at eight lanes, then `signoff run signoff/chalk_csu.toml --only bench,placement,goals -D stage=3_place` |
+| Bench | 2, then 4 | the bench at eight lanes, the fault runs of the project's own checks, then `signoff run signoff/chalk_csu.toml --only bench,placement,goals -D stage=3_place` on the bench lane's and the coverage lane's cores |
 
 The outline goal is read off the placed database, and goals are judged only in a run that also measures their
 figures, so the bench, placement and goals checks share one run. That run starts once the flow has written
-build/pnr/3_place.odb, while the flow's own checks go on. Coverage and mutants need only the sources. They run as two
+build/pnr/3_place.odb and coverage is done, while the flow's own checks go on; its bench build is a C++ compile split
+into as many parts as the run has jobs. Coverage and mutants need only the sources. They run as two
 sign-off runs, because in one run the mutant runs wait for the coverage build. Each step writes its log to
 build/ci/steps. When all lanes are done, the logs are printed in step order, then a line for each step with its
 result, its time and when it ended, and `ci: N passed, N failed` at the end. A step that fails or leaves no result
