@@ -228,28 +228,25 @@ foreach name [split [string trim [read $listing]] "\n"] {
 close $listing
 puts "eco: $pulled read-net gates moved beside their registers"
 
-# Lock every cell that the repair left alone
-set locked {}
+# List the cells that the repair added, resized or moved, and those of them with a new width or place
 set changed {}
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
+  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+  lappend changed $inst
+  if {[dict exists $cells $name]} {
+    set before [dict get $cells $name]
+    set width [[[ord::get_db] findMaster [lindex $before 0]] getWidth]
+    if {$width == [[$inst getMaster] getWidth] && [lrange $before 1 3] eq [lrange $now 1 3]} continue
   }
+  lappend padded $inst
 }
 puts "eco: [llength $changed] cells added or resized"
 
 # Legalize the new and resized cells only
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $changed $padded
 
 # Destroy the wires of every net whose pins changed or moved
 set touched {}
@@ -293,6 +290,7 @@ foreach flavour {L SL R} {
 filler_placement $fill_cells
 check_placement
 global_connect
+write_db $pnr/5_eco_placed.odb
 
 # Route in detail
 detailed_route -output_drc [reports_folder]/5_eco_drc.rpt \

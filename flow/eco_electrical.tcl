@@ -66,18 +66,7 @@ set changed [repair_electrical $violators 10 BUFx4_ASAP7_75t_L]
 puts "electrical: round $round, [llength $changed] cells sized or added"
 
 # Legalize the changed cells only
-set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $changed $changed
 
 # Destroy the wires of the changed cells' nets
 set touched {}

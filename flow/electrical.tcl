@@ -180,3 +180,33 @@ proc repair_electrical {violators margin buffer_cell} {
   }
   return $changed
 }
+
+# Legalize the cells that an ECO moved, resized or added, with every other placed cell locked
+# A moved cell that the legalizer abuts to a locked neighbour can take the access points of that neighbour's pins, and
+# the incremental detailed route then stops with DRT-1231 (a release build stopped so on a flop's SE pin after 368 hold
+# buffers went in). Each padded cell keeps one empty site on either side while it is legalized. A cell that kept its
+# width and place (a threshold-voltage swap) is not padded and stays where it is.
+proc legalize_changed {changed padded} {
+  set moving {}
+  foreach inst $changed {
+    dict set moving $inst 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "legalize: [llength $changed] changed cells, [llength $padded] of them padded by one site on each side"
+}
