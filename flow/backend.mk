@@ -36,9 +36,25 @@ $(AXIL_HOLD): $(PNR)/5_axil_hold_%.txt: $(PNR)/5_route.odb $(PNR)/5_route.spef f
 
 # Repair slew, setup and hold on the routed database and route the change
 eco: $(PNR)/5_eco.odb
-$(PNR)/5_eco_routed.odb: $(PNR)/5_route.odb $(PNR)/5_route.spef $(PNR)/5_read_net_gates.txt $(AXIL_HOLD) flow/eco.tcl \
+$(PNR)/5_eco_placed.odb: $(PNR)/5_route.odb $(PNR)/5_route.spef $(PNR)/5_read_net_gates.txt $(AXIL_HOLD) flow/eco.tcl \
   flow/electrical.tcl $(BACKEND_TCL)
 	SCAN_EN_FREE=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/5_eco.log
+
+# Route the change in detail
+# A try that stops on DRT-1231 (a pin without an access point) adds the pin's cell to 5_eco_nudge.txt, and the next
+# try moves each listed cell to a free site beside it before it routes. Any other stop ends the tries, and the target
+# fails if no try wrote the database.
+ECO_ROUTE_TRIES := 3
+$(PNR)/5_eco_routed.odb: $(PNR)/5_eco_placed.odb flow/eco_route.tcl $(BACKEND_TCL)
+	rm -f $@ $(PNR)/5_eco_nudge.txt
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(PNR)/5_eco_route$$try.log; \
+	  if [ -e $@ ]; then break; fi; \
+	  if ! grep -q 'DRT-1231' $(PNR)/5_eco_route$$try.log; then break; fi; \
+	  grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(PNR)/5_eco_route$$try.log | \
+	    sed 's/^DRT-1231\] Pin \(.*\)\/[^/]* does not have access point$$/\1/' >> $(PNR)/5_eco_nudge.txt; \
+	done
+	test -e $@
 
 # Extract, check both modes at SS, TT and FF, and mend what is still over a limit, until nothing is
 # Each round extracts in a session of its own. A round that finds nothing writes 5_eco.odb, and the last round fails

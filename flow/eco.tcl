@@ -291,12 +291,3 @@ filler_placement $fill_cells
 check_placement
 global_connect
 write_db $pnr/5_eco_placed.odb
-
-# Route in detail
-detailed_route -output_drc [reports_folder]/5_eco_drc.rpt \
-  -output_maze $pnr/5_eco_maze.log \
-  -droute_end_iter 64 \
-  -verbose 1
-check_antennas
-
-write_db $pnr/5_eco_routed.odb
