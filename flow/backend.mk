@@ -43,12 +43,12 @@ $(PNR)/5_eco_placed.odb: $(PNR)/5_route.odb $(PNR)/5_route.spef $(PNR)/5_read_ne
 # Route the change in detail
 # A try that stops on DRT-1231 (a pin without an access point) adds the pin's cell to 5_eco_nudge.txt, and the next
 # try moves each listed cell to a free site beside it before it routes. Any other stop ends the tries, and the target
-# fails if no try wrote the database.
+# fails if no try wrote the database. A failed try must not end the recipe, since the shell runs with -e and pipefail.
 ECO_ROUTE_TRIES := 3
 $(PNR)/5_eco_routed.odb: $(PNR)/5_eco_placed.odb flow/eco_route.tcl $(BACKEND_TCL)
 	rm -f $@ $(PNR)/5_eco_nudge.txt
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
-	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(PNR)/5_eco_route$$try.log; \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(PNR)/5_eco_route$$try.log || true; \
 	  if [ -e $@ ]; then break; fi; \
 	  if ! grep -q 'DRT-1231' $(PNR)/5_eco_route$$try.log; then break; fi; \
 	  grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(PNR)/5_eco_route$$try.log | \

@@ -12,7 +12,8 @@
 source flow/corners.tcl
 source flow/report.tcl
 set pnr $::env(BUILD)/pnr
-read_db $pnr/5_eco_placed.odb
+set ::clock_tree_built 1
+open_block $pnr/5_eco_placed.odb
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
