@@ -24,9 +24,11 @@ sign-off item is data slew, 2 pins at SS (worst 377.8 ps against 320 ps). The ow
 fails on `clk` insertion (398.4 ps against 350 ps), while skew now passes (76.6 ps against 80 ps). The open rows
 stand in `signoff/pending`.
 
-**Since Release 1.0**, commits ba4d813 to HEAD change the clock tree, the ECO and CI, and no release has been built
-with them yet. The release build of these scripts (one `make signoff THREADS=8` from a clean checkout) is the next
-step, so the figures below come from trial runs of single stages, each named.
+**Since Release 1.0**, commits ba4d813 to HEAD change the clock tree, the ECO and CI. The Release 1.1 build of
+these scripts (runs/signoff_release_1_1.rst) is under way: a clean-checkout `make signoff THREADS=8` of commit 99382f2
+built every stage to the detailed route and stopped in the ECO's detailed route on DRT-1231 (no access point on one
+flop's scan-enable pin), and the ECO's route was mended in commits a1775f4 to 6d0be8d, which change no earlier stage.
+Until that build is signed off, the figures below come from trial runs of single stages, each named.
 
 | Item | Release 1.0 | Since 1.0 | Run |
 |---|---|---|---|
@@ -171,15 +173,14 @@ SIGNOFF FAIL on two stale pending rows, removed since.
 
 ## Open items
 
-- Release 1.1: the clean-checkout `make signoff THREADS=8` of the current scripts, its `--release` run and the
-  committed text views (`make copy-views`) have not been made. Expect it to take longer than 1.0's 164 minutes,
-  because the ECO's 12 ps hold margin put 719 hold buffers into the 1.0 route and took its ECO from 53 minutes to
-  nearly two hours on four threads.
+- Release 1.1: the build, its `--release` run and the committed text views (`make copy-views`) are not done. Its
+  `make signoff THREADS=8` of 99382f2 reached the routed database in 168 minutes (tree stage and global route as in
+  the fourth tree's trial, 0 markers after the detailed route) and stopped in the ECO's detailed route on DRT-1231.
 - Clock insertion: the fourth tree (commit ba4d813, plan section Clock tree) ends the tree stage at 323.1 ps against
   a budget of 332 ps, which leaves room for the 17.8 ps that routing added to the third tree. It reads 347.2 ps at
   global route and 342.3 ps (skew 72.0 ps) routed and extracted before the ECO, where the 1.0 tree ended at 398.4 ps.
-  The ECO has not run on it yet, so the `clock_tree` row stays in `signoff/pending` until the own check passes on a
-  final database.
+  The `clock_tree` row was taken out of `signoff/pending` on that figure (commit db570ca), and the own check on the
+  Release 1.1 final database decides it.
 - Hold at FF: the ECO now aims at 12 ps (+4.9 ps at sign-off in the trial on the 1.0 route). On the fourth tree the
   tree stage ends at +1.2 ps at FF after the last step-down, and the ECO's figure there is not yet known.
 - Data slew and the AXI4-Lite model hold are mended by the ECO of commit d17311c in its trial on the 1.0 route, but
