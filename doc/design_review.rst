@@ -180,7 +180,8 @@ the same way, by a reader who got only the requirements and the plan. The plan t
      - serious as written
      - The plan did not say that the SRAM delay cells are set again after every balancing pass and in the ECO. The
        text now says so. The flow already did it.
-     - Tree stage of commit ba4d813: SRAM leads 18.9 to 29.7 ps, skew 32.4 ps with the SRAMs
+     - Tree stage of commit ba4d813: SRAM leads 18.9 to 29.7 ps, skew 32.4 ps with the SRAMs; Release 1.1 final
+       database: 71.9 ps of skew over 16,739 sinks with the SRAMs (own clock tree check)
    * - C2
      - ``cfg_clk`` insertion, divider phase and the paths between the two clocks
      - none found
@@ -192,19 +193,19 @@ the same way, by a reader who got only the requirements and the plan. The plan t
      - minor
      - The ECO repairs hold at SS and FF on extracted parasitics with a 12 ps margin after the step-down (plan text
        added)
-     - ECO stage of the next routed run (open)
+     - Release 1.1 build: ECO repair hold +12.0 ps at FF; sign-off hold +9.955 ps over both modes at SS, TT and FF
    * - C4
      - A scan hop from a unit group with about 70 ps of delay cells to an entry register, hold in the shift mode
      - minor
      - Already handled. Every hold repair runs with the scan enable free, so the shift paths are repaired (plan text
        added). No lockup latch.
-     - Sign-off slack in the shift mode of the next routed run (open)
+     - Release 1.1 build: sign-off slack 36 of 36 items, the shift mode included
    * - C5
      - The latest sink's leaf has 16 sinks over 43 um, wider than the 30 um aimed at, and its leaf wire on M2 to M4
        will be slower than estimated. No slew failure shown.
      - minor
      - The plan now calls 16 sinks within 30 um the builder's aim and gives the wider leaf.
-     - Sign-off clocks (clock slew at TT) of the next routed run (open)
+     - Release 1.1 build: sign-off clocks, clock slew 44.2 ps at TT, no clock pin over 60 ps
    * - C6
      - Trunk and express line against the M5 to M7 mesh and the M8 and M9 straps
      - none found

@@ -152,9 +152,11 @@ Sign-off credits the AXI4-Lite input hold with the clock path that the budget's 
 capturing registers behind the divider's gate (44 ps at SS and 26 ps at FF). The Liberty models cannot carry that
 credit, so the ECO puts delay cells right behind each ``s_axil`` input whose hold without the credit is under 6 ps,
 timed one corner a session. With these cells, a chip timed with the models sees the ``s_axil`` input hold met with
-a zero minimum delay. In a trial of that ECO on a copy of the *Closing run* build (commit d17311c), the views check
-read +23.7 ps at SS and +5.3 ps at FF, and sign-off read hold +4.9 ps at FF over the whole block. The committed views of Release 1.0 predate these cells and read 15.3 ps short
-at SS and 17.2 ps short at FF, so with them you must give the ``s_axil`` inputs a minimum delay of at least 20 ps.
+a zero minimum delay. In the Release 1.1 build the ECO put nine such cells in, and the views check, timing the macro
+in a small top with the committed models and the SDCs' budgets, read the ``s_axil`` input hold at +25.7 ps at SS and
++6.5 ps at FF. The ``s_axil`` inputs therefore need no minimum input delay with the Release 1.1 views. The views of
+Release 1.0 predate these cells and read 15.3 ps short at SS and 17.2 ps short at FF; with them the ``s_axil``
+inputs need a minimum delay of at least 20 ps.
 
 Supply
 ------
@@ -306,12 +308,8 @@ flow and several hours. The small text views are committed in ``views/``.
 Open items
 ----------
 
-- Release 1.0 leaves data slew open on 2 pins at SS, worst 377.8 ps against 320 ps (*Closing run*). The ECO of
-  commit d17311c mends them (in its trial on the same build, sign-off's electrical check passed every item).
-- Release 1.0 misses the ``clk`` insertion target, 398.4 ps against 350 ps at the latest sink (own checks of the
-  *Closing run*). Skew over every sink meets its 80 ps. The tree of commit ba4d813 aims at the target (see the plan,
-  Clock tree), and no release has been built with it yet.
-- Hold at FF is met by 1.2 ps in the Release 1.0 views, and their AXI4-Lite input hold at the chip boundary needs the
-  minimum delay given under `Port budgets`_. The ECO of commit d17311c widens both (trial figures under `Port
-  budgets`_), but no release has been built with it yet.
+- Release 1.1 closes what Release 1.0 left open: no data pin is over its slew limit at SS, TT or FF (sign-off's
+  electrical check on the Release 1.1 build), the ``clk`` insertion is 342.3 ps at the latest sink against 350 ps
+  with 71.9 ps of skew (own clock tree check), and hold at FF is +10.0 ps in the block's final report. Release 1.0
+  had 2 slew pins at SS, 398.4 ps of ``clk`` insertion and +1.2 ps of hold at FF.
 - The SRAM model has a typical view only (see `SRAM model`_).

@@ -582,7 +582,9 @@ insertion 380.6 ps after the tree stage and 398.4 ps on the final layout, skew 3
 are routed on the lower layers. The tree stage must therefore leave the latest sink at no more than 332 ps and the
 skew at no more than 46 ps, both at SS on placement estimates with the 5% late derate. The tree of commit ba4d813
 leaves 323.1 ps and 32.4 ps at the end of the tree stage, 8.9 ps and 13.6 ps inside those bounds. Its SRAMs lead their
-bank registers by 18.9 to 29.7 ps there. Routed and extracted, before the ECO, it reads 342.3 ps and 72.0 ps.
+bank registers by 18.9 to 29.7 ps there. Routed and extracted, before the ECO, it reads 342.3 ps and 72.0 ps. On the
+final database of the Release 1.1 build the own clock tree check reads 342.3 ps at the latest sink and 71.9 ps of
+skew over 16,739 sinks, SRAMs included, against 350 and 80 ps, and ``cfg_clk`` 281.0 ps and 6.9 ps.
 
 Power grid
 ~~~~~~~~~~

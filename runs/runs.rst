@@ -271,6 +271,26 @@ routing, and the overflow is from a trial global route where one was made.
      - 31,083
      - 107,224
      - ba4d813
+   * - ``signoff_release_1_1.rst``, Release 1.1 build, ECO tries 1 and 2
+     - ECO detailed route, stopped on DRT-1231 both times
+     - +10.7 (ECO repair)
+     - 0.0
+     - +12.0 (ECO repair, FF)
+     - 0
+     - stopped
+     -
+     - 109,523
+     - 99382f2, then a1775f4 for the second try
+   * - ``signoff_release_1_1.rst``, Release 1.1 build
+     - sign-off (``--release``)
+     - +7.7 (sign-off +7.652)
+     - 0.0
+     - +10.0 FF (sign-off +9.955)
+     - 0
+     - pass
+     -
+     - 109,523
+     - 99382f2 to the route, 6d0be8d from the ECO on
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners

@@ -9,69 +9,57 @@ counters.
 
 ![Final layout](runs/chalk_csu_final.png)
 
-The picture shows the routed and filled layout of the closing run (runs/signoff_closing_run.rst): the ten SRAMs in
-grey, the read-staging and write-back register columns beside their data pins in orange, other flops in dark blue,
-and the pins in red.
+The picture shows the routed and filled layout of the Release 1.1 build (runs/signoff_release_1_1.rst): the ten
+SRAMs in grey, the read-staging and write-back register columns beside their data pins in orange, other flops in dark
+blue, and the pins in red.
 
-**Status: not signed off.** The closing run rebuilt every stage from a clean checkout on eight threads: synthesis to
-detailed routing with the scripts of commit 4610eed, then the ECO, finishing and hand-off views with those of commit
-29d129c, which change no earlier stage, then the full sign-off run and the own checks at commit 970573a
-(runs/signoff_closing_run.rst). Sign-off passed 26 checks, among them setup and hold in both modes at SS, TT and
-FF (setup +8.9 ps, hold +1.2 ps), clock slew (44.1 ps at TT), IR drop, DRC, LVS, the gate-level bench and the
-rebuilt views. It ended SIGNOFF FAIL, because two rows of `signoff/pending` (setup and clock slew) had nothing left
-failing under them and sign-off requires such rows to be removed; they were removed after the run. The one open
-sign-off item is data slew, 2 pins at SS (worst 377.8 ps against 320 ps). The own checks pass six of seven: the clock tree check
-fails on `clk` insertion (398.4 ps against 350 ps), while skew now passes (76.6 ps against 80 ps). The open rows
-stand in `signoff/pending`.
+**Status: signed off (Release 1.1).** `signoff run signoff/chalk_csu.toml --release` on the Release 1.1 build
+ended `SIGNOFF PASS chalk_csu: 30 passed; not applicable: frozen, antenna, levels, faults`, with the record check at
+20 of 20 figures within 2% of runs/signoff.csv, and the project's own checks passed seven of seven, the clock tree
+check among them (`clk` insertion 342.3 ps against 350 ps, skew 71.9 ps against 80 ps). Not applicable there: no
+configuration freeze, no antenna rules in the kit, no hardened sub-block, no fault list for the run. The build is
+joined at one point: its stages to the routed database come from commit 99382f2 and its ECO onward from 6d0be8d
+(see Release 1.1 and Open items).
 
-**Since Release 1.0**, commits ba4d813 to HEAD change the clock tree, the ECO and CI. The Release 1.1 build of
-these scripts (runs/signoff_release_1_1.rst) is under way: a clean-checkout `make signoff THREADS=8` of commit 99382f2
-built every stage to the detailed route and stopped in the ECO's detailed route on DRT-1231 (no access point on one
-flop's scan-enable pin), and the ECO's route was mended in commits a1775f4 to 6d0be8d, which change no earlier stage.
-Until that build is signed off, the figures below come from trial runs of single stages, each named.
-
-| Item | Release 1.0 | Since 1.0 | Run |
+| Item | Release 1.0 | Release 1.1 | Source in the 1.1 build |
 |---|---|---|---|
-| `clk` insertion, tree stage (SS, placement estimate) | 380.6 ps | 323.1 ps (budget 332 ps) | runs/clock_tree_express.rst, run I |
-| `clk` skew, tree stage | 38.2 ps | 32.4 ps (budget 46 ps) | the same |
-| `clk` insertion and skew, global route estimate | 408.4 ps and 51.3 ps (1.0 tree routed again globally) | 347.2 ps and 43.3 ps | the same, global route |
-| `clk` insertion and skew, routed and extracted | 398.4 ps and 76.6 ps (final database) | 342.3 ps and 72.0 ps (before the ECO; own clock tree check passes) | the same, detailed route |
-| Data pins over the slew limit (sign-off electrical) | 2 at SS | 0 at SS, TT and FF | runs/closure_eco_electrical.rst (ECO of d17311c on the 1.0 route) |
-| Hold at FF (sign-off slack) | +1.2 ps | +4.9 ps | the same |
-| AXI4-Lite input hold in the models, SS / FF | -15.3 / -17.2 ps | +23.7 / +5.3 ps | the same, views check |
-| CI (.ci/run on a clean clone) | 2256 s, steps one after another | 1530 s in four lanes on an otherwise idle machine (1365 s at c0f1a89 with a route beside it) | a clean clone of 31ccb02 |
+| Sign-off verdict (`--release`) | SIGNOFF FAIL, electrical (2 slew pins) | `SIGNOFF PASS`, 30 checks passed | release run |
+| `clk` insertion and skew, final database (own check) | 398.4 ps and 76.6 ps | 342.3 ps and 71.9 ps | own check, clock tree |
+| `clk` latest sink and skew at the tree stage (SS, placement estimate) | 380.6 ps and 38.2 ps | 323.1 ps and 32.4 ps | stage report 4_cts |
+| Data pins over the slew limit | 2 at SS | 0 at SS, TT and FF | sign-off electrical |
+| Setup at SS, hold at FF (sign-off slack) | +8.863 ps, +1.231 ps | +7.652 ps, +9.955 ps | sign-off slack |
+| AXI4-Lite input hold in the models, SS / FF | -15.3 / -17.2 ps | +25.7 / +6.5 ps | own check, hand-off views |
+| Cells after the ECO | 109,779 | 109,523 | stage report 6_final |
+| CI (.ci/run on a clean clone) | 2256 s, steps one after another | 1307 s in four lanes, measured beside the release build (see Open items) | a clean clone of 99382f2 |
 
-A clean-checkout `make signoff THREADS=8` of commit 2af78b5 with an empty build folder ran 164 minutes and repeated
-the closing run exactly (setup +8.863 ps, hold +1.231 ps, record 20 of 20). The GDS, the netlist and the power-pin
-netlist had the SHA-256 sums that runs/signoff_closing_run.rst gives, and the SPEF had the same size and another sum
-(its `*DATE` line differs). It ended `SIGNOFF OPEN chalk_csu (not signed off): 29 passed; open: electrical`, with the
-own checks at six of seven (`clk` insertion 398.4 ps), as runs/signoff_repeat.rst records.
+Release 1.0 repeated exactly from a clean checkout of its commit 2af78b5 (setup +8.863 ps, hold +1.231 ps, the same
+GDS and netlist checksums; runs/signoff_repeat.rst).
 
 ## Targets and results
 
-Figures without another source come from the closing run: its sign-off run, its one-corner flow reports or its own
-checks.
+Figures come from the Release 1.1 build (runs/signoff_release_1_1.rst): its `--release` sign-off run, its
+one-corner final flow reports and its own checks.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz | setup slack +8.9 ps at SS in func | flow report 6_final_ss, sign-off slack |
-| Hold at FF and SS | met | hold slack +8.5 ps at SS and +1.2 ps at FF in func | flow reports 6_final_ss and 6_final_ff, sign-off slack |
+| Core clock at SS | 1.0 GHz | setup slack +7.652 ps at SS (+7.7 ps in the flow's report) | sign-off slack; flow report 6_final_ss |
+| Hold at FF and SS | met | hold slack +9.955 ps over all modes and corners; +17.5 ps at SS and +10.0 ps at FF in func | sign-off slack; flow reports 6_final_ss and 6_final_ff |
 | Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 (ratio 1.000) | sign-off bench |
 | LANES | 4 to 8, nearest the planned size | 4 (synthesis: 93,069 cells at 4, 104,288 at 8) | doc/plan.rst, Size |
-| Cells | 93,069 planned at LANES = 4 (the plan, Size), ceiling 100,000 | 93,069 synthesized, 109,779 after the ECO | flow reports |
-| Bench runs | all pass | 12 of 12 (17 tests), and 12 of 12 at 8 lanes | sign-off bench; scripts/bench_lanes.sh 8 in CI |
+| Cells | 93,069 planned at LANES = 4 (the plan, Size), ceiling 100,000 | 93,069 synthesized (93,059 standard cells and the 10 SRAMs), 109,523 standard cells after the ECO | own check, utilization; stage report 6_final |
+| Bench runs | all pass | 12 of 12 runs (17 tests), and 12 of 12 at 8 lanes in CI | sign-off bench; scripts/bench_lanes.sh 8 |
 | Coverage | 90% lines and branches | pass | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | pass, one survivor (equivalent, see the plan) | sign-off mutants |
-| Outline | 364.50 x 145.80 um, 5:2 at 54% | 53,144 um2, 54.7% start utilization | sign-off goals; own check, floorplan and chains |
-| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, every chain shifts its pattern | own check, scan shift |
+| Mutants | 26 of 30, 14 of 20 control | pass: 30 of 30 caught, control 19 of 20; one survivor, the equivalent `slot_select` inversion (see the plan) | sign-off mutants |
+| Outline | 364.50 x 145.80 um, 5:2 at 54% | 53,144 um2, 54.66% start utilization | sign-off goals; own check, floorplan and chains |
+| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 16,854 registers, every chain shifts its pattern | own check, scan shift |
 | Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites | own check, bank register sites |
-| Clock insertion | 350 ps (420 ps cfg_clk) | clk 398.4 ps (latest sink), cfg_clk 334.9 ps | own check, clock tree |
-| Clock skew | 80 ps over every sink | clk 76.6 ps, cfg_clk 7.3 ps | own check, clock tree |
-| Clock slew | 60 ps at TT | 44.1 ps at TT, no clock pin over | sign-off clocks |
-| Data slew | Liberty and SDC limits | 2 pins over 320 ps at SS (worst 377.8 ps), none at TT and FF | sign-off electrical |
-| SLVT share | at most 35% | 1.9% of cells | own check, utilization and SLVT share |
-| Static IR drop | 3% per rail | VDD 1.64%, VSS 1.61% | sign-off ir |
-| Hand-off views | match the final database | 11 of 11 committed views equal the rebuilt ones; boundary slacks within 5 ps | sign-off rebuilt; own check, hand-off views |
+| Clock insertion | 350 ps (420 ps cfg_clk) | clk 342.3 ps (latest sink), cfg_clk 281.0 ps | own check, clock tree |
+| Clock skew | 80 ps over every sink | clk 71.9 ps over 16,739 sinks, cfg_clk 6.9 ps | own check, clock tree |
+| Clock slew | 60 ps at TT | 44.2 ps at TT, no clock pin over | sign-off clocks |
+| Data slew | Liberty and SDC limits | no pin over at SS, TT or FF in either mode | sign-off electrical (13 of 13 items) |
+| SLVT share | at most 35% | 1.7% of cells | own check, utilization and SLVT share |
+| Static IR drop | 3% per rail | VDD 1.84%, VSS 2.01% | sign-off ir |
+| Hand-off views | match the final database | 11 of 11 committed views equal the rebuilt ones; boundary slacks within 5 ps; `s_axil` input hold in the models +25.7 ps at SS and +6.5 ps at FF | sign-off rebuilt; own check, hand-off views |
 
 ## Test command
 
@@ -151,44 +139,49 @@ bank register check reads.
 - `doc/protocol_models.rst`: the two Murphi models
 - `runs/`: the runs table and a record of each run that decided something
 
+## Release 1.1
+
+Release 1.1 is the build of runs/signoff_release_1_1.rst, with the views of commit 54158b7 and the figures above.
+Since Release 1.0 it changes:
+
+- the clock tree: the fourth design (commit ba4d813; the plan, section Clock tree, with its latency budget), an
+  express trunk line to the output buffer's entry gates, balancing that never adds delay past the latest sink, and
+  the SRAMs hung before the balancing;
+- the ECO: every pin over its Liberty or SDC limit on the extracted parasitics is sized or split before the repair,
+  and after the route a step extracts, checks both modes at SS, TT and FF and mends what is left; hold repair aims at
+  12 ps; delay cells on the AXI4-Lite inputs make the models hold-clean at the pins; changed cells are legalized with
+  one free site on either side; and the route runs in a session of its own that moves a cell whose pin the router
+  finds without an access point (DRT-1231) and routes again;
+- CI: four lanes side by side.
+
+Its `--release` run ended `SIGNOFF PASS chalk_csu: 30 passed; not applicable: frozen, antenna, levels, faults`
+(41 minutes, runs/signoff_release_1_1.rst), and the own checks passed seven of seven. The figures stayed within 2% of
+runs/signoff.csv, so the record was not written again.
+
+The build was not made from one commit: `make signoff THREADS=8` of 99382f2 built every stage to the routed
+database and stopped in the ECO's detailed route, and the ECO onward was rebuilt at 6d0be8d (`make handoff`), whose
+changes touch only the ECO. The sign-off run was the `--release` run itself, on that build at commit 54158b7.
+
 ## Release 1.0
 
 Release 1.0 is the build of the closing run (runs/signoff_closing_run.rst), with the views and sign-off figures of
-commit ed63d0b. **The block is
-not signed off:** data slew and the clock insertion target are still open, and the closing sign-off run ended
-SIGNOFF FAIL on two stale pending rows, removed since.
-
-- Signed off by sign-off's checks on the closing build: function (bench, coverage, mutants, gate-level bench on the
-  synthesized and final netlists), logic (size, equivalence, RTL match, structure, crossings), layout (placement,
-  macros, grid, routing, power, IR drop), decks (DRC and LVS), timing (corners, parasitics, setup and hold in both
-  modes at SS, TT and FF, clocks, SDC, constrained paths, exceptions) and project (lock, rebuilt views, goals).
-- Own checks: six of seven pass (reset values, scan shift, utilization and SLVT share, bank register sites, floorplan,
-  pins and chains, hand-off views). The clock tree check fails on insertion alone.
-- `signoff run signoff/chalk_csu.toml --release` on the same build, with the pending rows as now, ended
-  `SIGNOFF FAIL chalk_csu (not signed off): 29 passed; failed: electrical`. Slack, clocks and record pass there, and
-  the release bars fail the one open sign-off row, data slew (2 pins at SS).
-- Views (runs/signoff_closing_run.rst gives their checksums): GDS 150.4 MB, netlist 13.6 MB and 16.9 MB with supply
-  pins, SPEF 186.8 MB, and in `views/` the LEF (116 kB), eight Liberty files (0.44 MB each) and two SDCs (0.22 MB
-  each).
+commit ed63d0b. It was not signed off: its `--release` run ended `SIGNOFF FAIL chalk_csu (not signed off): 29
+passed; failed: electrical` on two data slew pins at SS, and its own clock tree check failed on `clk` insertion
+(398.4 ps against 350 ps).
 
 ## Open items
 
-- Release 1.1: the build, its `--release` run and the committed text views (`make copy-views`) are not done. Its
-  `make signoff THREADS=8` of 99382f2 reached the routed database in 168 minutes (tree stage and global route as in
-  the fourth tree's trial, 0 markers after the detailed route) and stopped in the ECO's detailed route on DRT-1231.
-- Clock insertion: the fourth tree (commit ba4d813, plan section Clock tree) ends the tree stage at 323.1 ps against
-  a budget of 332 ps, which leaves room for the 17.8 ps that routing added to the third tree. It reads 347.2 ps at
-  global route and 342.3 ps (skew 72.0 ps) routed and extracted before the ECO, where the 1.0 tree ended at 398.4 ps.
-  The `clock_tree` row was taken out of `signoff/pending` on that figure (commit db570ca), and the own check on the
-  Release 1.1 final database decides it.
-- Hold at FF: the ECO now aims at 12 ps (+4.9 ps at sign-off in the trial on the 1.0 route). On the fourth tree the
-  tree stage ends at +1.2 ps at FF after the last step-down, and the ECO's figure there is not yet known.
-- Data slew and the AXI4-Lite model hold are mended by the ECO of commit d17311c in its trial on the 1.0 route, but
-  Release 1.0's views still carry both (doc/integration.rst).
-- CI time: 1530 s (25.5 minutes) on a clean clone of 31ccb02 with nothing else running, 7 of 7 steps passed, against
-  the aim of 20 minutes. The critical path is the flow to the placed database (839 s) followed by the sign-off run
-  of bench, placement and goals (691 s), whose bench build is one long single-core compile.
-- The cell count is 93,069 after synthesis and 109,779 after the ECO. LANES = 4 is the setting nearest the planned
+- Release 1.1 was not built from one commit from synthesis to sign-off (see Release 1.1). A clean-checkout
+  `make signoff THREADS=8` of the current commit has not been run.
+- The routing stage does not repeat exactly between builds of the same scripts on eight threads: two builds of the
+  fourth tree read `clk` 346.1 ps and 347.2 ps at global route, and their ECOs put in 143 and 368 hold buffers. Why
+  was not looked into, so a rebuild can end with other figures than the release's.
+- The cause of the ECO route's DRT-1231 stop (no access point on `u_unit2.cleared[118]_reg/SE`, whose row
+  neighbours were unchanged) was not found. The ECO route works round it by moving the named cell one site and
+  routing again, at most three tries.
+- CI time: 1307 s (21.8 minutes) on a clean clone of 99382f2, 7 of 7 steps passed, measured while the release
+  build's first stages ran beside it at the lowest priority, so not on an idle machine; the aim is 20 minutes.
+- The cell count is 93,069 after synthesis and 109,523 after the ECO. LANES = 4 is the setting nearest the planned
   size, and LANES = 8 would exceed the specification's ceiling of 100,000 cells (104,288 synthesized).
 - One mutant survives (an inverted pointer of two equal product slots); the plan explains why no test can catch it.
 - The bench is limited to twelve runs by sign-off, so the five tests of the second review share runs with earlier
