@@ -610,7 +610,7 @@ At 8 lanes the workload gives 7.934 cycles per particle. The sign-off bench allo
 several tests (``+test=advance,sparse``), each starting from power-up. The ``exact16`` test streams planes of exactly
 16 particles and must reach max(8, 64/LANES) cycles per particle, which it does exactly at 4 and at 8 lanes.
 
-Mutant 93 of the sign-off draw survives: it inverts ``slot_select`` in ``plane_unit``, the pointer of the two product
+Mutant 93 of the sign-off draw (numbered 94 in the Release 1.1 run) survives: it inverts ``slot_select`` in ``plane_unit``, the pointer of the two product
 slots that alternate between rows. Every read of the pointer is inverted with it, so rows are written to the other slot
 and read back from that same slot, and no output can change. It is listed here rather than answered with a test,
 because no test can tell the two slots apart.

@@ -30,7 +30,7 @@ joined at one point: its stages to the routed database come from commit 99382f2 
 | Setup at SS, hold at FF (sign-off slack) | +8.863 ps, +1.231 ps | +7.652 ps, +9.955 ps | sign-off slack |
 | AXI4-Lite input hold in the models, SS / FF | -15.3 / -17.2 ps | +25.7 / +6.5 ps | own check, hand-off views |
 | Cells after the ECO | 109,779 | 109,523 | stage report 6_final |
-| CI (.ci/run on a clean clone) | 2256 s, steps one after another | 1307 s in four lanes, measured beside the release build (see Open items) | a clean clone of 99382f2 |
+| CI (.ci/run on a clean clone) | 2256 s, steps one after another | 1523 s in four lanes, 7 of 7 passed, nothing else running | a clean clone of 523e75a |
 
 Release 1.0 repeated exactly from a clean checkout of its commit 2af78b5 (setup +8.863 ps, hold +1.231 ps, the same
 GDS and netlist checksums; runs/signoff_repeat.rst).
@@ -179,8 +179,12 @@ passed; failed: electrical` on two data slew pins at SS, and its own clock tree 
 - The cause of the ECO route's DRT-1231 stop (no access point on `u_unit2.cleared[118]_reg/SE`, whose row
   neighbours were unchanged) was not found. The ECO route works round it by moving the named cell one site and
   routing again, at most three tries.
-- CI time: 1307 s (21.8 minutes) on a clean clone of 99382f2, 7 of 7 steps passed, measured while the release
-  build's first stages ran beside it at the lowest priority, so not on an idle machine; the aim is 20 minutes.
+- CI time: 1523 s (25.4 minutes) on a clean clone of 523e75a with nothing else running, 7 of 7 steps passed,
+  against the aim of 20 minutes. The critical path is the flow to the placed database (811 s) followed by the
+  sign-off run of bench, placement and goals on four jobs (712 s). An earlier run at 99382f2, beside the release
+  build's first stages at the lowest priority, took 1307 s, and every step of the idle run was slower than in that
+  one (bench at 8 lanes 630 s against 519 s), so the machine's speed varies between runs by more than the lanes'
+  gain; the cause was not looked into.
 - The cell count is 93,069 after synthesis and 109,523 after the ECO. LANES = 4 is the setting nearest the planned
   size, and LANES = 8 would exceed the specification's ceiling of 100,000 cells (104,288 synthesized).
 - One mutant survives (an inverted pointer of two equal product slots); the plan explains why no test can catch it.
