@@ -165,7 +165,8 @@ For every later particle the offset k = (iz - 1 - b) mod 256 decides what happen
    * - 1 to 127
      - Planes b to b + k - 1 are retired in order, the base becomes b + k, and the particle is added.
    * - 128 to 255
-     - The particle is out of order. It is held until software drops it.
+     - The particle is out of order. It is held until software drops it, or dropped at once while CONTROL.AUTO_DROP
+       is set.
 
 Every plane from the first base of a frame to the top plane of its last window is retired exactly once, in increasing
 plane order modulo 256, whether or not a particle touched it. A plane that no particle touched streams as zeros. A frame
@@ -181,9 +182,22 @@ Out-of-order particles
 
 An out-of-order particle sets STATUS.HOLD, is counted once in OUT_OF_ORDER and stays held. Particles behind it wait, so
 ``s_part_tready`` falls once the input buffer is full. Retires already started carry on. When you write 1 to
-CONTROL.DROP, the held particle is dropped in the core clock cycle that follows the write's ``cfg_clk`` edge. It adds
-nothing to the grid and is not counted in PARTICLES. If it carried ``s_part_tlast``, the frame ends and is flushed as
-if the particle had been added. A DROP write while no particle is held is ignored and never drops a later particle.
+CONTROL.DROP, the held particle is dropped in the second core clock cycle after the write's ``cfg_clk`` edge, because
+the drop request is registered once in the core domain. It adds nothing to the grid and is not counted in PARTICLES. If
+it carried ``s_part_tlast``, the frame ends and is flushed as if the particle had been added. The drop acts on the
+particle that is held in that cycle, which includes a particle that the sequencer judges out of order in that very
+cycle. A DROP that finds no particle held in that cycle is ignored and never drops a later particle.
+
+Set CONTROL.AUTO_DROP to let the stream go on without software. While AUTO_DROP is 1, an out-of-order particle is
+dropped in the core cycle in which the plane sequencer first judges it, which is the cycle after the sequencer takes
+it from the weight pipeline. It is dropped as a DROP would drop it: it adds nothing, it is counted once in
+OUT_OF_ORDER and not in PARTICLES, and if it carries ``s_part_tlast`` its frame ends and is flushed. STATUS.HOLD stays
+0 for such a particle, and ``s_part_tready`` does not fall on its account. AUTO_DROP is read in the core cycle in which
+the sequencer judges the particle, with the value that the latest ``cfg_clk`` edge at or before the start of that
+cycle has given it. With AUTO_DROP at 0 the block behaves exactly as without the setting.
+
+Every write to CONTROL with ``wstrb[0]`` set writes AUTO_DROP from bit 1. To drop a held particle and keep AUTO_DROP
+set, write 3. A write of 1 drops and clears AUTO_DROP.
 
 Grid stream
 -----------
@@ -201,9 +215,14 @@ Throughput
 ~~~~~~~~~~
 
 With ``m_grid_tready`` held high and particles offered in every cycle, a particle takes exactly max(8, 64 / LANES)
-cycles (8 cycles at the built width of 8 lanes), provided that every plane of the frame holds at least 16 particles. No
+cycles (16 cycles at the built width of 4 lanes), provided that every plane of the frame holds at least 16 particles. No
 cycle is lost at a window advance. Fewer particles per plane, a jump of several planes, backpressure on the grid stream
 or a flush slow the particle stream down, but never change the result.
+
+A particle dropped by AUTO_DROP takes no product-lane cycles. The weight pipeline takes one particle every three
+cycles, and the sequencer frees its input register two cycles after it takes a dropped particle, so a run of
+out-of-order particles alone is accepted at one every three cycles. An out-of-order particle between two added ones
+does not lower the rate of max(8, 64 / LANES) cycles per added particle.
 
 Registers
 ---------
@@ -220,8 +239,9 @@ The registers are 32 bits wide at byte offsets on the AXI4-Lite port. Unused bit
      - Contents
    * - 0x00
      - CONTROL
-     - W
-     - Bit 0 DROP: write 1 to drop the held out-of-order particle. Reads 0.
+     - RW
+     - Bit 0 DROP: write 1 to drop the held out-of-order particle. Reads 0. Bit 1 AUTO_DROP: drop every
+       out-of-order particle at once while 1. Reset 0.
    * - 0x04
      - STATUS
      - R
@@ -245,7 +265,7 @@ The registers are 32 bits wide at byte offsets on the AXI4-Lite port. Unused bit
    * - 0x18
      - OUT_OF_ORDER
      - R
-     - Out-of-order particles, counted when first held.
+     - Out-of-order particles, each counted once, in the cycle after the sequencer first judges it out of order.
    * - 0x1C
      - PLANES
      - R
@@ -259,17 +279,18 @@ The registers are 32 bits wide at byte offsets on the AXI4-Lite port. Unused bit
      - R
      - Bits 3:0 LANES, the number of product lanes (4 or 8).
 
-The counters are 32 bits wide, wrap, and are cleared by the core reset alone. Byte strobes apply to the ORIGIN
-registers, and DROP acts only when ``wstrb[0]`` is set. A write to a read-only register is ignored and answered OKAY.
-An access to an offset that is not in the table reads 0, writes nothing, and is answered SLVERR.
+The counters are 32 bits wide, wrap, and are cleared by the core reset alone. Byte strobes apply to the ORIGIN registers
+and to CONTROL, so DROP acts and AUTO_DROP is written only when ``wstrb[0]`` is set. A write to a read-only register is
+ignored and answered OKAY. An access to an offset that is not in the table reads 0, writes nothing, and is answered
+SLVERR.
 
 AXI4-Lite handshakes
 ~~~~~~~~~~~~~~~~~~~~
 
-The write address and write data channels are taken independently. ``awready`` is high when no write address is
-held, no write response is waiting and the config reset is released, and ``wready`` follows the same rule for write
-data. Both readies come from registers, so neither depends on an input in the same cycle. An address (data) is taken at
-a ``cfg_clk`` edge where ``awvalid`` and ``awready`` (``wvalid`` and ``wready``) are high, in either order or at the same
+The write address and write data channels are taken independently. ``awready`` is high when no write address is held, no
+write response is waiting and the config reset is released, and ``wready`` follows the same rule for write data. Both
+readies come from registers, so neither depends on an input in the same cycle. An address (data) is taken at a
+``cfg_clk`` edge where ``awvalid`` and ``awready`` (``wvalid`` and ``wready``) are high, in either order or at the same
 edge, and the channel taken first is held, with its ready low, until the other arrives. The write takes effect at the
 edge that takes the second channel, and ``bvalid`` is high from that edge until the edge at which ``bready`` is high.
 Both write readies are low while ``bvalid`` is high. A master that offers address and data together therefore has both
@@ -293,8 +314,25 @@ Requests that meet
    * - Counter read at the edge where the counter increments
      - The read returns the count before that increment.
    * - DROP against the next particle
-     - A DROP acts only on a particle already held when the drop pulse reaches the sequencer. A held particle and the
-       particle behind it are never dropped together.
+     - A DROP acts only on a particle held when the drop pulse reaches the sequencer, which may be one judged out of
+       order in that cycle. A held particle and the particle behind it are never dropped together.
+   * - DROP (CONTROL = 1) written while AUTO_DROP is 1 and no particle is held
+     - AUTO_DROP is cleared at the write's ``cfg_clk`` edge. An out-of-order particle that the sequencer judges in the
+       second core cycle after that edge meets the drop pulse and is dropped. One judged later is held.
+   * - AUTO_DROP set while a particle is held
+     - The held particle is dropped in the first core cycle after the write's ``cfg_clk`` edge, one cycle sooner
+       than a DROP written at the same edge would drop it. STATUS.HOLD falls with the drop. The particle stays counted
+       once in OUT_OF_ORDER.
+   * - DROP and AUTO_DROP set in one write
+     - A held particle is dropped once, by AUTO_DROP. The DROP reaches the sequencer one cycle later, when no particle
+       is held, and does nothing. No other particle is dropped by the DROP.
+   * - AUTO_DROP cleared at the ``clk`` edge where the sequencer takes an out-of-order particle
+     - The particle is judged with AUTO_DROP at 0, so it is held, STATUS.HOLD rises, and it waits for a DROP. Cleared
+       at a later ``cfg_clk`` edge, the particle has already been dropped. Either way it is counted once in
+       OUT_OF_ORDER, and it is never both dropped and held.
+   * - AUTO_DROP set at the ``clk`` edge where the sequencer takes an out-of-order particle
+     - The particle is judged with AUTO_DROP at 1 and is dropped at once. Set at a later ``cfg_clk`` edge, the
+       particle is first held and counted, and then dropped as in the first case above.
    * - Two particles on one grid word in consecutive rows
      - The second read takes the first one's sum before it is written, so both charges are kept (forwarding).
    * - Retire read of a word whose last addition is still being written
@@ -324,26 +362,33 @@ reset therefore takes effect one edge after the edge that first samples it low.
        every grid word as cleared, so stale SRAM contents never appear. ``cfg_clk`` stops while the registered reset
        is asserted, so the AXI4-Lite port takes no transfer, and it restarts with ``cfg_phase`` low in the first cycle.
        ``s_part_tready``, ``m_grid_tvalid`` and ``cfg_phase`` are low while the registered reset is asserted. The
-       ORIGIN registers keep their values. ``s_part_tready`` then stays low until the config registers are out of
-       reset, as given below.
+       ORIGIN registers and AUTO_DROP keep their values, and a particle held out of order is discarded with the rest
+       of the input. ``s_part_tready`` then stays low until the config registers are out of reset, as given below.
    * - Config reset alone (``cfg_rst_n``)
-     - Returns the ORIGIN registers to 0 and clears the AXI4-Lite handshake state, so a waiting response is lost.
+     - Returns the ORIGIN registers and AUTO_DROP to 0 and clears the AXI4-Lite handshake state, so a waiting
+       response is lost. AUTO_DROP acts as 0 from the first core cycle in which the registered reset is asserted, so an
+       out-of-order particle that the sequencer judges during the reset or after it is held until a DROP, or until
+       AUTO_DROP is set again.
        ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the registered reset is asserted.
        A write address or data held without its partner is lost. The core carries on with the origin it latched at
-       its frame start, the counters keep counting and ``s_part_tready`` is not affected.
+       its frame start and the counters keep counting. The reset itself does not lower ``s_part_tready``, but a
+       particle held because AUTO_DROP has returned to 0 stops the stream as any held particle does.
 
 At the edge where a reset is first sampled low, the logic behind a port is not yet in reset. A particle accepted at that
 edge is discarded by the core reset. A grid beat transferred at that edge has been delivered. An AXI4-Lite write
-accepted at that edge is undone by the config reset and gets no response. The AXI4-Lite port is ready again at most two
-``cfg_clk`` cycles after the first edge that samples ``cfg_rst_n`` high, and a transfer offered in the first cycle after
-the reset ends is then taken as usual.
+accepted at that edge is undone by the config reset and gets no response, and a DROP or an AUTO_DROP that it carries
+never acts. The
+AXI4-Lite port is ready again at most two ``cfg_clk`` cycles after the first edge that samples ``cfg_rst_n`` high, and a
+transfer offered in the first cycle after the reset ends is then taken as usual. The first read of CONTROL after a
+config reset returns 0. After a core reset alone it returns the AUTO_DROP value written before the reset, and the first
+out-of-order particle after the reset is dropped at once if that value is 1.
 
 The particle port waits for the ORIGIN registers as well, because a particle latches the origin when it opens a frame
-and the config reset can act only while ``cfg_clk`` runs. Let A be the first ``clk`` edge that samples ``rst_n`` high, so
-that ``cfg_clk`` rises at A+2, A+4 and so on. ``s_part_tready`` is low up to and including edge A+5. It rises after the
-first ``clk`` edge from A+5 on at which ``cfg_rst_n`` was high at the latest ``cfg_clk`` edge before it. After a core
-reset alone that is edge A+5, and a particle offered in the first cycle after the reset is taken at edge A+6. A later
-config reset alone does not lower ``s_part_tready`` again.
+and the config reset can act only while ``cfg_clk`` runs. Let A be the first ``clk`` edge that samples ``rst_n`` high,
+so that ``cfg_clk`` rises at A+2, A+4 and so on. ``s_part_tready`` is low up to and including edge A+5. It rises after
+the first ``clk`` edge from A+5 on at which ``cfg_rst_n`` was high at the latest ``cfg_clk`` edge before it. After a
+core reset alone that is edge A+5, and a particle offered in the first cycle after the reset is taken at edge A+6. A
+later config reset alone does not lower ``s_part_tready`` again.
 
 Power-up
 ~~~~~~~~

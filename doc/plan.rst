@@ -145,6 +145,41 @@ read phase, with forwarding and flags like any read. The two read-staging regist
 the pair for two beats. At most one command is issued per cycle, in plane order, and only when a pair slot of the
 ``grid_out`` FIFO is reserved for it, so backpressure never loses a beat.
 
+Out-of-order drop
+~~~~~~~~~~~~~~~~~
+
+The sequencer judges a particle in the cycle after it takes it into its input register, from the registered offset
+flags. An out-of-order particle is held there until a drop, and the held particle blocks the weight pipeline behind it.
+Two sources drop it, both in ``plane_sequencer`` through one term, ``drop = (drop_pulse || auto_drop) && hold_now``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Source
+     - Origin
+     - Reaches the sequencer
+   * - DROP (bit 0)
+     - ``csr_axil`` registers a one-cycle request on ``cfg_clk`` at the write edge
+     - ``drop_request_seen`` and ``drop_pulse`` turn it into one core cycle, the second after the write edge
+   * - AUTO_DROP (bit 1, Release 1.2)
+     - ``auto_drop_enable``, a ``cfg_clk`` register in ``csr_axil`` written by CONTROL with ``wstrb[0]`` set, cleared
+       by the config reset
+     - Directly, ANDed with the registered config reset, in the first core cycle after the write edge
+
+A drop clears the input register, so the next particle can enter one cycle later, and it has the same effect on the
+counters and the flush whichever source gave it. STATUS.HOLD is the register ``hold``, loaded with ``hold_now && !drop``
+at the end of the judging cycle, so a particle dropped in its first judging cycle never shows in it. OUT_OF_ORDER counts
+``hold_now`` once per particle, whether the particle is dropped then or held. The setting needs no synchroniser, because
+``cfg_clk`` is divided from ``clk`` and its edges fall on ``clk`` edges: the path from ``auto_drop_enable`` to the
+sequencer's registers is timed over one core period, like the ORIGIN registers' path to ``particle_in``. The mask with
+the registered config reset makes the setting act as 0 from the first core cycle of a config reset, including one
+written at the edge that first samples the reset. A core reset leaves the register alone, because ``cfg_clk`` is stopped
+while the core is held.
+
+In the Release 1.2 layout the setting adds one scan flop and eleven gates in the ``csr_axil`` area of the west strip,
+put in by the functional ECO (see Release 1.2 ECO).
+
 Steady state
 ~~~~~~~~~~~~
 
@@ -401,6 +436,11 @@ Changes after the freeze:
      - Setup at SS missed by 5.6 ps on four paths from ``read_index`` to ``beat_data`` in the clean-checkout sign-off
        run, where the read index fanned out through a decoder to the 256-bit mux of all nine entries
      - 162 select flops in place of 4, and 1,758 more cells (93,069 in all)
+   * - ``csr_axil`` holds CONTROL.AUTO_DROP, read back in bit 1, and ``plane_sequencer`` drops an out-of-order
+       particle at once while it is set (Release 1.2)
+     - Specification change for Release 1.2: the adjacent sort unit must not stall behind an out-of-order particle
+       until software answers
+     - One flop, eleven gates and two delay cells, added to the Release 1.1 layout by the functional ECO
 
 .. list-table::
    :header-rows: 1
@@ -594,6 +634,68 @@ SRAMs' M4 supply pins are joined by a macro grid. Each bump feeds one M9 strap, 
 so the M8 and M9 straps must spread each bump's current sideways. They run at a 5.4 um pitch, a divisor of 43.2 um that
 keeps every bump over a strap of its own net. At the 21.6 um pitch of M7 they gave half of the worst drop. Static IR drop is judged with the supplies fed at bump points on M9
 and 3 mW per SRAM, and is at most 3% per rail. Signals route on M1 to M7.
+
+Release 1.2 ECO
+~~~~~~~~~~~~~~~
+
+AUTO_DROP reaches the Release 1.1 layout as a functional ECO, so that placement, clock tree and routing of the
+unchanged logic stay as they were signed off. ``make`` rebuilds the start, Release 1.1's final database, from the
+repository's own history: it unpacks commit e8c6139, the last commit of Release 1.1, into ``build/release_1_1/src`` and
+runs that commit's flow there, with its RTL and scripts, into ``build/release_1_1/build``. The ECO script in ``eco/``
+then edits a copy of that database in ``build/pnr``.
+
+The patch follows the RTL change gate by gate. The new register's name is the one that synthesis of the changed RTL
+gives it, so that equivalence matches it by name. Every other net that the patch reads is found from a named
+register or port, and the script stops if the netlist around it differs from what it expects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cells
+     - Function
+   * - ``u_csr.auto_drop_enable_reg`` (SDFHx1)
+     - The setting, on the nearest leaf of the ``cfg_clk`` tree and in the nearest scan chain
+   * - AND5, NOR3, AO21
+     - Write enable (the four terms of the DROP request without its data bit, and the selected ``wstrb[0]``) and the
+       next state: the selected ``wdata[1]`` when enabled, the held value otherwise, 0 in the config reset
+   * - NOR2, AO21
+     - The selected ``wdata[1]``: the held data bit while ``data_held`` is set, the port's otherwise. Synthesis merged
+       this select into the origin logic, so no net of the start carries it
+   * - OA21
+     - Between ``drop_pulse_reg``'s inverted output and its two functional loads. It gives
+       ``drop_pulse_n & (auto_drop_enable_n | config_reset_asserted)``, the inverse of ``drop_pulse || auto_drop``,
+       which is the polarity that the loads take. The scan chain keeps the register's own output
+   * - NOR4, NOR4, NAND3, NOR2, OR2
+     - Read-back: with an accepted read of address 0x00, bit 1 of the read data takes the setting
+
+The register goes into the free site nearest the centre of the pins that its logic joins, and every other new cell into
+the free site nearest the centre of its loads, in the order that places each cell's loads first. A site is free if only
+filler or decap cells stand in it; those are removed and named, and the rest of their gap is filled again. No existing
+cell moves, and no cell is removed but fill. The new register hangs on the ``cfg_clk`` leaf net whose driver is nearest
+to it. It joins one of the shortest chains of the start (1,053 flops against 1,054), so the chains stay balanced to one
+flop. Every ``cfg_clk`` register of the start is in one chain of 1,054 flops, so the new register sits between two
+``clk`` registers and its shift paths cross between the two trees. Of the links of the shortest chains the script takes
+the one that the register lengthens least. Its scan enable is the net of the next register's. SDFHx1 has an inverted
+output only, so the register flips the polarity of the chain after it. The scan shift check traces every chain and its
+polarity from the final netlist.
+
+The wires of every net whose pins changed are removed and routed again, globally and then in detail. The ECO then
+extracts the layout and runs the Release 1.1 ECO's electrical rounds (every pin within its Liberty and SDC limits at
+SS, TT and FF in both modes). Hold on the new paths is timed one corner per session, because with both corners loaded
+the divided clock's latency mixes them. Two new paths cross from ``cfg_clk`` to ``clk``: from ``auto_drop_enable``
+and from the registered config reset, both through the OA21 into the sequencer's registers. The ``cfg_clk`` sinks
+are reached up to 68 ps before the latest ``clk`` sinks (281.0 against 342.3 ps at SS in Release 1.1), so these are
+the paths that can miss hold, with the scan link from the new register into the next register of its chain, which
+goes from the ``cfg_clk`` tree into the ``clk`` tree as well. Delay cells that mend them go on the two OA21 inputs and
+on that link, which carry nothing but the new paths, so that no unchanged path is slowed. They are placed in free
+sites like the other new cells, aim at 12 ps of hold slack at SS and FF as the Release 1.1 ECO did, and are listed
+with the other new cells. The link is timed with the functional constraints, which leave the scan enable free,
+because both trees have the same delays in shift.
+
+Sign-off holds the result to its start with a ``[frozen]`` section (ports, placement, clock tree, pins, pin order and
+outline), whose exceptions are the new cells and the fill cells that they replace. ``equiv`` compares the final
+netlist with the synthesis of the changed RTL, and ``rtl`` with the changed RTL.
 
 Verification
 ------------
