@@ -104,6 +104,7 @@ module chalk_csu
 
   // Status and events
   logic drop_pulse;
+  logic auto_drop;
   logic hold;
   logic frame_open;
   logic flushing;
@@ -211,6 +212,7 @@ module chalk_csu
     .cmd_frame_last(cmd_frame_last),
     .pair_credit(pair_credit),
     .drop_pulse(drop_pulse),
+    .auto_drop(auto_drop),
     .hold(hold),
     .frame_open(frame_open),
     .flushing(flushing),
@@ -398,6 +400,7 @@ module chalk_csu
     .origin_y(origin_y),
     .origin_z(origin_z),
     .drop_pulse(drop_pulse),
+    .auto_drop(auto_drop),
     .config_ready(config_ready),
     .hold(hold),
     .frame_open(frame_open),

@@ -29,6 +29,7 @@ module csr_axil
   output logic [16:0] origin_y,
   output logic [19:0] origin_z,
   output logic        drop_pulse,
+  output logic        auto_drop,
   output logic        config_ready,
   input  logic        hold,
   input  logic        frame_open,
@@ -80,6 +81,7 @@ module csr_axil
   logic [31:0] read_value;
   logic        drop_request;
   logic        drop_request_seen;
+  logic        auto_drop_enable;
   logic [1:0]  config_edges;
 
   logic [31:0] particle_count;
@@ -205,6 +207,20 @@ module csr_axil
     end
   end
 
+  // Automatic drop setting
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      auto_drop_enable <= 1'b0;
+    end else if (write_fire && write_address == ADDR_CONTROL && write_strobe[0]) begin
+      auto_drop_enable <= write_data[1];
+    end
+  end
+
+  // Hide a setting written at the edge that first samples the config reset
+  // The core reads the setting directly, as it reads the origin, since
+  // cfg_clk is divided from clk and its edges fall on clk edges.
+  assign auto_drop = auto_drop_enable & cfg_rst_n;
+
   // Turn the request into one core cycle
   // The seen flag resets to 1 so that a request left over from before a core
   // reset does not drop a particle of the next frame. The config reset masks
@@ -268,6 +284,7 @@ module csr_axil
 
   always_comb begin
     case (s_axil_araddr)
+      ADDR_CONTROL: read_value = {30'd0, auto_drop_enable, 1'b0};
       ADDR_STATUS: read_value = {29'd0, flushing, frame_open, hold};
       ADDR_ORIGIN_X: read_value = 32'(origin_x_reg);
       ADDR_ORIGIN_Y: read_value = 32'(origin_y_reg);

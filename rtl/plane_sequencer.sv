@@ -30,6 +30,7 @@ module plane_sequencer
   output logic                cmd_frame_last,
   input  logic                pair_credit,
   input  logic                drop_pulse,
+  input  logic                auto_drop,
   output logic                hold,
   output logic                frame_open,
   output logic                flushing,
@@ -129,7 +130,7 @@ module plane_sequencer
   assign start_frame = next_valid && !frame_open && !flush_pending && !flushing && issue_free;
   assign start = start_in_frame || start_frame;
   assign hold_now = in_frame && next_late;
-  assign drop = drop_pulse && hold_now;
+  assign drop = (drop_pulse || auto_drop) && hold_now;
   assign flush_now = flush_pending && issue_free;
 
   // Queue planes for retire
