@@ -72,7 +72,7 @@ model:
 	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/release_1_1
 
 # continuous integration, the README's test command
 ci:

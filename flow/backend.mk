@@ -40,41 +40,90 @@ $(PNR)/5_eco_placed.odb: $(PNR)/5_route.odb $(PNR)/5_route.spef $(PNR)/5_read_ne
   flow/electrical.tcl $(BACKEND_TCL)
 	SCAN_EN_FREE=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/5_eco.log
 
-# Route the change in detail
-# A try that stops on DRT-1231 (a pin without an access point) adds the pin's cell to 5_eco_nudge.txt, and the next
-# try moves each listed cell to a free site beside it before it routes. Any other stop ends the tries, and the target
-# fails if no try wrote the database. A failed try must not end the recipe, since the shell runs with -e and pipefail.
+# Route a repaired database in detail
+# A try that stops on DRT-1231 (a pin without an access point) adds the pin's cell to the stage's nudge list, and the
+# next try either moves each listed cell to a free site beside it (move) or routes its nets again in place (reroute)
+# before it routes. Any other stop ends the tries, and the target fails if no try wrote the database. A failed try
+# must not end the recipe, since the shell runs with -e and pipefail.
+# Arguments: input stage, output stage, stage tag, nudge mode.
 ECO_ROUTE_TRIES := 3
-$(PNR)/5_eco_routed.odb: $(PNR)/5_eco_placed.odb flow/eco_route.tcl $(BACKEND_TCL)
-	rm -f $@ $(PNR)/5_eco_nudge.txt
+define route_tries
+	rm -f $(PNR)/$(2).odb $(PNR)/$(3)_nudge.txt
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
-	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(PNR)/5_eco_route$$try.log || true; \
-	  if [ -e $@ ]; then break; fi; \
-	  if ! grep -q 'DRT-1231' $(PNR)/5_eco_route$$try.log; then break; fi; \
-	  grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(PNR)/5_eco_route$$try.log | \
-	    sed 's/^DRT-1231\] Pin \(.*\)\/[^/]* does not have access point$$/\1/' >> $(PNR)/5_eco_nudge.txt; \
+	  ROUTE_STAGE="$(1) $(2) $(3)" ROUTE_NUDGE=$(4) $(OPENROAD) flow/eco_route.tcl 2>&1 | \
+	    tee $(PNR)/$(3)_route$$try.log || true; \
+	  if [ -e $(PNR)/$(2).odb ]; then break; fi; \
+	  if ! grep -q 'DRT-1231' $(PNR)/$(3)_route$$try.log; then break; fi; \
+	  grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(PNR)/$(3)_route$$try.log | \
+	    sed 's/^DRT-1231\] Pin \(.*\)\/[^/]* does not have access point$$/\1/' >> $(PNR)/$(3)_nudge.txt; \
 	done
-	test -e $@
+	test -e $(PNR)/$(2).odb
+endef
 
 # Extract, check both modes at SS, TT and FF, and mend what is still over a limit, until nothing is
-# Each round extracts in a session of its own. A round that finds nothing writes 5_eco.odb, and the last round fails
-# if it still finds pins.
+# Each round extracts in a session of its own. A round that finds nothing writes the output stage, and the last round
+# fails if it still finds pins.
+# Arguments: routed stage, output stage, round tag.
 ELECTRICAL_ROUNDS := 3
+define electrical_rounds
+	rm -f $(PNR)/$(2).odb
+	for round in $$(seq $(ELECTRICAL_ROUNDS)); do \
+	  export ROUND=$$round ROUNDS=$(ELECTRICAL_ROUNDS) ELECTRICAL_STAGE="$(1) $(2) $(3)"; \
+	  MODE=extract $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(PNR)/$(3)$${round}_extract.log; \
+	  CORNERS="ss tt ff" $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(PNR)/$(3)$$round.log; \
+	  if [ -e $(PNR)/$(2).odb ]; then break; fi; \
+	done
+	test -e $(PNR)/$(2).odb
+endef
+
+$(PNR)/5_eco_routed.odb: $(PNR)/5_eco_placed.odb flow/eco_route.tcl $(BACKEND_TCL)
+	$(call route_tries,5_eco_placed,5_eco_routed,5_eco,move)
+
 $(PNR)/5_eco.odb: $(PNR)/5_eco_routed.odb flow/eco_electrical.tcl flow/electrical.tcl $(BACKEND_TCL) $(FUNC_SDC) \
   $(SHIFT_SDC)
-	rm -f $@
-	for round in $$(seq $(ELECTRICAL_ROUNDS)); do \
-	  export ROUND=$$round ROUNDS=$(ELECTRICAL_ROUNDS); \
-	  MODE=extract $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(PNR)/5_eco_round$${round}_extract.log; \
-	  CORNERS="ss tt ff" $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(PNR)/5_eco_round$$round.log; \
-	  if [ -e $@ ]; then break; fi; \
-	done
-	test -e $@
+	$(call electrical_rounds,5_eco_routed,5_eco,5_eco_round)
+
+# Release 1.1 start for the functional ECO
+# Release 1.2 is the Release 1.1 layout with CONTROL.AUTO_DROP added by a functional ECO. The start is rebuilt from the
+# repository's history: the last commit of Release 1.1 is unpacked into a folder of the build and its own flow builds
+# its final database, GDS and views there. The checksums of its GDS and netlists are compared with the ones recorded
+# for Release 1.1, and the comparison is kept beside the start.
+RELEASE_1_1 := e8c6139
+START := $(BUILD)/release_1_1
+START_PNR := $(START)/build/pnr
+export START_PNR
+$(START_PNR)/6_final.gds:
+	rm -rf $(START)
+	mkdir -p $(START)/src
+	git archive $(RELEASE_1_1) | tar -x -C $(START)/src
+	$(MAKE) -C $(START)/src BUILD=$(abspath $(START))/build gds
+	cd $(START_PNR) && sha256sum -c $(abspath eco/release_1_1.sha256) 2>&1 | tee $(abspath $(START))/checksums.txt || true
+
+# Functional ECO: patch and mend its hold at SS, then at FF with the global route, then route in detail and check
+# Hold is timed one corner a session, because the divided clock's latency mixes the corners in a session with both.
+ECO_TCL := eco/cells.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC)
+$(PNR)/eco_1_cells.odb: $(START_PNR)/6_final.gds $(SYNTH)/chalk_csu.v eco/auto_drop.tcl $(ECO_TCL)
+	mkdir -p $(PNR)
+	SCAN_EN_FREE=1 CORNERS=ss $(OPENROAD) eco/auto_drop.tcl 2>&1 | tee $(PNR)/eco_1_cells.log
+
+$(PNR)/eco_1_patched.odb: $(PNR)/eco_1_cells.odb eco/fast_hold.tcl $(ECO_TCL)
+	SCAN_EN_FREE=1 CORNERS=ff $(OPENROAD) eco/fast_hold.tcl 2>&1 | tee $(PNR)/eco_1_patch.log
+
+$(PNR)/eco_2_routed.odb: $(PNR)/eco_1_patched.odb flow/eco_route.tcl $(BACKEND_TCL)
+	$(call route_tries,eco_1_patched,eco_2_routed,eco_2,reroute)
+
+$(PNR)/eco_3_checked.odb: $(PNR)/eco_2_routed.odb flow/eco_electrical.tcl flow/electrical.tcl $(BACKEND_TCL) \
+  $(FUNC_SDC) $(SHIFT_SDC)
+	$(call electrical_rounds,eco_2_routed,eco_3_checked,eco_3_round)
 
 # Final database, DEF, netlist, parasitics, abstract and functional constraints
+# FINAL_FROM = eco finishes the functional ECO on the Release 1.1 layout (Release 1.2). FINAL_FROM = flow finishes the
+# full flow of the current RTL from synthesis instead.
+FINAL_FROM ?= eco
+FINISH_INPUT := $(if $(filter eco,$(FINAL_FROM)),$(PNR)/eco_3_checked.odb,$(PNR)/5_eco.odb)
 finish: $(PNR)/6_final.odb
-$(PNR)/6_final.odb: $(PNR)/5_eco.odb flow/finish.tcl $(BACKEND_TCL)
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR)/6_finish.log
+$(PNR)/6_final.odb: $(FINISH_INPUT) flow/finish.tcl $(BACKEND_TCL)
+	FINISH_INPUT=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR)/6_finish.log
 
 # Stream with the kit's cells as instances, and draw the layout
 gds: $(PNR)/6_final.gds

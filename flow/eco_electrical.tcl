@@ -7,8 +7,16 @@ set pnr $::env(BUILD)/pnr
 set ::clock_tree_built 1
 set round $::env(ROUND)
 set rounds $::env(ROUNDS)
-set input [expr {$round == 1 ? "$pnr/5_eco_routed.odb" : "$pnr/5_eco_round[expr {$round - 1}].odb"}]
-set spef $pnr/5_eco_round$round.spef
+
+# Stage names: the Release 1.1 ECO by default, or the functional ECO's
+set routed 5_eco_routed
+set output 5_eco
+set tag 5_eco_round
+if {[info exists ::env(ELECTRICAL_STAGE)]} {
+  lassign $::env(ELECTRICAL_STAGE) routed output tag
+}
+set input [expr {$round == 1 ? "$pnr/$routed.odb" : "$pnr/$tag[expr {$round - 1}].odb"}]
+set spef $pnr/$tag$round.spef
 puts "electrical: round $round of $rounds on $input"
 open_block $input
 set_propagated_clock [all_clocks]
@@ -31,19 +39,19 @@ foreach corner $corners {
 # The shift constraints are read over the functional ones. They set every clock, case, driver and load that the
 # functional ones set, and the port delays and exceptions that stay behind change no slew or load. The parasitics
 # are read again because a load set after them is timed wrongly until then.
-set violators [electrical_violators 5_eco_round${round}_func]
+set violators [electrical_violators ${tag}${round}_func]
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
-lappend violators {*}[electrical_violators 5_eco_round${round}_shift]
+lappend violators {*}[electrical_violators ${tag}${round}_shift]
 print_violators $violators
 puts "electrical: round $round, [llength $violators] pins over a limit at $corners in both modes"
 
 # Keep the database when nothing is left
 if {![llength $violators]} {
-  write_db $pnr/5_eco.odb
+  write_db $pnr/$output.odb
   exit
 }
 if {$round >= $rounds} {
@@ -87,7 +95,7 @@ dict for {name net} $touched {
 puts "electrical: round $round, [dict size $touched] nets rerouted"
 
 # Route the touched nets and refill the rows
-global_route -end_incremental -congestion_report_file [reports_folder]/5_eco_round${round}_congestion.rpt
+global_route -end_incremental -congestion_report_file [reports_folder]/${tag}${round}_congestion.rpt
 set fill_cells {}
 foreach flavour {L SL R} {
   if {[[ord::get_db] findMaster FILLER_ASAP7_75t_$flavour] eq "NULL"} continue
@@ -98,10 +106,10 @@ foreach flavour {L SL R} {
 filler_placement $fill_cells
 check_placement
 global_connect
-detailed_route -output_drc [reports_folder]/5_eco_round${round}_drc.rpt \
-  -output_maze $pnr/5_eco_round${round}_maze.log \
+detailed_route -output_drc [reports_folder]/${tag}${round}_drc.rpt \
+  -output_maze $pnr/${tag}${round}_maze.log \
   -droute_end_iter 64 \
   -verbose 1
 check_antennas
 
-write_db $pnr/5_eco_round$round.odb
+write_db $pnr/$tag$round.odb

@@ -13,7 +13,15 @@ source flow/corners.tcl
 source flow/report.tcl
 set pnr $::env(BUILD)/pnr
 set ::clock_tree_built 1
-open_block $pnr/5_eco_placed.odb
+
+# Stage names: the Release 1.1 ECO by default, or the functional ECO's
+set input 5_eco_placed
+set output 5_eco_routed
+set tag 5_eco
+if {[info exists ::env(ROUTE_STAGE)]} {
+  lassign $::env(ROUTE_STAGE) input output tag
+}
+open_block $pnr/$input.odb
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
@@ -22,8 +30,8 @@ set_global_routing_layer_adjustment M5-M7 0.20
 
 set block [ord::get_db_block]
 set names {}
-if {[file exists $pnr/5_eco_nudge.txt]} {
-  set listing [open $pnr/5_eco_nudge.txt]
+if {[file exists $pnr/${tag}_nudge.txt]} {
+  set listing [open $pnr/${tag}_nudge.txt]
   set names [lsort -unique [split [string trim [read $listing]] "\n"]]
   close $listing
 }
@@ -42,7 +50,40 @@ proc row_blocked {block y height x0 x1 self} {
   return 0
 }
 
-if {[llength $names]} {
+# Reroute in place where no cell may move
+# The functional ECO keeps every cell of its start where it is, so there the nets of each named cell are routed again
+# instead, with the cell and its neighbours left in place.
+set nudge move
+if {[info exists ::env(ROUTE_NUDGE)]} {
+  set nudge $::env(ROUTE_NUDGE)
+}
+if {[llength $names] && $nudge eq "reroute"} {
+  global_route -start_incremental
+  set touched {}
+  foreach name $names {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_route: no cell $name to reroute"
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco_route: [dict size $touched] nets of [llength $names] named cells rerouted in place"
+  global_route -end_incremental -congestion_report_file [reports_folder]/${tag}_nudge_congestion.rpt
+}
+
+if {[llength $names] && $nudge eq "move"} {
   remove_fillers
   global_route -start_incremental
   set touched {}
@@ -83,7 +124,7 @@ if {[llength $names]} {
     }
   }
   puts "eco_route: [dict size $touched] nets of the moved cells rerouted"
-  global_route -end_incremental -congestion_report_file [reports_folder]/5_eco_nudge_congestion.rpt
+  global_route -end_incremental -congestion_report_file [reports_folder]/${tag}_nudge_congestion.rpt
   set fill_cells {}
   foreach flavour {L SL R} {
     if {[[ord::get_db] findMaster FILLER_ASAP7_75t_$flavour] eq "NULL"} continue
@@ -97,10 +138,10 @@ if {[llength $names]} {
 }
 
 # Route in detail
-detailed_route -output_drc [reports_folder]/5_eco_drc.rpt \
-  -output_maze $pnr/5_eco_maze.log \
+detailed_route -output_drc [reports_folder]/${tag}_drc.rpt \
+  -output_maze $pnr/${tag}_maze.log \
   -droute_end_iter 64 \
   -verbose 1
 check_antennas
 
-write_db $pnr/5_eco_routed.odb
+write_db $pnr/$output.odb

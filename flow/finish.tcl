@@ -6,7 +6,13 @@ set pnr $::env(BUILD)/pnr
 set views $pnr/views
 file mkdir $views
 set ::clock_tree_built 1
-open_block $pnr/5_eco.odb
+
+# Finish the Release 1.1 ECO's database by default, or the one that FINISH_INPUT names
+set input $pnr/5_eco.odb
+if {[info exists ::env(FINISH_INPUT)]} {
+  set input $::env(FINISH_INPUT)
+}
+open_block $input
 set_propagated_clock [all_clocks]
 
 # Connect the supplies of every added cell
