@@ -27,15 +27,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=exact16",
-      "+test=wrap",
+      "+test=exact16,auto_drop_rate",
+      "+test=wrap,auto_drop_edge",
       "+test=advance,sparse",
       "+test=backpressure,advance_stall",
-      "+test=out_of_order",
+      "+test=out_of_order,auto_drop,auto_drop_held,auto_drop_both",
       "+test=flush,origin_switch",
-      "+test=core_reset,config_reset",
+      "+test=core_reset,config_reset,auto_drop_core_reset,auto_drop_config_reset",
       "+test=reset_ready,power_up",
-      "+test=registers",
+      "+test=registers,control,auto_drop_reset_write",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2"
     ]

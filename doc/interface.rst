@@ -317,8 +317,9 @@ Requests that meet
      - A DROP acts only on a particle held when the drop pulse reaches the sequencer, which may be one judged out of
        order in that cycle. A held particle and the particle behind it are never dropped together.
    * - DROP (CONTROL = 1) written while AUTO_DROP is 1 and no particle is held
-     - AUTO_DROP is cleared at the write's ``cfg_clk`` edge. An out-of-order particle that the sequencer judges in the
-       second core cycle after that edge meets the drop pulse and is dropped. One judged later is held.
+     - AUTO_DROP is cleared at the write's ``cfg_clk`` edge. An out-of-order particle that the sequencer first judges
+       in the first core cycle after that edge is held for that cycle and dropped by the pulse in the second. One first
+       judged in the second cycle is dropped by the pulse at once. One judged later is held until the next DROP.
    * - AUTO_DROP set while a particle is held
      - The held particle is dropped in the first core cycle after the write's ``cfg_clk`` edge, one cycle sooner
        than a DROP written at the same edge would drop it. STATUS.HOLD falls with the drop. The particle stays counted

@@ -110,11 +110,17 @@ class RetiredPlane:
 
 
 class ChargeSpreader:
-    """Particle-level model of the block, with software dropping every held particle."""
+    """Particle-level model of the block, with software dropping every held particle.
 
-    def __init__(self):
+    With auto_drop set, an out-of-order particle is dropped at once instead of being held. The grid and the
+    counters come out the same either way, so the setting shows only in held, auto_dropped and last_outcome.
+    """
+
+    def __init__(self, auto_drop=False):
+        self.auto_drop = auto_drop
         self.reset()
 
+    # core reset, which keeps CONTROL.AUTO_DROP
     def reset(self):
         self.frame_open = False
         self.base = 0
@@ -124,6 +130,13 @@ class ChargeSpreader:
         self.out_of_order = 0
         self.planes = 0
         self.frames = 0
+        self.held = 0
+        self.auto_dropped = 0
+        self.last_outcome = None
+
+    # config reset
+    def config_reset(self):
+        self.auto_drop = False
 
     def _open(self, plane):
         self.open_planes[plane % PLANES] = [0] * (GRID * GRID)
@@ -159,9 +172,15 @@ class ChargeSpreader:
         ix, tx, iy, ty, iz, tz = grid_position(particle, self.origin)
         k = (iz - 1 - self.base) % PLANES
 
-        # drop an out-of-order particle
+        # drop an out-of-order particle, at once or after software's DROP
         if k >= 128:
             self.out_of_order += 1
+            if self.auto_drop:
+                self.auto_dropped += 1
+                self.last_outcome = "dropped"
+            else:
+                self.held += 1
+                self.last_outcome = "held"
             if particle.last:
                 retired.extend(self._flush())
             return False, retired
@@ -182,6 +201,7 @@ class ChargeSpreader:
                     index = y * GRID + x
                     points[index] = (points[index] + stencil[dz][dy][dx]) & MASK32
         self.particles += 1
+        self.last_outcome = "added"
 
         # flush at frame end
         if particle.last:
@@ -207,9 +227,10 @@ def main(argv=None):
     parser.add_argument("--origin", nargs=3, type=lambda text: int(text, 0), default=(0, 0, 0),
                         metavar=("X", "Y", "Z"), help="ORIGIN_X, ORIGIN_Y, ORIGIN_Z register values")
     parser.add_argument("--summary", action="store_true", help="print one line per plane instead of beats")
+    parser.add_argument("--auto-drop", action="store_true", help="CONTROL.AUTO_DROP set for the whole stream")
     arguments = parser.parse_args(argv)
 
-    model = ChargeSpreader()
+    model = ChargeSpreader(auto_drop=arguments.auto_drop)
     origin = Origin(*arguments.origin)
     for particle in read_particles(arguments.particles):
         _, retired = model.push(particle, origin)
@@ -220,8 +241,11 @@ def main(argv=None):
                 continue
             for tdata, tlast, tuser in plane.beats():
                 print(f"{tdata:064x} {tlast} {tuser:03x}")
-    print(f"particles {model.particles} out_of_order {model.out_of_order} planes {model.planes} "
-          f"frames {model.frames}", file=sys.stderr)
+    summary = (f"particles {model.particles} out_of_order {model.out_of_order} planes {model.planes} "
+               f"frames {model.frames}")
+    if arguments.auto_drop:
+        summary += f" auto_dropped {model.auto_dropped}"
+    print(summary, file=sys.stderr)
 
 
 if __name__ == "__main__":

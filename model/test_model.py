@@ -147,6 +147,80 @@ def test_offset_127_advances_and_128_is_out_of_order():
     assert len(planes) == 131
 
 
+def spread_outcomes(particles, model):
+    planes = []
+    outcomes = []
+    for particle in particles:
+        planes.extend(model.push(particle)[1])
+        outcomes.append(model.last_outcome)
+    return planes, outcomes
+
+
+def auto_drop_stream():
+    return [particle_at(5, 0, 5, 0, 10, 0, 16),
+            particle_at(5, 0, 5, 0, 8, 0, 16),
+            particle_at(20, 0, 5, 0, 11, 0, 16),
+            particle_at(5, 0, 5, 0, 200, 0, 16),
+            particle_at(5, 0, 5, 0, 11, 0, 16),
+            particle_at(5, 0, 5, 0, 3, 0, 16, last=True),
+            particle_at(5, 0, 5, 0, 40, 0, 16, last=True)]
+
+
+def test_auto_drop_matches_software_drop():
+    held_model = ChargeSpreader()
+    held_planes, held_outcomes = spread_outcomes(auto_drop_stream(), held_model)
+    auto_model = ChargeSpreader(auto_drop=True)
+    auto_planes, auto_outcomes = spread_outcomes(auto_drop_stream(), auto_model)
+    assert [p.points for p in auto_planes] == [p.points for p in held_planes]
+    assert [(p.plane, p.frame_last) for p in auto_planes] == [(p.plane, p.frame_last) for p in held_planes]
+    assert held_outcomes == ["added", "held", "added", "held", "added", "held", "added"]
+    assert auto_outcomes == ["added", "dropped", "added", "dropped", "added", "dropped", "added"]
+    assert held_model.held == 3 and held_model.auto_dropped == 0
+    assert auto_model.held == 0 and auto_model.auto_dropped == 3
+
+
+def test_auto_drop_counts_once_and_adds_nothing():
+    model = ChargeSpreader(auto_drop=True)
+    planes, _ = spread_outcomes(auto_drop_stream()[:6], model)
+    assert model.particles == 3 and model.out_of_order == 3
+    # planes 10 and 11 each take one centre and one edge at (5, 5)
+    assert [p.plane for p in planes[:3]] == [9, 10, 11]
+    assert point(planes[1], 5, 5) == 1212 + 302
+    assert point(planes[2], 5, 5) == 1212 + 302 and point(planes[2], 20, 5) == 1212
+
+
+def test_auto_dropped_last_ends_frame():
+    model = ChargeSpreader(auto_drop=True)
+    planes, _ = spread_outcomes(auto_drop_stream(), model)
+    assert [p.plane for p in planes] == [9, 10, 11, 12, 13, 39, 40, 41, 42]
+    assert [p.frame_last for p in planes].count(True) == 2 and planes[4].frame_last
+    assert model.frames == 2 and model.planes == 9
+
+
+def test_auto_drop_set_and_cleared_between_particles():
+    model = ChargeSpreader()
+    stream = auto_drop_stream()
+    outcomes = []
+    for index, particle in enumerate(stream):
+        model.auto_drop = index >= 3
+        model.push(particle)
+        outcomes.append(model.last_outcome)
+    assert outcomes == ["added", "held", "added", "dropped", "added", "dropped", "added"]
+    assert model.held == 1 and model.auto_dropped == 2 and model.out_of_order == 3
+
+
+def test_core_reset_keeps_auto_drop_and_config_reset_clears_it():
+    model = ChargeSpreader(auto_drop=True)
+    model.push(particle_at(5, 0, 5, 0, 10, 0, 16))
+    model.reset()
+    assert model.auto_drop and model.out_of_order == 0 and model.auto_dropped == 0
+    model.config_reset()
+    assert not model.auto_drop
+    model.push(particle_at(5, 0, 5, 0, 10, 0, 16))
+    model.push(particle_at(5, 0, 5, 0, 9, 0, 16))
+    assert model.last_outcome == "held" and model.held == 1
+
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:

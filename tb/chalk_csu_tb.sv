@@ -29,6 +29,8 @@ module chalk_csu_tb;
   // waits, in cycles
   localparam int PARTICLE_WAIT_LIMIT = 40000;
   localparam int CHANNEL_WAIT_LIMIT = 2000;
+  localparam int AUTO_WAIT_LIMIT = 3000;
+  localparam int TRAFFIC_WINDOW = 100;
 
   // particle flags above tdata
   localparam int FLAG_LAST = 128;
@@ -43,6 +45,21 @@ module chalk_csu_tb;
   localparam int FLAG_WRITE_AT_ONCE = 137;
   localparam int FLAG_SAME_EDGE_WRITE = 138;
   localparam int FLAG_TIGHT_ORIGIN = 139;
+  localparam int FLAG_AUTO_ON = 140;
+  localparam int FLAG_AUTO_OFF = 141;
+  localparam int FLAG_AUTO_DROPPED = 142;
+  localparam int FLAG_ANSWER_AUTO = 143;
+  localparam int FLAG_ANSWER_BOTH = 144;
+  localparam int FLAG_ANSWER_RESET_EDGE = 145;
+  localparam int FLAG_SWEEP = 146;
+  localparam int FLAG_TIMED = 147;
+
+  // AUTO_DROP sweep and rate records
+  // The sweep's first write comes SWEEP_LEAD clk edges plus the issue time of one particle after the port takes the
+  // swept particle, because the particle ahead of it issues first. That is six edges ahead of the take edge.
+  localparam int SWEEP_LEAD = 6;
+  localparam int SWEEP_LIMIT = 64;
+  localparam int TIMED_LIMIT = 1024;
 
   // segment fields in the counts file
   localparam int SEGMENT_PARTICLE_FIRST = 0;
@@ -160,7 +177,7 @@ module chalk_csu_tb;
   );
 
   // case data
-  logic [139:0] particle_data [PARTICLE_LIMIT];
+  logic [147:0] particle_data [PARTICLE_LIMIT];
   logic [53:0] frame_origin [FRAME_LIMIT];
   logic [8:0] plane_data [PLANE_LIMIT];
   logic [279:0] word_data [WORD_LIMIT];
@@ -184,7 +201,7 @@ module chalk_csu_tb;
   logic next_rst_n;
   logic next_cfg_rst_n;
   logic next_part_valid;
-  logic [139:0] next_part;
+  logic [147:0] next_part;
   logic next_awvalid;
   logic [7:0] next_awaddr;
   logic next_wvalid;
@@ -199,7 +216,7 @@ module chalk_csu_tb;
   int ready_percent;
   int gap_percent;
   int response_delay_max;
-  logic [139:0] applied_part;
+  logic [147:0] applied_part;
   int write_order;
 
   // clock and reset models
@@ -252,6 +269,7 @@ module chalk_csu_tb;
   realtime measure_last_time;
 
   // register model
+  bit auto_drop_model;
   logic [16:0] origin_x_model;
   logic [16:0] origin_y_model;
   logic [19:0] origin_z_model;
@@ -294,6 +312,12 @@ module chalk_csu_tb;
   int read_accept_cycle;
 
   // software agents
+  int held_accepted;
+  int held_ordinal [$];
+  logic [147:0] held_flags [$];
+  int reset_edge_answers;
+  bit auto_checks;
+  int last_beat_cycle;
   int drops_issued;
   bit drop_busy;
   bit config_reset_busy;
@@ -301,6 +325,27 @@ module chalk_csu_tb;
   bit poll_running;
   bit flush_probe_done;
   bit origin_writer_busy;
+
+  // AUTO_DROP writes and sweep
+  bit setting_request;
+  bit setting_value;
+  bit sweep_request;
+  bit sweep_armed;
+  bit sweep_even;
+  int sweep_offer_cycle;
+  bit control_busy;
+  bit sweep_busy;
+  int sweep_group;
+  int sweep_points;
+  int sweep_first;
+  int sweep_accept_cycle;
+  bit sweep_outcome [SWEEP_LIMIT];
+
+  // rate records
+  int timed_added [TIMED_LIMIT];
+  int timed_added_count;
+  int timed_dropped [TIMED_LIMIT];
+  int timed_dropped_count;
 
   // grid stalls after window advances
   int advance_count;
@@ -481,6 +526,7 @@ module chalk_csu_tb;
     end
 
     // take the beat
+    last_beat_cycle = cycle;
     if (hit) begin
       grid_word++;
     end
@@ -527,8 +573,24 @@ module chalk_csu_tb;
     end
     if (applied_part[FLAG_OUT_OF_ORDER]) begin
       dropped_accepted++;
+      held_accepted++;
+      held_ordinal.push_back(dropped_accepted);
+      held_flags.push_back(applied_part);
+    end else if (applied_part[FLAG_AUTO_DROPPED] || applied_part[FLAG_SWEEP]) begin
+      dropped_accepted++;
+      held_accepted += applied_part[FLAG_SWEEP];
     end else begin
       inorder_accepted++;
+    end
+    if (applied_part[FLAG_SWEEP]) begin
+      sweep_accept_cycle = cycle;
+    end
+    if (applied_part[FLAG_TIMED] && !applied_part[FLAG_OUT_OF_ORDER]) begin
+      if (applied_part[FLAG_AUTO_DROPPED] && timed_dropped_count < TIMED_LIMIT) begin
+        timed_dropped[timed_dropped_count++] = cycle;
+      end else if (!applied_part[FLAG_AUTO_DROPPED] && timed_added_count < TIMED_LIMIT) begin
+        timed_added[timed_added_count++] = cycle;
+      end
     end
 
     // rate, optionally leaving out the particles that fill the input buffer
@@ -573,7 +635,7 @@ module chalk_csu_tb;
         read_low = dropped_low;
         read_high = dropped_accepted;
       end
-      CONTROL: read_expected = '0;
+      CONTROL: read_expected = {30'd0, auto_drop_model, 1'b0};
       default: read_response_expected = SLVERR;
     endcase
   endfunction
@@ -599,8 +661,8 @@ module chalk_csu_tb;
         if (s_axil_rdata[31:3] !== '0) begin
           fail($sformatf("%s: unused STATUS bits set, %08h", name, s_axil_rdata));
         end
-        if (s_axil_rdata[0] && dropped_accepted == 0) begin
-          fail("STATUS.HOLD set with no out-of-order particle");
+        if (s_axil_rdata[0] && held_accepted == 0) begin
+          fail("STATUS.HOLD set with no out-of-order particle held for software");
         end
       end
       default: begin
@@ -616,6 +678,7 @@ module chalk_csu_tb;
 
   function automatic void apply_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
     case (address)
+      CONTROL: auto_drop_model = strobe[0] ? data[1] : auto_drop_model;
       ORIGIN_X: origin_x_model = 17'(merge({15'd0, origin_x_model}, data, strobe));
       ORIGIN_Y: origin_y_model = 17'(merge({15'd0, origin_y_model}, data, strobe));
       ORIGIN_Z: origin_z_model = 20'(merge({12'd0, origin_z_model}, data, strobe));
@@ -778,6 +841,7 @@ module chalk_csu_tb;
       origin_x_model = '0;
       origin_y_model = '0;
       origin_z_model = '0;
+      auto_drop_model = 1'b0;
     end
     write_pending = next_write_pending;
     read_pending = next_read_pending;
@@ -796,6 +860,9 @@ module chalk_csu_tb;
     frames_done = 0;
     inorder_accepted = 0;
     dropped_accepted = 0;
+    held_accepted = 0;
+    held_ordinal.delete();
+    held_flags.delete();
     particles_low = 0;
     dropped_low = 0;
     drops_issued = 0;
@@ -1036,6 +1103,31 @@ module chalk_csu_tb;
     read_busy = 1'b0;
   endtask
 
+  // one read on a channel that the caller holds, answered at once
+  task automatic read_transfer(input logic [7:0] address, output logic [31:0] data);
+    int waited;
+    read_status = TRANSACTION_IDLE;
+    next_arvalid = 1'b1;
+    next_araddr = address;
+    waited = 0;
+    while (read_status == TRANSACTION_IDLE && waited <= CHANNEL_WAIT_LIMIT) begin
+      step();
+      waited++;
+    end
+    next_arvalid = 1'b0;
+    next_rready = 1'b1;
+    waited = 0;
+    while (read_status == TRANSACTION_ACCEPTED && waited <= CHANNEL_WAIT_LIMIT) begin
+      step();
+      waited++;
+    end
+    next_rready = 1'b0;
+    if (read_status != TRANSACTION_DONE) begin
+      fail($sformatf("read of %02h not completed", address));
+    end
+    data = read_data_seen;
+  endtask
+
   task automatic write_register(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
     logic [1:0] response;
     bit lost;
@@ -1082,14 +1174,17 @@ module chalk_csu_tb;
   // software side of out-of-order particles
   task automatic drop_agent();
     logic [31:0] value;
+    logic [31:0] answer;
+    logic [147:0] flags;
     int expected;
     int waited;
     forever begin
-      while (dropped_accepted <= drops_issued) begin
+      while (held_ordinal.size() == 0) begin
         step();
       end
       drop_busy = 1'b1;
-      expected = drops_issued + 1;
+      expected = held_ordinal.pop_front();
+      flags = held_flags.pop_front();
 
       // wait for the hold to be counted
       waited = cycle;
@@ -1109,21 +1204,227 @@ module chalk_csu_tb;
       if (drops_issued % 2 == 0) begin
         write_register(CONTROL, 32'h1, 4'b1110);
       end else begin
-        write_register(CONTROL, 32'hFFFF_FFFE, 4'hF);
+        write_register(CONTROL, 32'hFFFF_FFFC, 4'hF);
+      end
+      if (auto_checks) begin
+        write_register(CONTROL, 32'h3, 4'b1110);
       end
       step(16);
       expect_register(STATUS, 32'h1, 32'h1);
       expect_register(OUT_OF_ORDER, expected);
+      if (auto_checks) begin
+        expect_register(CONTROL, 32'h0);
+      end
 
-      write_register(CONTROL, 32'h1, 4'b0001);
+      // answer with DROP, AUTO_DROP or both
+      answer = 32'h1;
+      if (flags[FLAG_ANSWER_RESET_EDGE]) begin
+        reset_edge_answer(expected);
+        answer = 32'h2;
+      end
+      if (flags[FLAG_ANSWER_AUTO]) begin
+        answer = 32'h2;
+      end
+      if (flags[FLAG_ANSWER_BOTH]) begin
+        answer = 32'h3;
+      end
+      if (flags[FLAG_TIMED]) begin
+        timed_answer(answer);
+      end else begin
+        write_register(CONTROL, answer, 4'b0001);
+      end
       drops_issued++;
       $display("dropped out-of-order particle %0d at cycle %0d", drops_issued, cycle);
+
+      // the particle stays counted once and AUTO_DROP reads back
+      if (auto_checks) begin
+        step(4);
+        expect_register(STATUS, 32'h0, 32'h1);
+        read_register(OUT_OF_ORDER, value);
+        if (value < expected || value > dropped_accepted) begin
+          fail($sformatf("OUT_OF_ORDER %0d after the drop, expected %0d, or up to %0d with later particles", value,
+                         expected, dropped_accepted));
+        end
+        expect_register(CONTROL, answer & 32'h2);
+      end
       drop_busy = 1'b0;
     end
   endtask
 
+  // write CONTROL and read STATUS at the next cfg_clk edge, where AUTO_DROP has dropped the particle and DROP not yet
+  task automatic timed_answer(input logic [31:0] value);
+    logic [31:0] data;
+    int write_edge;
+    bit hold_expected;
+    hold_expected = !value[1];
+    while (write_busy || read_busy) begin
+      step();
+    end
+    write_busy = 1'b1;
+    read_busy = 1'b1;
+    note_traffic($sformatf("CONTROL = %0d on a held particle", value), 1'b0);
+    write_status = TRANSACTION_IDLE;
+    fork
+      offer_address(CONTROL);
+      offer_data(value, 4'b0001);
+    join
+    write_edge = write_accept_cycle;
+    fork
+      take_response();
+      read_transfer(STATUS, data);
+    join
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    if (read_accept_cycle != write_edge + 2) begin
+      fail($sformatf("STATUS read at cycle %0d, not at the cfg_clk edge after the write at %0d", read_accept_cycle,
+                     write_edge));
+    end else if (data[0] !== hold_expected) begin
+      fail($sformatf("STATUS.HOLD %0d at the cfg_clk edge after CONTROL = %0d, expected %0d", data[0], value,
+                     hold_expected));
+    end
+    $display("CONTROL = %0d written at cycle %0d, STATUS.HOLD %0d at the next cfg_clk edge", value, write_edge,
+             data[0]);
+  endtask
+
+  // keep a held particle through a config reset whose first edge takes a write of AUTO_DROP
+  task automatic reset_edge_answer(int expected);
+    logic [31:0] value;
+    value = reset_edge_answers % 2 == 0 ? 32'h2 : 32'h3;
+    reset_edge_answers++;
+    note_traffic($sformatf("config reset with CONTROL = %0d at its first edge", value), 1'b0);
+    config_reset_sequence(CONTROL, value, 1'b1);
+    expect_register(STATUS, 32'h1, 32'h1);
+    expect_register(OUT_OF_ORDER, expected);
+    $display("particle still held after a config reset whose first edge took CONTROL = %0d, at cycle %0d", value,
+             cycle);
+  endtask
+
+  // report the traffic around an event, and check that the AUTO_DROP cases place it in mid-traffic
+  function automatic void note_traffic(string label, bit particles_too);
+    int beat_age;
+    int particle_age;
+    beat_age = cycle - last_beat_cycle;
+    particle_age = cycle - part_accept_cycle;
+    $display("%s at cycle %0d: last grid beat %0d cycles before, last particle taken %0d cycles before", label, cycle,
+             beat_age, particle_age);
+    if (beat_age > TRAFFIC_WINDOW || (particles_too && particle_age > TRAFFIC_WINDOW)) begin
+      fail($sformatf("case error: %s outside mid-traffic", label));
+    end
+  endfunction
+
+  // settle the sequencer and set the sweep's starting value whenever the driver asks, then time the point's write
+  // The driver aligns the cfg_clk phase and offers the next three particles itself, so they go out back to back.
+  task automatic sweep_agent();
+    bit clearing;
+    int offset;
+    logic [31:0] count;
+    forever begin
+      while (!sweep_request) begin
+        step();
+      end
+      clearing = sweep_group < sweep_points;
+      offset = sweep_first + sweep_group % sweep_points;
+
+      // start once the retire of this point's advance is leaving, which the sequencer no longer waits for
+      while (planes_done != sweep_group || grid_beat < 8 || cycle - part_accept_cycle < 60 || write_busy ||
+             read_busy) begin
+        step();
+      end
+      write_register(CONTROL, clearing ? 32'h2 : 32'h0);
+      read_register(OUT_OF_ORDER, count);
+
+      // the write edge, offset + 3 edges after the offer, must be a cfg_clk edge
+      sweep_even = (offset & 1) == 0;
+      sweep_busy = 1'b1;
+      sweep_request = 1'b0;
+      while (!sweep_armed) begin
+        step();
+      end
+      sweep_armed = 1'b0;
+      sweep_point(sweep_group, clearing, offset, sweep_offer_cycle, count);
+      sweep_group++;
+      sweep_busy = 1'b0;
+    end
+  endtask
+
+  // write AUTO_DROP a set number of clk edges after the swept particle is taken, and read STATUS at that edge
+  task automatic sweep_point(int group, bit clearing, int offset, int offer_cycle, logic [31:0] count);
+    logic [31:0] data;
+    logic [31:0] status_at_write;
+    logic [1:0] response;
+    bit lost;
+    int write_edge;
+    string outcome;
+    write_edge = offer_cycle + 3 + offset;
+    while (cycle < write_edge - 1) begin
+      step();
+    end
+    if (group == 0 || group == sweep_points) begin
+      note_traffic(clearing ? "first clearing write of the sweep" : "first setting write of the sweep", 1'b1);
+    end
+    fork
+      axil_write(CONTROL, clearing ? 32'h0 : 32'h2, 4'b0001, response, lost);
+      axil_read(STATUS, status_at_write, lost);
+    join
+    if (write_accept_cycle != write_edge || read_accept_cycle != write_edge || sweep_accept_cycle != offer_cycle + 3)
+    begin
+      fail($sformatf("sweep point %0d: particle taken at %0d, write at %0d, read at %0d, not at %0d and %0d", group,
+                     sweep_accept_cycle, write_accept_cycle, read_accept_cycle, offer_cycle + 3, write_edge));
+    end
+
+    // judge the outcome once the particle has long reached the sequencer
+    while (cycle < write_edge + 80) begin
+      step();
+    end
+    read_register(STATUS, data);
+    if (clearing) begin
+      if (status_at_write[0]) begin
+        fail($sformatf("sweep point %0d: STATUS.HOLD set at the edge that clears AUTO_DROP", group));
+      end
+      sweep_outcome[group] = data[0];
+      outcome = data[0] ? "held, then dropped by DROP" : "dropped at once";
+      if (data[0]) begin
+        step(100);
+        expect_register(STATUS, 32'h1, 32'h1);
+        write_register(CONTROL, 32'h1, 4'b0001);
+        step(8);
+        expect_register(STATUS, 32'h0, 32'h1);
+      end
+    end else begin
+      sweep_outcome[group] = status_at_write[0];
+      outcome = status_at_write[0] ? "held, then dropped by the write" : "dropped at once, or held unseen";
+      if (data[0]) begin
+        fail($sformatf("sweep point %0d: particle still held 80 cycles after AUTO_DROP was set", group));
+        write_register(CONTROL, 32'h1, 4'b0001);
+      end
+    end
+    read_register(OUT_OF_ORDER, data);
+    if (data != count + 1) begin
+      fail($sformatf("sweep point %0d: OUT_OF_ORDER went from %0d to %0d", group, count, data));
+    end
+    $display("sweep point %0d: AUTO_DROP %s %0d clk edges after the particle is taken: %s", group,
+             clearing ? "cleared" : "set", offset, outcome);
+  endtask
+
+  // write AUTO_DROP whenever the driver asks
+  task automatic setting_agent();
+    string label;
+    forever begin
+      while (!setting_request) begin
+        step();
+      end
+      label = setting_value ? "AUTO_DROP set" : "AUTO_DROP cleared";
+      if (inorder_accepted > 0) begin
+        note_traffic(label, 1'b1);
+      end
+      write_register(CONTROL, {30'd0, setting_value, 1'b0});
+      $display("%s at cycle %0d", label, cycle);
+      setting_request = 1'b0;
+    end
+  endtask
+
   task automatic stray_drop();
-    while (dropped_accepted != drops_issued || drop_busy) begin
+    while (held_ordinal.size() != 0 || drop_busy) begin
       step();
     end
     step(12);
@@ -1135,7 +1436,7 @@ module chalk_csu_tb;
 
   // a DROP while in-order particles are queued must not drop one of them
   task automatic busy_drop();
-    while (dropped_accepted != drops_issued || drop_busy) begin
+    while (held_ordinal.size() != 0 || drop_busy) begin
       step();
     end
     write_register(CONTROL, 32'h1, 4'b0001);
@@ -1153,7 +1454,8 @@ module chalk_csu_tb;
     $display("STATUS.FLUSH seen under backpressure at cycle %0d", cycle);
   endtask
 
-  task automatic config_reset_sequence();
+  task automatic config_reset_sequence(input logic [7:0] reset_address = ORIGIN_X,
+                                       input logic [31:0] reset_data = 32'h0001_ABCD, input bit read_control = 1'b0);
     logic [31:0] data;
     logic [1:0] response;
     bit lost;
@@ -1178,8 +1480,8 @@ module chalk_csu_tb;
     next_cfg_rst_n = 1'b0;
     accepted_in_config_reset = 0;
     fork
-      offer_address(ORIGIN_X);
-      offer_data(32'h0001_ABCD, 4'hF);
+      offer_address(reset_address);
+      offer_data(reset_data, 4'hF);
     join
     if (write_status != TRANSACTION_LOST || read_status != TRANSACTION_LOST) begin
       fail("write or read response survived the config reset");
@@ -1200,7 +1502,10 @@ module chalk_csu_tb;
     // access in the first cycle after the reset
     fork
       begin
-        axil_read(ORIGIN_X, data, lost);
+        axil_read(read_control ? CONTROL : ORIGIN_X, data, lost);
+        if (read_control && data !== 32'h0) begin
+          fail($sformatf("first CONTROL read after a config reset returned %08h", data));
+        end
       end
       begin
         axil_write(ORIGIN_Y, 32'h0000_0123, 4'hF, response, lost);
@@ -1284,20 +1589,22 @@ module chalk_csu_tb;
   // particle driver
   task automatic play_segment(int segment, bit reset_origin = 1'b0);
     int first;
+    int last;
     int frame;
     int waited;
     int pair_cycle;
     int write_lead;
     bit frame_start;
     bit pair_next;
-    logic [139:0] particle;
+    logic [147:0] particle;
     first = segment_field(segment, SEGMENT_PARTICLE_FIRST);
     frame = segment_field(segment, SEGMENT_FRAME_FIRST);
     frame_start = 1'b1;
     pair_next = 1'b0;
     pair_cycle = 0;
     driver_abort = 1'b0;
-    for (int i = first; i < first + segment_field(segment, SEGMENT_PARTICLE_COUNT); i++) begin
+    last = first + segment_field(segment, SEGMENT_PARTICLE_COUNT);
+    for (int i = first; i < last; i++) begin
       particle = particle_data[i];
       write_lead = -1;
 
@@ -1307,8 +1614,11 @@ module chalk_csu_tb;
       end
       if (particle[FLAG_CONFIG_RESET]) begin
         config_reset_busy = 1'b1;
+        if (auto_checks) begin
+          note_traffic("config reset with AUTO_DROP set", 1'b1);
+        end
         fork
-          config_reset_sequence();
+          config_reset_sequence(ORIGIN_X, 32'h0001_ABCD, auto_checks);
         join_none
       end
       if (frame_start) begin
@@ -1334,6 +1644,24 @@ module chalk_csu_tb;
         timed_origin_write(frame_origin[frame + 1], 0);
         write_lead = 0;
       end
+      if (particle[FLAG_AUTO_ON] || particle[FLAG_AUTO_OFF]) begin
+        setting_value = particle[FLAG_AUTO_ON];
+        setting_request = 1'b1;
+        while (setting_request) begin
+          step();
+        end
+      end
+      if (i + 2 < last && particle_data[i + 2][FLAG_SWEEP]) begin
+        sweep_request = 1'b1;
+        while (sweep_request) begin
+          step();
+        end
+        while (phase_model != sweep_even) begin
+          step();
+        end
+        sweep_offer_cycle = cycle;
+        sweep_armed = 1'b1;
+      end
       while (!pair_next && write_lead < 0 && $urandom_range(99) < gap_percent) begin
         step();
       end
@@ -1350,6 +1678,12 @@ module chalk_csu_tb;
         waited++;
         if (waited > PARTICLE_WAIT_LIMIT) begin
           fail($sformatf("particle %0d not taken in %0d cycles", i, PARTICLE_WAIT_LIMIT));
+          driver_abort = 1'b1;
+        end
+        if (waited == AUTO_WAIT_LIMIT && auto_drop_model && held_ordinal.size() == 0 && !drop_busy && !sweep_busy &&
+            !config_reset_busy) begin
+          fail($sformatf("particle %0d waited %0d cycles for s_part_tready with AUTO_DROP set and no particle held",
+                         i, waited));
           driver_abort = 1'b1;
         end
       end while (!part_accept_now && !driver_abort);
@@ -1402,15 +1736,15 @@ module chalk_csu_tb;
     next_part_valid = 1'b0;
   endtask
 
-  task automatic poll_registers();
+  task automatic poll_registers(bit with_control = 1'b0);
     logic [31:0] data;
-    logic [7:0] choices [8];
-    choices = '{STATUS, PARTICLES, OUT_OF_ORDER, PLANES, FRAMES, ORIGIN_X, ORIGIN_Z, CONFIG};
+    logic [7:0] choices [9];
+    choices = '{STATUS, PARTICLES, OUT_OF_ORDER, PLANES, FRAMES, ORIGIN_X, ORIGIN_Z, CONFIG, CONTROL};
     poll_running = 1'b1;
     while (!poll_stop) begin
       step($urandom_range(120, 10));
       if (!poll_stop) begin
-        read_register(choices[$urandom_range(7)], data);
+        read_register(choices[$urandom_range(with_control ? 8 : 7)], data);
       end
     end
     poll_running = 1'b0;
@@ -1565,6 +1899,224 @@ module chalk_csu_tb;
     end
   endtask
 
+  // AUTO_DROP cases, all driven from one call of the particle driver
+  task automatic run_auto_drop();
+    bit poll;
+    int first;
+    int total;
+    auto_checks = 1'b1;
+    poll = 1'b1;
+    ready_mode = READY_RANDOM;
+    case (test_name)
+      "auto_drop": begin
+        ready_percent = 75;
+        gap_percent = 10;
+      end
+      "auto_drop_config_reset": begin
+        ready_percent = 85;
+        gap_percent = 10;
+      end
+      "auto_drop_rate": begin
+        ready_mode = READY_ALWAYS;
+        poll = 1'b0;
+      end
+      "auto_drop_edge": begin
+        ready_percent = 50;
+        poll = 1'b0;
+        first = segment_field(0, SEGMENT_PARTICLE_FIRST);
+        total = 0;
+        for (int i = first; i < first + segment_field(0, SEGMENT_PARTICLE_COUNT); i++) begin
+          total += particle_data[i][FLAG_SWEEP];
+        end
+        sweep_points = total / 2;
+        sweep_first = SWEEP_LEAD + (lanes >= 8 ? 8 : 64 / lanes);
+        if (sweep_points < 2 || 2 * sweep_points > SWEEP_LIMIT) begin
+          fail($sformatf("case error: %0d sweep particles", total));
+        end
+      end
+      "control": begin
+        ready_percent = 80;
+        poll = 1'b0;
+        control_busy = 1'b1;
+        fork
+          control_checks();
+        join_none
+      end
+      default: begin
+        ready_percent = 45;
+      end
+    endcase
+    if (poll) begin
+      fork
+        poll_registers(1'b1);
+      join_none
+    end
+    play_segment(0);
+    while (sweep_busy || control_busy) begin
+      step();
+    end
+    wait_for_grid(40000);
+    if (test_name == "auto_drop_rate") begin
+      check_rates();
+    end
+    if (test_name == "auto_drop_edge") begin
+      check_sweep();
+    end
+  endtask
+
+  // added particles with a dropped one behind each, then a run of dropped particles alone
+  function automatic void check_rates();
+    real added_rate;
+    real run_rate;
+    real bound;
+    int gap;
+    int added_gap_min;
+    int added_gap_max;
+    int run_gap_min;
+    int run_gap_max;
+    if (timed_added_count < 2 || timed_dropped_count < 2) begin
+      fail("auto_drop_rate timed fewer than two particles");
+      return;
+    end
+    added_gap_min = 1000000;
+    added_gap_max = 0;
+    for (int i = 1; i < timed_added_count; i++) begin
+      gap = timed_added[i] - timed_added[i - 1];
+      added_gap_min = gap < added_gap_min ? gap : added_gap_min;
+      added_gap_max = gap > added_gap_max ? gap : added_gap_max;
+    end
+    run_gap_min = 1000000;
+    run_gap_max = 0;
+    for (int i = 1; i < timed_dropped_count; i++) begin
+      gap = timed_dropped[i] - timed_dropped[i - 1];
+      run_gap_min = gap < run_gap_min ? gap : run_gap_min;
+      run_gap_max = gap > run_gap_max ? gap : run_gap_max;
+    end
+    added_rate = real'(timed_added[timed_added_count - 1] - timed_added[0]) / real'(timed_added_count - 1);
+    run_rate = real'(timed_dropped[timed_dropped_count - 1] - timed_dropped[0]) / real'(timed_dropped_count - 1);
+    bound = lanes >= 8 ? 8.0 : 64.0 / real'(lanes);
+    $display("FIGURE auto_drop_added_cycles_per_particle %0.4f", added_rate);
+    $display("FIGURE auto_drop_run_cycles_per_particle %0.4f", run_rate);
+    $display("auto_drop_rate: %0d added particles with a dropped one behind each, over %0d cycles, gaps %0d to %0d",
+             timed_added_count, timed_added[timed_added_count - 1] - timed_added[0], added_gap_min, added_gap_max);
+    $display("auto_drop_rate: %0d dropped particles alone over %0d cycles, gaps %0d to %0d", timed_dropped_count,
+             timed_dropped[timed_dropped_count - 1] - timed_dropped[0], run_gap_min, run_gap_max);
+    if (added_rate != bound) begin
+      fail($sformatf("added particles take %0.4f cycles each with dropped ones between them, not %0.1f", added_rate,
+                     bound));
+    end
+    if (run_gap_min != 3 || run_gap_max != 3) begin
+      fail($sformatf("a run of dropped particles is taken every %0d to %0d cycles, not every 3", run_gap_min,
+                     run_gap_max));
+    end
+  endfunction
+
+  // outcomes of the sweep, against the edge where the sequencer takes the particle
+  function automatic void check_sweep();
+    int held_last;
+    int seen_first;
+    bit ordered;
+    string clearing_line;
+    string setting_line;
+
+    // clearing holds the particle up to the take edge and no later
+    ordered = 1'b1;
+    held_last = sweep_first - 1;
+    clearing_line = "";
+    for (int p = 0; p < sweep_points; p++) begin
+      clearing_line = {clearing_line, sweep_outcome[p] ? " H" : " D"};
+      if (sweep_outcome[p]) begin
+        ordered &= p == 0 || sweep_outcome[p - 1];
+        held_last = sweep_first + p;
+      end
+    end
+
+    // setting lets a held particle be seen from two edges after the take edge
+    seen_first = sweep_first + sweep_points;
+    setting_line = "";
+    for (int p = sweep_points - 1; p >= 0; p--) begin
+      setting_line = {sweep_outcome[sweep_points + p] ? " H" : " D", setting_line};
+      if (sweep_outcome[sweep_points + p]) begin
+        ordered &= p == sweep_points - 1 || sweep_outcome[sweep_points + p + 1];
+        seen_first = sweep_first + p;
+      end
+    end
+    $display("auto_drop_edge: clearing at %0d to %0d edges after the take:%s", sweep_first,
+             sweep_first + sweep_points - 1, clearing_line);
+    $display("auto_drop_edge: setting at %0d to %0d edges after the take:%s", sweep_first,
+             sweep_first + sweep_points - 1, setting_line);
+    $display("FIGURE auto_drop_take_edge %0d", held_last);
+    if (!ordered || !sweep_outcome[0] || sweep_outcome[sweep_points - 1] || sweep_outcome[sweep_points] ||
+        !sweep_outcome[2 * sweep_points - 1]) begin
+      fail("sweep outcomes do not switch once inside the window (H held, D dropped at once)");
+    end else if (seen_first != held_last + 2) begin
+      fail($sformatf("last held clearing write at edge %0d and first seen setting write at edge %0d, not two apart",
+                     held_last, seen_first));
+    end
+  endfunction
+
+  // CONTROL read-back and byte strobes while frames stream
+  task automatic control_checks();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] values [$];
+    logic [3:0] strobes [$];
+    logic [31:0] reads [$];
+    logic [1:0] response;
+    bit lost;
+    while (planes_done < 1) begin
+      step();
+    end
+    note_traffic("CONTROL writes", 1'b1);
+
+    // AUTO_DROP follows bit 1 under wstrb[0] alone, and DROP reads 0
+    expected = 32'h0;
+    for (int s = 0; s < 16; s++) begin
+      values.push_back(32'hFFFF_FFFE);
+      strobes.push_back(4'(s));
+      expected = s % 2 ? 32'h2 : expected;
+      reads.push_back(expected);
+      values.push_back(32'hFFFF_FFFC);
+      strobes.push_back(4'(s));
+      expected = s % 2 ? 32'h0 : expected;
+      reads.push_back(expected);
+    end
+    values.push_back(32'h3);
+    strobes.push_back(4'b0001);
+    reads.push_back(32'h2);
+    values.push_back(32'h0);
+    strobes.push_back(4'b1110);
+    reads.push_back(32'h2);
+    values.push_back(32'h1);
+    strobes.push_back(4'hF);
+    reads.push_back(32'h0);
+    foreach (values[i]) begin
+      write_register(CONTROL, values[i], strobes[i]);
+      expect_register(CONTROL, reads[i]);
+    end
+    $display("CONTROL strobes checked at cycle %0d", cycle);
+
+    // a read at the write's edge returns the value before it
+    step(3);
+    fork
+      axil_read(CONTROL, data, lost);
+      axil_write(CONTROL, 32'h2, 4'b0001, response, lost);
+    join
+    if (read_accept_cycle != write_accept_cycle) begin
+      fail("CONTROL read and write not accepted at one edge");
+    end
+    if (data !== 32'h0) begin
+      fail($sformatf("CONTROL read at the write's edge returned %08h", data));
+    end
+    expect_register(CONTROL, 32'h2);
+    write_register(CONTROL, 32'h0);
+    if (grid_plane >= grid_plane_end) begin
+      fail("case error: the frames ended before the CONTROL checks");
+    end
+    $display("CONTROL checks done at cycle %0d", cycle);
+    control_busy = 1'b0;
+  endtask
+
   // release the core reset with a particle already offered, and hold the config reset longer
   task automatic early_power_up(int segment, int config_edges);
     first_accept_cycle = -1;
@@ -1641,7 +2193,7 @@ module chalk_csu_tb;
     bit lost;
     logic [7:0] address;
     logic [7:0] unmapped_list [7];
-    logic [7:0] readonly_list [7];
+    logic [7:0] readonly_list [6];
     response_delay_max = 3;
 
     // every origin bit, alone and all together
@@ -1668,7 +2220,7 @@ module chalk_csu_tb;
     $display("byte strobes checked at cycle %0d", cycle);
 
     // read-only registers ignore writes
-    readonly_list = '{STATUS, PARTICLES, OUT_OF_ORDER, PLANES, FRAMES, CONFIG, CONTROL};
+    readonly_list = '{STATUS, PARTICLES, OUT_OF_ORDER, PLANES, FRAMES, CONFIG};
     foreach (readonly_list[i]) begin
       axil_write(readonly_list[i], 32'hFFFF_FFFF, 4'hF, response, lost);
       read_register(readonly_list[i], data);
@@ -1905,7 +2457,7 @@ module chalk_csu_tb;
     end
   endtask
 
-  task automatic run_core_reset();
+  task automatic run_core_reset(bit auto_variant = 1'b0);
     logic [31:0] data;
     logic [1:0] response;
     bit lost;
@@ -1918,7 +2470,7 @@ module chalk_csu_tb;
     // wait for traffic on both streams, inside a plane
     while (!(inorder_accepted >= 30 && planes_done >= 2 && grid_beat > 20 && grid_beat < 100)) begin
       step();
-      if (cycle > 30000) begin
+      if (cycle - test_start_cycle > 30000) begin
         fail("core reset never reached mid-traffic");
         break;
       end
@@ -1934,6 +2486,9 @@ module chalk_csu_tb;
       step();
     end
 
+    if (auto_variant) begin
+      note_traffic("core reset with AUTO_DROP set", 1'b1);
+    end
     $display("core reset asserted at cycle %0d, %0d planes out", cycle, planes_done);
     next_rst_n = 1'b0;
     step(7);
@@ -1946,7 +2501,11 @@ module chalk_csu_tb;
     fork
       play_segment(1);
       begin
-        read_register(PLANES, data);
+        if (auto_variant) begin
+          expect_register(CONTROL, 32'h2);
+        end else begin
+          read_register(PLANES, data);
+        end
         expect_register(PARTICLES, 0, 32'hFFFF_FFFE);
         expect_register(OUT_OF_ORDER, 0);
         expect_register(FRAMES, 0);
@@ -2034,6 +2593,23 @@ module chalk_csu_tb;
     advance_count = 0;
     advance_delay = 0;
     stall_total = 0;
+    auto_checks = 1'b0;
+    held_accepted = 0;
+    held_ordinal.delete();
+    held_flags.delete();
+    reset_edge_answers = 0;
+    last_beat_cycle = -1000000;
+    sweep_busy = 1'b0;
+    sweep_request = 1'b0;
+    sweep_armed = 1'b0;
+    setting_request = 1'b0;
+    control_busy = 1'b0;
+    sweep_group = 0;
+    sweep_points = 0;
+    sweep_first = 0;
+    sweep_accept_cycle = 0;
+    timed_added_count = 0;
+    timed_dropped_count = 0;
     foreach (plane_seen_cycle[i]) begin
       plane_seen_cycle[i] = -1;
     end
@@ -2120,8 +2696,9 @@ module chalk_csu_tb;
         play_segment(0);
         wait_for_grid(20000);
       end
-      "core_reset": begin
-        run_core_reset();
+      "core_reset", "auto_drop_core_reset": begin
+        auto_checks = name == "auto_drop_core_reset";
+        run_core_reset(auto_checks);
       end
       "config_reset": begin
         ready_mode = READY_RANDOM;
@@ -2141,6 +2718,10 @@ module chalk_csu_tb;
       end
       "registers": begin
         run_registers();
+      end
+      "auto_drop", "auto_drop_rate", "auto_drop_held", "auto_drop_both", "auto_drop_edge", "auto_drop_config_reset",
+      "auto_drop_reset_write", "control": begin
+        run_auto_drop();
       end
       "mixed": begin
         ready_mode = READY_RANDOM;
@@ -2248,6 +2829,7 @@ module chalk_csu_tb;
     part_accept_cycle = 0;
     accepted_in_config_reset = 0;
     test_start_cycle = 0;
+    auto_drop_model = 1'b0;
     origin_x_model = '0;
     origin_y_model = '0;
     origin_z_model = '0;
@@ -2289,6 +2871,8 @@ module chalk_csu_tb;
     started = 1'b1;
     fork
       drop_agent();
+      setting_agent();
+      sweep_agent();
     join_none
 
     foreach (test_names[i]) begin

@@ -24,6 +24,20 @@ BACK_TO_BACK = 1 << 136
 WRITE_AT_ONCE = 1 << 137
 SAME_EDGE_WRITE = 1 << 138
 TIGHT_ORIGIN = 1 << 139
+AUTO_ON = 1 << 140
+AUTO_OFF = 1 << 141
+AUTO_DROPPED = 1 << 142
+ANSWER_AUTO = 1 << 143
+ANSWER_BOTH = 1 << 144
+ANSWER_RESET_EDGE = 1 << 145
+SWEEP = 1 << 146
+TIMED = 1 << 147
+
+# particles ahead of a change of AUTO_DROP that may still be judged after it
+SETTING_MARGIN = 10
+
+# offsets of the CONTROL write in each direction of the auto_drop_edge sweep
+SWEEP_POINTS = 14
 
 # bench array sizes
 PARTICLE_LIMIT = 8192
@@ -94,6 +108,16 @@ class Case:
     def random_origin(self):
         return Origin(self.rng.getrandbits(17), self.rng.getrandbits(17), self.rng.getrandbits(20))
 
+    def check_settings(self, entries):
+        # keep out-of-order particles clear of a change of AUTO_DROP that no held particle waits for
+        dropped = [bool(flags & (OUT_OF_ORDER | AUTO_DROPPED)) for flags, _ in entries]
+        for index, (flags, _) in enumerate(entries):
+            if flags & (AUTO_ON | AUTO_OFF):
+                assert not any(dropped[max(0, index - SETTING_MARGIN):index]), f"{self.name}: particle {index}"
+            if flags & CONFIG_RESET:
+                window = dropped[max(0, index - SETTING_MARGIN):index + SETTING_MARGIN + 1]
+                assert not any(window), f"{self.name}: particle {index}"
+
     def write(self, folder):
         particle_lines = []
         frame_lines = []
@@ -101,17 +125,29 @@ class Case:
         word_lines = []
         count_words = [len(self.segments)]
 
-        # run the model segment by segment
+        # run the model segment by segment, keeping AUTO_DROP across a core reset
+        model = ChargeSpreader()
         for segment in self.segments:
-            model = ChargeSpreader()
+            model.reset()
             first = (len(particle_lines), len(frame_lines), len(plane_lines), len(word_lines))
             entries = []
             for frame in segment:
                 frame_lines.append(f"{frame.origin.z << 34 | frame.origin.y << 17 | frame.origin.x:014x}")
                 for particle, flags in frame.particles:
+                    if flags & AUTO_ON:
+                        model.auto_drop = True
+                    if flags & AUTO_OFF:
+                        model.auto_drop = False
+                    if flags & CONFIG_RESET:
+                        model.config_reset()
                     accepted, retired = model.push(particle, frame.origin)
-                    if not accepted:
-                        flags |= OUT_OF_ORDER
+
+                    # the bench's sweep decides the outcome of a SWEEP particle
+                    if not accepted and not flags & SWEEP:
+                        flags |= OUT_OF_ORDER if model.last_outcome == "held" else AUTO_DROPPED
+                    if flags & (ANSWER_AUTO | ANSWER_BOTH | ANSWER_RESET_EDGE):
+                        assert model.last_outcome == "held", self.name
+                        model.auto_drop = True
 
                     # mark a particle that moves the window, leaving out the flush
                     if accepted and len(retired) > (4 if particle.last else 0):
@@ -125,12 +161,14 @@ class Case:
                             if word:
                                 word_lines.append(f"{sequence << 7 | index:06x}{word:064x}")
 
+            self.check_settings(entries)
+
             # mark drops written while the next eight particles are all in order
             if self.busy_drop_spacing:
                 for index in range(4, len(entries) - 8, self.busy_drop_spacing):
                     if not any(flags & OUT_OF_ORDER for flags, _ in entries[index:index + 9]):
                         entries[index][0] |= BUSY_DROP
-            particle_lines += [f"{flags | particle.tdata():035x}" for flags, particle in entries]
+            particle_lines += [f"{flags | particle.tdata():037x}" for flags, particle in entries]
             last = (len(particle_lines), len(frame_lines), len(plane_lines), len(word_lines))
             for start, end in zip(first, last):
                 count_words += [start, end - start]
@@ -644,11 +682,271 @@ def reset_ready():
     return case
 
 
+def auto_drop():
+    case = Case("auto_drop", 16)
+    case.segment()
+
+    # in-order frame with AUTO_DROP clear, still leaving when the setting is written
+    frame = case.frame(case.random_origin())
+    for plane in range(60, 65):
+        for _ in range(8):
+            frame.add_random(plane)
+    frame.end()
+
+    # set AUTO_DROP ahead of this frame and drop single particles, a pair and a run of five
+    frame = case.frame(case.random_origin())
+    frame.add_random(100, AUTO_ON)
+    frame.add_random(99)
+    for plane in (100, 100, 100, 101, 101):
+        frame.add_random(plane)
+    frame.add_random(101 + 128)
+    frame.add_random(101)
+    frame.add_random(20)
+    frame.add_random(90)
+    for plane in (103, 103, 103):
+        frame.add_random(plane)
+    for plane in (50, 60, 102, 0, 255):
+        frame.add_random(plane)
+    for plane in (104, 104, 105, 105):
+        frame.add_random(plane)
+    frame.add_random(30)
+    frame.add_random(106)
+
+    # end the frame with a dropped particle
+    frame.add_random(70)
+    frame.end()
+
+    # next frame at once, dropping its second particle
+    frame = case.frame(case.random_origin())
+    frame.add_random(180)
+    frame.add_random(179)
+    for plane in (180, 181, 181, 182, 182, 183):
+        frame.add_random(plane)
+    frame.add_random(100)
+    for _ in range(12):
+        frame.add_random(184)
+    frame.end()
+
+    # clear AUTO_DROP, so the next out-of-order particle waits for a DROP
+    frame = case.frame(case.random_origin())
+    frame.add_random(10, AUTO_OFF)
+    for plane in (10, 10, 11, 11, 11, 12, 12, 12, 12, 13, 13):
+        frame.add_random(plane)
+    frame.add_random(5)
+    for plane in (13, 14, 14):
+        frame.add_random(plane)
+    frame.end()
+    return case
+
+
+def auto_drop_rate():
+    case = Case("auto_drop_rate", 17)
+    case.segment()
+    frame = case.frame(case.random_origin())
+
+    # 16 added particles a plane, each followed by a dropped one, timed away from the ends
+    for plane in range(30, 42):
+        for index in range(16):
+            flags = AUTO_ON if (plane, index) == (30, 0) else 0
+            flags |= TIMED if 32 <= plane < 41 else 0
+            frame.add_random(plane, flags)
+            frame.add_random(plane - 3)
+
+    # a run of dropped particles alone
+    for index in range(64):
+        frame.add_random(20, TIMED if 8 <= index < 60 else 0)
+    for plane in range(41, 44):
+        for _ in range(16):
+            frame.add_random(plane)
+    frame.end()
+    return case
+
+
+def auto_drop_held():
+    case = Case("auto_drop_held", 18)
+    case.segment()
+    frame = case.frame(case.random_origin())
+    for plane in (40, 40, 40, 41, 41, 41, 42):
+        frame.add_random(plane)
+
+    # hold a particle while three retires leave, and answer with a DROP
+    frame.add_random(45)
+    frame.add_random(43, TIMED)
+    for _ in range(6):
+        frame.add_random(45)
+
+    # hold the next one behind two retires, and answer by setting AUTO_DROP
+    frame.add_random(47)
+    frame.add_random(10, ANSWER_AUTO | TIMED)
+    for _ in range(6):
+        frame.add_random(47)
+
+    # later out-of-order particles are dropped at once
+    for plane in (46, 47, 48, 2, 48, 48, 49, 47, 49):
+        frame.add_random(plane)
+    frame.end()
+    return case
+
+
+def auto_drop_both():
+    case = Case("auto_drop_both", 19)
+    case.segment()
+
+    # DROP and AUTO_DROP in one write, with eight in-order particles queued behind the held one
+    frame = case.frame(case.random_origin())
+    for plane in (50, 50, 51, 51):
+        frame.add_random(plane)
+    frame.add_random(54)
+    frame.add_random(52, ANSWER_BOTH | TIMED)
+    for _ in range(8):
+        frame.add_random(54)
+    for plane in (55, 55, 12, 55, 55, 56, 56, 56, 56, 57, 57, 57, 57, 57):
+        frame.add_random(plane)
+    frame.end()
+
+    # again after clearing AUTO_DROP, with the queued particles on the next plane
+    frame = case.frame(case.random_origin())
+    frame.add_random(200, AUTO_OFF)
+    for plane in (200, 200, 201, 201, 201, 202, 202, 202, 202):
+        frame.add_random(plane)
+    frame.add_random(205)
+    frame.add_random(150, ANSWER_BOTH)
+    for _ in range(4):
+        frame.add_random(205)
+    for _ in range(4):
+        frame.add_random(206)
+    frame.end()
+    return case
+
+
+def auto_drop_edge():
+    case = Case("auto_drop_edge", 20)
+    case.segment()
+    frame = case.frame(case.random_origin())
+    for _ in range(4):
+        frame.add_random(20)
+
+    # per point: advance by one, then two in place, the swept particle and two more in place
+    for group in range(2 * SWEEP_POINTS):
+        plane = 21 + group
+        for _ in range(3):
+            frame.add_random(plane)
+        frame.add_random(plane - 12, SWEEP)
+        frame.add_random(plane)
+        frame.add_random(plane)
+    frame.end()
+    return case
+
+
+def auto_drop_config_reset():
+    case = Case("auto_drop_config_reset", 21)
+    case.segment()
+
+    # config reset in mid-frame with AUTO_DROP set
+    frame = case.frame(case.random_origin())
+    for offset in range(16):
+        for index in range(3):
+            flags = AUTO_ON if (offset, index) == (0, 0) else 0
+            flags |= CONFIG_RESET if (offset, index) == (9, 1) else 0
+            frame.add_random(30 + offset, flags)
+            if offset in (1, 3, 4) and index == 1:
+                frame.add_random(30 + offset - 2)
+    frame.end()
+
+    # after the reset an out-of-order particle waits for a DROP
+    frame = case.frame()
+    for plane in (12, 12, 13, 13, 14):
+        frame.add_random(plane)
+    frame.add_random(11)
+    for plane in (14, 14, 14, 15, 15, 15, 15, 16, 16, 16):
+        frame.add_random(plane)
+    frame.end()
+
+    # set AUTO_DROP again
+    frame = case.frame(case.random_origin())
+    frame.add_random(66, AUTO_ON)
+    for plane in (66, 67, 60, 67, 68):
+        frame.add_random(plane)
+    frame.end()
+    return case
+
+
+def auto_drop_core_reset():
+    case = Case("auto_drop_core_reset", 22)
+    origin = Origin(0x00C00, 0x00D00, 0x0E000)
+
+    # frame cut by the reset, with AUTO_DROP set
+    case.segment()
+    frame = case.frame(origin)
+    frame.add_random(140, AUTO_ON)
+    for plane in range(140, 164):
+        for _ in range(3):
+            frame.add_random(plane)
+        if plane % 4 == 1:
+            frame.add_random(plane - 30)
+
+    # the first out-of-order particle after the reset is dropped at once
+    case.segment()
+    frame = case.frame(origin)
+    for plane in (8, 8, 3, 9, 10, 10, 9, 10):
+        frame.add_random(plane)
+    frame.end()
+    frame = case.frame(case.random_origin())
+    for plane in (70, 71, 71):
+        frame.add_random(plane)
+    frame.end()
+    return case
+
+
+def auto_drop_reset_write():
+    case = Case("auto_drop_reset_write", 23)
+    case.segment()
+
+    # a held particle across a config reset whose first edge takes a write of CONTROL = 2
+    frame = case.frame(case.random_origin())
+    for plane in (60, 60, 60, 61, 61, 61):
+        frame.add_random(plane)
+    frame.add_random(64)
+    frame.add_random(62, ANSWER_RESET_EDGE)
+    for _ in range(6):
+        frame.add_random(64)
+    for plane in (65, 30, 65, 65, 65, 66, 66, 66, 66, 67, 67, 67):
+        frame.add_random(plane)
+    frame.end()
+
+    # the same with CONTROL = 3
+    frame = case.frame(case.random_origin())
+    frame.add_random(120, AUTO_OFF)
+    for plane in (120, 120, 121, 121, 121, 122, 122, 122, 122, 123):
+        frame.add_random(plane)
+    frame.add_random(126)
+    frame.add_random(100, ANSWER_RESET_EDGE)
+    for _ in range(6):
+        frame.add_random(126)
+    frame.end()
+    return case
+
+
+def control():
+    case = Case("control", 24)
+    case.segment()
+
+    # in-order frames to stream while CONTROL is written
+    for start in (15, 90, 170):
+        frame = case.frame(case.random_origin())
+        for offset in range(6):
+            for _ in range(4):
+                frame.add_random(start + offset)
+        frame.end()
+    return case
+
+
 def main():
     folder = HERE
     cases = [workload(), wrap(), advance(), backpressure(), out_of_order(), flush(), core_reset(),
              config_reset(), power_up(), registers(), mixed(1), mixed(2), exact16(), advance_stall(), sparse(),
-             origin_switch(), reset_ready()]
+             origin_switch(), reset_ready(), auto_drop(), auto_drop_rate(), auto_drop_held(), auto_drop_both(),
+             auto_drop_edge(), auto_drop_config_reset(), auto_drop_core_reset(), auto_drop_reset_write(), control()]
     for case in cases:
         case.write(folder)
 
