@@ -88,11 +88,20 @@ for {set bit 0} {$bit < 8} {incr bit} {
   lappend address [port_logic_net "s_axil_araddr\[$bit\]"]
 }
 
+# Open the routes for the change
+# The incremental global route takes only the nets that change in this session, so it opens before the first edit.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.20
+global_route -start_incremental
+
 # Add the cells
 set prefix eco_auto_drop
 set added {}
 set register [add_cell $register_name SDFHx1_ASAP7_75t_L]
-set setting [add_net ${prefix}_setting_n]
+set setting [add_net ${prefix}_setting]
 connect $register QN $setting
 
 # Write the setting
@@ -136,7 +145,7 @@ connect $register D $next
 # The drop pulse register's inverted output feeds the drop term. Its functional loads move behind an OA21 that also
 # goes low for the setting, masked by the registered config reset. The scan chain keeps the register's own output.
 set merge_gate [add_cell ${prefix}_merge OA21x2_ASAP7_75t_L]
-set merged [add_net ${prefix}_merged_n]
+set merged [add_net ${prefix}_merge]
 set moved_loads 0
 foreach iterm [$drop_net getITerms] {
   if {![$iterm isInputSignal]} continue
@@ -165,7 +174,7 @@ connect $low_gate Y $low
 connect $high_gate Y $high
 
 set select_gate [add_cell ${prefix}_read_select NAND3x1_ASAP7_75t_L]
-set select [add_net ${prefix}_read_select_n]
+set select [add_net ${prefix}_read_select]
 connect $select_gate A $accept
 connect $select_gate B $low
 connect $select_gate C $high
@@ -279,6 +288,30 @@ delay_branch [$after getName] SI ${prefix}_hold_scan_[lindex $corners 0] $aim
 set through [get_pins -of_objects [get_cells [lmap inst $added {$inst getName}]]]
 puts [format "eco: %s worst setup %.1f ps, hold %.1f ps through the new cells" [lindex $corners 0] \
   [through_setup $through] [through_hold $through]]
+
+global_connect
+
+# Route every net of a new cell globally
+# Every net whose pins changed has a new cell on it: the drop pulse, the read value and the scan link among them.
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets to route, $destroyed of them routed before"
+global_route -end_incremental -congestion_report_file [reports_folder]/eco_1_cells_congestion.rpt
 
 # Keep the new cells' names for the next stages
 set listing [open $pnr/eco_1_cells.txt w]

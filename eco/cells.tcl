@@ -102,8 +102,9 @@ proc add_cell {name master} {
   return $inst
 }
 
+# A net takes its driver's name with a suffix, since a netlist cannot give a cell and a net one name
 proc add_net {name} {
-  return [odb::dbNet_create $::block $name]
+  return [odb::dbNet_create $::block ${name}_net]
 }
 
 proc connect {inst pin net} {

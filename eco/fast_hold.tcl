@@ -51,6 +51,7 @@ set_global_routing_layer_adjustment M5-M7 0.20
 global_route -start_incremental
 
 # Mend hold on the new branches at this corner
+set patched [llength $added]
 load_rows
 set aim 12
 delay_branch ${prefix}_merge A1 ${prefix}_hold_setting_[lindex $corners 0] $aim
@@ -61,10 +62,9 @@ puts [format "eco: %s worst setup %.1f ps, hold %.1f ps through the new cells" [
   [through_setup $through] [through_hold $through]]
 global_connect
 
-# Reroute every net of a new cell
-# Every net whose pins changed has a new cell on it: the drop pulse, the read value and the scan link among them.
+# Route the nets of this session's delay cells globally
 set touched {}
-foreach inst $added {
+foreach inst [lrange $added $patched end] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -72,15 +72,13 @@ foreach inst $added {
     }
   }
 }
-set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr destroyed
   }
 }
-puts "eco: [llength $added] new cells, [dict size $touched] nets to route, $destroyed of them routed before"
+puts "eco: [expr {[llength $added] - $patched}] delay cells added at this corner, [dict size $touched] nets to route"
 global_route -end_incremental -congestion_report_file [reports_folder]/eco_1_congestion.rpt
 
 # Fill the rest of the opened gaps

@@ -144,4 +144,18 @@ detailed_route -output_drc [reports_folder]/${tag}_drc.rpt \
   -verbose 1
 check_antennas
 
+# Stop on a net left without wires
+# The incremental global route gives guides only to nets that changed in its own session, and the detailed router
+# passes over a net without guides in silence.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco_route: [llength $unrouted] nets without wires: [join [lrange $unrouted 0 19] {, }]"
+}
+
 write_db $pnr/$output.odb
