@@ -138,6 +138,10 @@ class ChargeSpreader:
     def config_reset(self):
         self.auto_drop = False
 
+    # CONTROL write with wstrb[0] set, which writes AUTO_DROP from bit 1 whether or not DROP is set
+    def write_control(self, value):
+        self.auto_drop = bool(value & 2)
+
     def _open(self, plane):
         self.open_planes[plane % PLANES] = [0] * (GRID * GRID)
 

@@ -221,6 +221,19 @@ def test_core_reset_keeps_auto_drop_and_config_reset_clears_it():
     assert model.last_outcome == "held" and model.held == 1
 
 
+def test_control_write_takes_auto_drop_from_bit_1():
+    model = ChargeSpreader(auto_drop=True)
+    model.push(particle_at(5, 0, 5, 0, 10, 0, 16))
+    model.write_control(1)
+    assert not model.auto_drop
+    model.push(particle_at(5, 0, 5, 0, 9, 0, 16))
+    assert model.last_outcome == "held"
+    model.write_control(3)
+    assert model.auto_drop
+    model.push(particle_at(5, 0, 5, 0, 8, 0, 16))
+    assert model.last_outcome == "dropped" and model.out_of_order == 2 and model.particles == 1
+
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:

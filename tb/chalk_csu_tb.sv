@@ -59,6 +59,9 @@ module chalk_csu_tb;
   // swept particle, because the particle ahead of it issues first. That is six edges ahead of the take edge.
   localparam int SWEEP_LEAD = 6;
   localparam int SWEEP_LIMIT = 64;
+  localparam int OUTCOME_HELD = 0;
+  localparam int OUTCOME_DROPPED = 1;
+  localparam int OUTCOME_SEEN = 2;
   localparam int TIMED_LIMIT = 1024;
 
   // segment fields in the counts file
@@ -340,6 +343,8 @@ module chalk_csu_tb;
   int sweep_first;
   int sweep_accept_cycle;
   bit sweep_outcome [SWEEP_LIMIT];
+  bit drop_sweep;
+  int drop_sweep_outcome [SWEEP_LIMIT];
 
   // rate records
   int timed_added [TIMED_LIMIT];
@@ -1322,7 +1327,7 @@ module chalk_csu_tb;
       while (!sweep_request) begin
         step();
       end
-      clearing = sweep_group < sweep_points;
+      clearing = drop_sweep || sweep_group < sweep_points;
       offset = sweep_first + sweep_group % sweep_points;
 
       // start once the retire of this point's advance is leaving, which the sequencer no longer waits for
@@ -1341,7 +1346,11 @@ module chalk_csu_tb;
         step();
       end
       sweep_armed = 1'b0;
-      sweep_point(sweep_group, clearing, offset, sweep_offer_cycle, count);
+      if (drop_sweep) begin
+        drop_sweep_point(sweep_group, offset, sweep_offer_cycle, count);
+      end else begin
+        sweep_point(sweep_group, clearing, offset, sweep_offer_cycle, count);
+      end
       sweep_group++;
       sweep_busy = 1'b0;
     end
@@ -1406,6 +1415,73 @@ module chalk_csu_tb;
              clearing ? "cleared" : "set", offset, outcome);
   endtask
 
+  // write DROP with AUTO_DROP set a set number of clk edges after the swept particle is taken
+  // STATUS is read at the next cfg_clk edge, the only one at which a particle held for one cycle shows.
+  task automatic drop_sweep_point(int group, int offset, int offer_cycle, logic [31:0] count);
+    logic [31:0] data;
+    logic [31:0] status_after;
+    int write_edge;
+    string outcome;
+    write_edge = offer_cycle + 3 + offset;
+    while (cycle < write_edge - 1) begin
+      step();
+    end
+    if (group == 0) begin
+      note_traffic("first DROP of the sweep with AUTO_DROP set", 1'b1);
+    end
+
+    // write CONTROL = 1 and read STATUS at the following cfg_clk edge
+    write_busy = 1'b1;
+    read_busy = 1'b1;
+    write_status = TRANSACTION_IDLE;
+    fork
+      offer_address(CONTROL);
+      offer_data(32'h1, 4'b0001);
+    join
+    fork
+      take_response();
+      read_transfer(STATUS, status_after);
+    join
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    if (write_accept_cycle != write_edge || read_accept_cycle != write_edge + 2 ||
+        sweep_accept_cycle != offer_cycle + 3) begin
+      fail($sformatf("sweep point %0d: particle taken at %0d, write at %0d, read at %0d, not at %0d, %0d and %0d",
+                     group, sweep_accept_cycle, write_accept_cycle, read_accept_cycle, offer_cycle + 3, write_edge,
+                     write_edge + 2));
+    end
+
+    // judge the outcome once the particle has long reached the sequencer
+    while (cycle < write_edge + 80) begin
+      step();
+    end
+    read_register(STATUS, data);
+    expect_register(CONTROL, 32'h0);
+    if (data[0] && status_after[0]) begin
+      fail($sformatf("sweep point %0d: particle held at the cfg_clk edge after the DROP and still held", group));
+    end
+    if (data[0]) begin
+      drop_sweep_outcome[group] = OUTCOME_HELD;
+      outcome = "held, then dropped by CONTROL = 3";
+      timed_answer(32'h3);
+      step(4);
+      expect_register(STATUS, 32'h0, 32'h1);
+      expect_register(CONTROL, 32'h2);
+    end else if (status_after[0]) begin
+      drop_sweep_outcome[group] = OUTCOME_SEEN;
+      outcome = "held for one cycle, then dropped by the DROP";
+    end else begin
+      drop_sweep_outcome[group] = OUTCOME_DROPPED;
+      outcome = "dropped at once";
+    end
+    read_register(OUT_OF_ORDER, data);
+    if (data != count + 1) begin
+      fail($sformatf("sweep point %0d: OUT_OF_ORDER went from %0d to %0d", group, count, data));
+    end
+    $display("sweep point %0d: CONTROL = 1 with AUTO_DROP set %0d clk edges after the particle is taken: %s", group,
+             offset, outcome);
+  endtask
+
   // write AUTO_DROP whenever the driver asks
   task automatic setting_agent();
     string label;
@@ -1428,9 +1504,15 @@ module chalk_csu_tb;
       step();
     end
     step(12);
+    if (auto_checks) begin
+      note_traffic("stray DROP with AUTO_DROP set", 1'b1);
+    end
     write_register(CONTROL, 32'h1);
     step(4);
     expect_register(STATUS, 32'h0, 32'h1);
+    if (auto_checks) begin
+      expect_register(CONTROL, 32'h0);
+    end
     $display("stray DROP written at cycle %0d", cycle);
   endtask
 
@@ -1645,6 +1727,9 @@ module chalk_csu_tb;
         write_lead = 0;
       end
       if (particle[FLAG_AUTO_ON] || particle[FLAG_AUTO_OFF]) begin
+        while (sweep_busy) begin
+          step();
+        end
         setting_value = particle[FLAG_AUTO_ON];
         setting_request = 1'b1;
         while (setting_request) begin
@@ -1920,7 +2005,7 @@ module chalk_csu_tb;
         ready_mode = READY_ALWAYS;
         poll = 1'b0;
       end
-      "auto_drop_edge": begin
+      "auto_drop_edge", "auto_drop_drop_write": begin
         ready_percent = 50;
         poll = 1'b0;
         first = segment_field(0, SEGMENT_PARTICLE_FIRST);
@@ -1928,7 +2013,8 @@ module chalk_csu_tb;
         for (int i = first; i < first + segment_field(0, SEGMENT_PARTICLE_COUNT); i++) begin
           total += particle_data[i][FLAG_SWEEP];
         end
-        sweep_points = total / 2;
+        drop_sweep = test_name == "auto_drop_drop_write";
+        sweep_points = drop_sweep ? total : total / 2;
         sweep_first = SWEEP_LEAD + (lanes >= 8 ? 8 : 64 / lanes);
         if (sweep_points < 2 || 2 * sweep_points > SWEEP_LIMIT) begin
           fail($sformatf("case error: %0d sweep particles", total));
@@ -1961,6 +2047,9 @@ module chalk_csu_tb;
     end
     if (test_name == "auto_drop_edge") begin
       check_sweep();
+    end
+    if (drop_sweep) begin
+      check_drop_sweep();
     end
   endtask
 
@@ -2052,6 +2141,44 @@ module chalk_csu_tb;
     end else if (seen_first != held_last + 2) begin
       fail($sformatf("last held clearing write at edge %0d and first seen setting write at edge %0d, not two apart",
                      held_last, seen_first));
+    end
+  endfunction
+
+  // outcomes of the DROP sweep: held, dropped by the pulse at once, held for one cycle, then dropped by AUTO_DROP
+  function automatic void check_drop_sweep();
+    int seen;
+    int seen_count;
+    bit ordered;
+    string line;
+    seen = -1;
+    seen_count = 0;
+    line = "";
+    for (int p = 0; p < sweep_points; p++) begin
+      case (drop_sweep_outcome[p])
+        OUTCOME_HELD: line = {line, " H"};
+        OUTCOME_SEEN: line = {line, " S"};
+        default: line = {line, " D"};
+      endcase
+      if (drop_sweep_outcome[p] == OUTCOME_SEEN) begin
+        seen = p;
+        seen_count++;
+      end
+    end
+    $display("auto_drop_drop_write: DROP at %0d to %0d edges after the take:%s", sweep_first,
+             sweep_first + sweep_points - 1, line);
+    $display("FIGURE auto_drop_drop_write_edge %0d", seen < 0 ? -1 : sweep_first + seen);
+
+    // the one write that shows the particle held lands at the take edge, two points after the last held one
+    ordered = seen_count == 1 && seen >= 2 && seen < sweep_points - 1;
+    for (int p = 0; ordered && p < sweep_points; p++) begin
+      if (p < seen - 1) begin
+        ordered = drop_sweep_outcome[p] == OUTCOME_HELD;
+      end else if (p != seen) begin
+        ordered = drop_sweep_outcome[p] == OUTCOME_DROPPED;
+      end
+    end
+    if (!ordered) begin
+      fail("DROP sweep outcomes are not held, then dropped, held one cycle and dropped (H, D, S, D)");
     end
   endfunction
 
@@ -2608,6 +2735,7 @@ module chalk_csu_tb;
     sweep_points = 0;
     sweep_first = 0;
     sweep_accept_cycle = 0;
+    drop_sweep = 1'b0;
     timed_added_count = 0;
     timed_dropped_count = 0;
     foreach (plane_seen_cycle[i]) begin
@@ -2720,7 +2848,7 @@ module chalk_csu_tb;
         run_registers();
       end
       "auto_drop", "auto_drop_rate", "auto_drop_held", "auto_drop_both", "auto_drop_edge", "auto_drop_config_reset",
-      "auto_drop_reset_write", "control": begin
+      "auto_drop_reset_write", "auto_drop_drop_write", "control": begin
         run_auto_drop();
       end
       "mixed": begin

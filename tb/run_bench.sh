@@ -32,7 +32,7 @@ read -r -a models <<< "${CELL_MODELS:-}"
 runs=(
   "+test=workload"
   "+test=exact16,auto_drop_rate"
-  "+test=wrap,auto_drop_edge"
+  "+test=wrap,auto_drop_edge,auto_drop_drop_write"
   "+test=advance,sparse"
   "+test=backpressure,advance_stall"
   "+test=out_of_order,auto_drop,auto_drop_held,auto_drop_both"

@@ -108,11 +108,11 @@ class Case:
     def random_origin(self):
         return Origin(self.rng.getrandbits(17), self.rng.getrandbits(17), self.rng.getrandbits(20))
 
-    def check_settings(self, entries):
+    def check_settings(self, entries, cleared):
         # keep out-of-order particles clear of a change of AUTO_DROP that no held particle waits for
-        dropped = [bool(flags & (OUT_OF_ORDER | AUTO_DROPPED)) for flags, _ in entries]
+        dropped = [bool(flags & (OUT_OF_ORDER | AUTO_DROPPED | SWEEP)) for flags, _ in entries]
         for index, (flags, _) in enumerate(entries):
-            if flags & (AUTO_ON | AUTO_OFF):
+            if flags & (AUTO_ON | AUTO_OFF) or index in cleared:
                 assert not any(dropped[max(0, index - SETTING_MARGIN):index]), f"{self.name}: particle {index}"
             if flags & CONFIG_RESET:
                 window = dropped[max(0, index - SETTING_MARGIN):index + SETTING_MARGIN + 1]
@@ -131,6 +131,7 @@ class Case:
             model.reset()
             first = (len(particle_lines), len(frame_lines), len(plane_lines), len(word_lines))
             entries = []
+            cleared = []
             for frame in segment:
                 frame_lines.append(f"{frame.origin.z << 34 | frame.origin.y << 17 | frame.origin.x:014x}")
                 for particle, flags in frame.particles:
@@ -140,6 +141,12 @@ class Case:
                         model.auto_drop = False
                     if flags & CONFIG_RESET:
                         model.config_reset()
+
+                    # a stray DROP is a write of CONTROL = 1, so it clears AUTO_DROP
+                    if flags & STRAY_DROP:
+                        if model.auto_drop:
+                            cleared.append(len(entries))
+                        model.write_control(1)
                     accepted, retired = model.push(particle, frame.origin)
 
                     # the bench's sweep decides the outcome of a SWEEP particle
@@ -161,7 +168,7 @@ class Case:
                             if word:
                                 word_lines.append(f"{sequence << 7 | index:06x}{word:064x}")
 
-            self.check_settings(entries)
+            self.check_settings(entries, cleared)
 
             # mark drops written while the next eight particles are all in order
             if self.busy_drop_spacing:
@@ -927,6 +934,49 @@ def auto_drop_reset_write():
     return case
 
 
+def auto_drop_drop_write():
+    case = Case("auto_drop_drop_write", 25)
+    case.segment()
+    frame = case.frame(case.random_origin())
+    for _ in range(4):
+        frame.add_random(20)
+
+    # per point: advance by one, then two in place, the swept particle and two more in place
+    for group in range(SWEEP_POINTS):
+        plane = 21 + group
+        for _ in range(3):
+            frame.add_random(plane)
+        frame.add_random(plane - 12, SWEEP)
+        frame.add_random(plane)
+        frame.add_random(plane)
+
+    # set AUTO_DROP again well after the last point and drop two particles at once
+    plane = 21 + SWEEP_POINTS
+    for offset in (0, 0, 0, 0, 1, 1, 1, 1, 1, 1):
+        frame.add_random(plane + offset)
+    frame.add_random(plane + 2, AUTO_ON)
+    for target in (plane + 2, plane - 5, plane + 2, plane + 3, plane + 3, plane + 1, plane + 3):
+        frame.add_random(target)
+
+    # clear AUTO_DROP with a stray DROP, then hold a particle long after it and answer with CONTROL = 3
+    plane += 3
+    for offset in (0, 1, 1, 1, 1, 1, 2, 2, 2, 2, 2):
+        frame.add_random(plane + offset)
+    frame.add_random(plane + 3, STRAY_DROP)
+    for offset in (3, 3, 4, 4, 4, 4, 5):
+        frame.add_random(plane + offset)
+    frame.add_random(plane + 8)
+    frame.add_random(plane + 6, ANSWER_BOTH | TIMED)
+    for _ in range(6):
+        frame.add_random(plane + 8)
+
+    # AUTO_DROP is set again and drops the next out-of-order particle at once
+    for target in (plane + 8, plane + 9, plane + 3, plane + 9, plane + 9, plane + 10):
+        frame.add_random(target)
+    frame.end()
+    return case
+
+
 def control():
     case = Case("control", 24)
     case.segment()
@@ -946,7 +996,8 @@ def main():
     cases = [workload(), wrap(), advance(), backpressure(), out_of_order(), flush(), core_reset(),
              config_reset(), power_up(), registers(), mixed(1), mixed(2), exact16(), advance_stall(), sparse(),
              origin_switch(), reset_ready(), auto_drop(), auto_drop_rate(), auto_drop_held(), auto_drop_both(),
-             auto_drop_edge(), auto_drop_config_reset(), auto_drop_core_reset(), auto_drop_reset_write(), control()]
+             auto_drop_edge(), auto_drop_config_reset(), auto_drop_core_reset(), auto_drop_reset_write(), control(),
+             auto_drop_drop_write()]
     for case in cases:
         case.write(folder)
 
