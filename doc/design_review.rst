@@ -217,3 +217,77 @@ the same way, by a reader who got only the requirements and the plan. The plan t
      - minor
      - Corrected in the plan.
      - Not applicable
+
+Release 1.2 functional ECO
+--------------------------
+
+The AUTO_DROP change (interface document, CONTROL and Out-of-order particles; plan, sections Out-of-order drop and
+Release 1.2 ECO) was reviewed by a reader who got only the requirements, the interface document and the plan, and who
+worked the crossing of the setting into the core domain, DROP against AUTO_DROP, the reset of each domain alone, scan
+shift through the new register and hold at FF on the new paths. The documents were then corrected. Cases that came out
+sound included a write of AUTO_DROP at each phase of a particle's judging cycle, the setup of the crossing over one
+core period, and the rate of one out-of-order particle every three cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Hold at FF was planned for one new path only. The registered config reset also reaches the sequencer through
+       the new OA21 from the ``cfg_clk`` tree, and the scan link out of the new register can end on a ``clk`` register,
+       a bare wire against a lead of up to 68 ps. Both corners need checking, since the lead is largest at SS.
+     - major
+     - The ECO times the three branches that carry only new paths (both OA21 inputs and the scan link) one corner a
+       session at SS and at FF, and delays them to 12 ps. A link between two ``cfg_clk`` registers, as proposed,
+       is not possible: every ``cfg_clk`` register is in a chain of 1,054 flops, and the new register must join a
+       chain of 1,053.
+     - ECO run of runs/eco_release_1_2.rst: the scan link missed by 13.9 ps at SS and took one HB2 at SS and one at
+       FF; final one-corner reports and sign-off hold
+   * - E2
+     - The Release 1.1 hold repair puts delay cells at endpoints whose other inputs are unchanged paths, leaves less
+       slack than the aim when its margin is held below the worst unchanged path, and legalizes by moving cells
+     - major
+     - The ECO inserts its own delay cells on the new-only branches, places them in free sites and lists them with the
+       new cells
+     - Sign-off frozen (placement: no start cell moved)
+   * - E3
+     - With AUTO_DROP set, a write of 1 (DROP) clears it, and an out-of-order particle judged in the pulse's cycle is
+       dropped although no particle was held at the write. The same holds in Release 1.1 for a particle judged in that
+       cycle.
+     - major
+     - The interface document now says that a drop acts on a particle held in the pulse's cycle, one judged then
+       included, that every CONTROL write writes AUTO_DROP, and that 3 drops and keeps it. A row for DROP written
+       while AUTO_DROP is set was added.
+     - Testbench tests ``auto_drop_drop_write`` (run 3) and ``auto_drop_both`` (run 6)
+   * - E4
+     - What STATUS.HOLD shows for a particle dropped at once was not defined by the plan, and OUT_OF_ORDER was said to
+       count particles when first held
+     - major
+     - The plan now names HOLD's source, the register loaded with ``hold_now && !drop``, which stays 0 for a particle
+       dropped in its first judging cycle. OUT_OF_ORDER counts a particle once, when first judged out of order.
+     - Testbench tests ``auto_drop`` (run 6) and ``auto_drop_edge`` (run 3)
+   * - E5
+     - A DROP in a write accepted at the edge that first samples the config reset had no stated outcome, and one
+       OA21 in positive logic would mask DROP with the config reset
+     - lesser
+     - The interface document now says that a DROP or AUTO_DROP in such a write never acts. The plan gives the OA21's
+       polarities, which are the inverted ones.
+     - Sign-off equiv and rtl; testbench test ``auto_drop_reset_write`` (run 10)
+   * - E6
+     - Chain balance and polarity: from the plan's flop count the chains would hold 1,052 or 1,053 flops, and one more
+       inverting flop changes the polarity of the chain after it
+     - lesser
+     - The start's chains hold 1,053 or 1,054 flops, and the register joins one of 1,053. The scan shift check traces
+       every chain and its polarity from the final netlist.
+     - Own check, scan shift
+   * - E7
+     - The config reset was said not to affect ``s_part_tready``, but an out-of-order particle held because AUTO_DROP
+       returned to 0 stops the stream
+     - lesser
+     - The interface document now says so.
+     - Testbench test ``auto_drop_config_reset`` (run 8)
