@@ -291,6 +291,26 @@ routing, and the overflow is from a trial global route where one was made.
      -
      - 109,523
      - 99382f2 to the route, 6d0be8d from the ECO on
+   * - ``eco_release_1_2.rst``, functional ECO trial 1 on the Release 1.1 build
+     - sign-off (plain run)
+     - +7.7 (sign-off +7.652)
+     - 0.0
+     - +10.0 FF (sign-off +9.955)
+     - 0
+     - 0 (12 new nets unrouted)
+     -
+     - 109,537
+     - ff974f8
+   * - ``eco_release_1_2.rst``, functional ECO trial 2 on the Release 1.1 build
+     - sign-off (plain run)
+     - +7.7 (sign-off +7.652)
+     - 0.0
+     - +10.0 FF (sign-off +9.955)
+     - 0
+     - 0
+     -
+     - 109,537
+     - 0b8b38c
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners

@@ -4,8 +4,8 @@ Chalk-CSU is the particle-mesh charge spreading unit of a molecular-dynamics acc
 hard macro (`chalk_csu`) for 1.0 GHz at the SS corner. Particles sorted by z arrive on a 128-bit AXI4-Stream port,
 each charge is spread over its 4 x 4 x 4 stencil with cubic B-spline weights into five plane buffers of two
 `fakeram7_64x256` SRAMs each, and every finished 32 x 32 plane leaves as 128 beats of 256 bits on a second
-AXI4-Stream port. An AXI4-Lite port on the divided 500 MHz clock holds the grid origin, a drop control, status and
-counters.
+AXI4-Stream port. An AXI4-Lite port on the divided 500 MHz clock holds the grid origin, a drop control with an
+automatic mode (Release 1.2), status and counters.
 
 ![Final layout](runs/chalk_csu_final.png)
 
@@ -20,6 +20,11 @@ check among them (`clk` insertion 342.3 ps against 350 ps, skew 71.9 ps against 
 configuration freeze, no antenna rules in the kit, no hardened sub-block, no fault list for the run. The build is
 joined at one point: its stages to the routed database come from commit 99382f2 and its ECO onward from 6d0be8d
 (see Release 1.1 and Open items).
+
+**Release 1.2: in progress.** CONTROL.AUTO_DROP is specified, in the RTL and covered by the bench, and the functional
+ECO that puts it into the Release 1.1 layout is written and has been run on the Release 1.1 build in a trial (see
+Release 1.2). The one-commit `make signoff` of Release 1.2 and its `--release` run have not been made, so Release 1.2
+is not signed off, and the figures below are Release 1.1's.
 
 | Item | Release 1.0 | Release 1.1 | Source in the 1.1 build |
 |---|---|---|---|
@@ -86,8 +91,8 @@ result, its time and when it ended, and `ci: N passed, N failed` at the end. A s
 fails CI. `.ci/run` installs what is missing and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make model` (the Murphi models, outside
-CI), `make signoff` (every stage from a clean checkout to GDS, then the full sign-off run and the project's own checks;
-it takes hours).
+CI), `make signoff` (from a clean checkout: Release 1.1's layout rebuilt from its commit, the functional ECO of Release
+1.2 on it, the hand-off views, then the full sign-off run and the project's own checks; it takes hours).
 
 ## Tools
 
@@ -99,7 +104,8 @@ command `signoff`, which judges every result and is part of the project's requir
 ## Hand-off views
 
 `make handoff` builds the views for chip integration from the final database, build/pnr/6_final.odb (`make signoff`
-calls it). They lie in build/pnr/views:
+calls it), which is the Release 1.1 layout with the functional ECO of Release 1.2 (`make FINAL_FROM=flow handoff`
+would finish the full flow of the current RTL instead, which has not been run). They lie in build/pnr/views:
 
 | View | File | Made by |
 |---|---|---|
@@ -139,6 +145,50 @@ bank register check reads.
 - `doc/protocol_models.rst`: the two Murphi models
 - `runs/`: the runs table and a record of each run that decided something
 
+## Release 1.2
+
+Release 1.2 adds CONTROL.AUTO_DROP (bit 1). While it is set, an out-of-order particle is dropped at once, as a DROP
+would drop it, instead of holding the particle stream until software writes DROP. With it at 0 the block behaves as in
+Release 1.1. The interface document gives the register, the throughput of a dropped particle and the outcome wherever
+the setting meets DROP, a particle's judging edge or a reset. Ten new bench tests cover those cases in mid-traffic, and
+each was seen to fail on the Release 1.1 RTL (Bench cases, AUTO_DROP tests). The plan was reviewed again for the change,
+and its seven findings are in doc/design_review.rst with the test or run that covers each.
+
+The change reaches the Release 1.1 layout as a functional ECO (the plan, Release 1.2 ECO). `make` unpacks commit
+e8c6139, the last of Release 1.1, into build/release_1_1/src, builds its final database and GDS there with that
+commit's RTL and scripts, and compares the GDS, netlist and power netlist with the sums of the Release 1.1 record
+(eco/release_1_1.sha256, result in build/release_1_1/checksums.txt). eco/auto_drop.tcl and eco/fast_hold.tcl then
+add the register and its gates in free sites beside their loads, mend hold at SS and then at FF on the three branches
+that carry only new paths, and route the changed nets globally. The Release 1.1 ECO's detailed route and electrical
+rounds follow. rtl/ holds the changed RTL, which synthesis, the `equiv` and `rtl` checks and CI's flow read, and the
+sign-off configuration holds the final layout to its start with a `[frozen]` section.
+
+The ECO has been run twice on the Release 1.1 build of runs/signoff_release_1_1.rst, whose GDS and netlists have the
+recorded sums, in place of the start that `make` rebuilds (runs/eco_release_1_2.rst). The first trial found two
+faults, fixed in 0b8b38c. The figures below are from the second trial, with the scripts of 0b8b38c, its plain sign-off
+run and the own checks. The views in views/ come from that trial.
+
+| Item | Release 1.2 trial 2 | Source |
+|---|---|---|
+| Sign-off verdict (plain run, not `--release`) | `SIGNOFF PASS chalk_csu: 30 passed; not applicable: antenna, levels, faults, record`, frozen among the passed; record not compared, since the run wrote runs/signoff.csv | sign-off |
+| cells_added, cells_removed, cells_resized, cells_moved, nets_rerouted | 14, 0, 0, 0, 39 | sign-off frozen (7 of 7) |
+| New cells | `u_csr.auto_drop_enable_reg` (SDFHx1), eleven gates, two HB2xp67 on its scan link | ECO log |
+| Fill | 25 fill cells removed for the new cells, 27 placed in the rest of their gaps | ECO log |
+| Detailed route | no violation, no DRT-1231 stop, 35 minutes | ECO route |
+| Pins over a slew, capacitance or fanout limit | 0 at SS, TT and FF in both modes, first round | ECO electrical |
+| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps (Release 1.1 the same) | sign-off slack (36 of 36) |
+| One-corner final reports | setup +7.7 ps at SS, hold +17.5 ps at SS and +10.0 ps at FF | flow reports 6_final_ss, 6_final_ff |
+| Hold on the new branches, placement estimates | scan link +26.2 ps at SS and +12.4 ps at FF after the delay cells, OA21 inputs +20.3 ps or more | ECO log |
+| Clock tree | `clk` 342.3 ps and 71.9 ps over 16,739 sinks, `cfg_clk` 281.2 ps and 7.0 ps over 126 | own check, clock tree |
+| Scan | chain 7 lengthened to 1,054, 16 chains of 1,053 or 1,054 flops, 16,855 registers | own check, scan shift |
+| Cells | 109,537 standard cells (Release 1.1 109,523); synthesis of the changed RTL 92,626 | stage report 6_final; sign-off size |
+| Own checks | 7 of 7 passed | `bash scripts/own_checks.sh` with START_PNR at the start |
+| CI | 7 of 7 passed in 1587 s on a clean clone of e6d5ea0, beside the trial's sign-off run | `.ci/run` |
+
+Release 1.2 is not signed off until one `make signoff THREADS=8` of a single commit with an empty build folder and a
+`--release` run on its build have passed. That run will also be the first to rebuild the start from e8c6139 inside
+this flow.
+
 ## Release 1.1
 
 Release 1.1 is the build of runs/signoff_release_1_1.rst, with the views of commit 54158b7 and the figures above.
@@ -158,9 +208,14 @@ Its `--release` run ended `SIGNOFF PASS chalk_csu: 30 passed; not applicable: fr
 (41 minutes, runs/signoff_release_1_1.rst), and the own checks passed seven of seven. The figures stayed within 2% of
 runs/signoff.csv, so the record was not written again.
 
-The build was not made from one commit: `make signoff THREADS=8` of 99382f2 built every stage to the routed
+The release build was not made from one commit: `make signoff THREADS=8` of 99382f2 built every stage to the routed
 database and stopped in the ECO's detailed route, and the ECO onward was rebuilt at 6d0be8d (`make handoff`), whose
-changes touch only the ECO. The sign-off run was the `--release` run itself, on that build at commit 54158b7.
+changes touch only the ECO. The sign-off run was the `--release` run itself, on that build at commit 54158b7. A later
+clean-checkout `make signoff THREADS=8` of e8c6139 with an empty build folder was reported to have ended
+`SIGNOFF PASS chalk_csu: 30 passed` in 174 minutes, with a `--release` run on the same build ending the same, the own
+checks at seven of seven, and the GDS, netlist and power netlist byte-identical to the release record. That run was
+made outside this repository's records, so runs/ keeps no excerpt of it. Release 1.2's `make signoff` rebuilds the same
+commit and compares the same sums.
 
 ## Release 1.0
 
@@ -171,8 +226,17 @@ passed; failed: electrical` on two data slew pins at SS, and its own clock tree 
 
 ## Open items
 
-- Release 1.1 was not built from one commit from synthesis to sign-off (see Release 1.1). A clean-checkout
-  `make signoff THREADS=8` of the current commit has not been run.
+- Release 1.2 is not signed off: the one-commit `make signoff THREADS=8` with an empty build folder and its
+  `--release` run have not been made. The ECO trials ran on the Release 1.1 build instead of a start rebuilt by
+  `make` from e8c6139, and their views and sign-off figures stand until that run.
+- The full flow of the current RTL (`make FINAL_FROM=flow`) has not been run since the AUTO_DROP change. CI runs the
+  current RTL through placement.
+- The ECO's new register joins a chain between two `clk` registers, because every `cfg_clk` register is in a chain of
+  1,054 flops and the chains must stay balanced to one. Its scan link therefore crosses from the `cfg_clk` tree into
+  the `clk` tree and needs two delay cells, and it runs about 90 um to the next register of chain 7.
+- At the ports, a particle dropped by a DROP pulse at once looks the same as one dropped by AUTO_DROP, so the bench
+  tells those outcomes of a swept DROP apart only by their order. A set AUTO_DROP one edge after the judging edge
+  drops the held particle before any STATUS read can see it.
 - The routing stage does not repeat exactly between builds of the same scripts on eight threads: two builds of the
   fourth tree read `clk` 346.1 ps and 347.2 ps at global route, and their ECOs put in 143 and 368 hold buffers. Why
   was not looked into, so a rebuild can end with other figures than the release's.
@@ -185,8 +249,9 @@ passed; failed: electrical` on two data slew pins at SS, and its own clock tree 
   build's first stages at the lowest priority, took 1307 s, and every step of the idle run was slower than in that
   one (bench at 8 lanes 630 s against 519 s), so the machine's speed varies between runs by more than the lanes'
   gain; the cause was not looked into.
-- The cell count is 93,069 after synthesis and 109,523 after the ECO. LANES = 4 is the setting nearest the planned
+- The cell count is 93,069 after synthesis and 109,523 after the ECO in Release 1.1 (92,626 and 109,537 in the
+  Release 1.2 trial). LANES = 4 is the setting nearest the planned
   size, and LANES = 8 would exceed the specification's ceiling of 100,000 cells (104,288 synthesized).
 - One mutant survives (an inverted pointer of two equal product slots); the plan explains why no test can catch it.
-- The bench is limited to twelve runs by sign-off, so the five tests of the second review share runs with earlier
-  tests (`+test=a,b`).
+- The bench is limited to twelve runs by sign-off, so the five tests of the second review and the ten AUTO_DROP
+  tests share runs with earlier tests (`+test=a,b`).
