@@ -183,7 +183,7 @@ run and the own checks. The views in views/ come from that trial.
 | Scan | chain 7 lengthened to 1,054, 16 chains of 1,053 or 1,054 flops, 16,855 registers | own check, scan shift |
 | Cells | 109,537 standard cells (Release 1.1 109,523); synthesis of the changed RTL 92,626 | stage report 6_final; sign-off size |
 | Own checks | 7 of 7 passed | `bash scripts/own_checks.sh` with START_PNR at the start |
-| CI | 7 of 7 passed in 1587 s on a clean clone of e6d5ea0, beside the trial's sign-off run | `.ci/run` |
+| CI | 7 of 7 passed in 1476 s on a clean clone of ba0d6f6 with nothing else running | `.ci/run` |
 
 Release 1.2 is not signed off until one `make signoff THREADS=8` of a single commit with an empty build folder and a
 `--release` run on its build have passed. That run will also be the first to rebuild the start from e8c6139 inside
@@ -243,12 +243,11 @@ passed; failed: electrical` on two data slew pins at SS, and its own clock tree 
 - The cause of the ECO route's DRT-1231 stop (no access point on `u_unit2.cleared[118]_reg/SE`, whose row
   neighbours were unchanged) was not found. The ECO route works round it by moving the named cell one site and
   routing again, at most three tries.
-- CI time: 1523 s (25.4 minutes) on a clean clone of 523e75a with nothing else running, 7 of 7 steps passed,
-  against the aim of 20 minutes. The critical path is the flow to the placed database (811 s) followed by the
-  sign-off run of bench, placement and goals on four jobs (712 s). An earlier run at 99382f2, beside the release
-  build's first stages at the lowest priority, took 1307 s, and every step of the idle run was slower than in that
-  one (bench at 8 lanes 630 s against 519 s), so the machine's speed varies between runs by more than the lanes'
-  gain; the cause was not looked into.
+- CI time: 1476 s (24.6 minutes) on a clean clone of ba0d6f6 with nothing else running, 7 of 7 steps passed, against
+  the aim of 20 minutes (1523 s at 523e75a). The critical path is the flow to the placed database (812 s) followed by
+  the sign-off run of bench, placement and goals on four jobs (664 s). An earlier run at 99382f2, beside the release
+  build's first stages at the lowest priority, took 1307 s, so the machine's speed varies between runs by more than
+  the lanes' gain; the cause was not looked into.
 - The cell count is 93,069 after synthesis and 109,523 after the ECO in Release 1.1 (92,626 and 109,537 in the
   Release 1.2 trial). LANES = 4 is the setting nearest the planned
   size, and LANES = 8 would exceed the specification's ceiling of 100,000 cells (104,288 synthesized).
