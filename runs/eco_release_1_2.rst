@@ -106,3 +106,11 @@ ended:
 The own checks passed seven of seven, and CI passed seven of seven steps in 1587 s on a clean clone of e6d5ea0 while
 the sign-off run shared the machine. Not run: the ECO from a start that ``make`` rebuilds from e8c6139, and a
 ``--release`` run.
+
+Start rebuild, through placement
+--------------------------------
+
+The start's rebuild was tried as far as placement: commit e8c6139, unpacked by ``git archive`` as the Makefile does,
+ran its own ``make place`` on eight threads into a scratch build folder. Its synthesized netlist, bank register plan
+(register_sites.csv) and scan chains (scan_chains.txt) are byte-identical to those of the Release 1.1 build that the
+trials started from. The clock tree, route, ECO and GDS of the rebuild were not run.

@@ -228,7 +228,8 @@ passed; failed: electrical` on two data slew pins at SS, and its own clock tree 
 
 - Release 1.2 is not signed off: the one-commit `make signoff THREADS=8` with an empty build folder and its
   `--release` run have not been made. The ECO trials ran on the Release 1.1 build instead of a start rebuilt by
-  `make` from e8c6139, and their views and sign-off figures stand until that run.
+  `make` from e8c6139, and their views and sign-off figures stand until that run. The rebuild of the start was run
+  only through placement, where its netlist, register plan and scan chains equalled the Release 1.1 build's.
 - The full flow of the current RTL (`make FINAL_FROM=flow`) has not been run since the AUTO_DROP change. CI runs the
   current RTL through placement.
 - The ECO's new register joins a chain between two `clk` registers, because every `cfg_clk` register is in a chain of
