@@ -175,10 +175,13 @@ copy-views: $(VIEW_FILES)
 
 # Rebuild every stage from a clean tree, then judge it
 # Every step runs even after a failure, and the target fails if any did.
+# SIGNOFF_FLAGS is passed to the sign-off run: empty for the everyday bars,
+# --release for the release bars (make signoff SIGNOFF_FLAGS=--release).
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run signoff/chalk_csu.toml || status=1; \
+	signoff run signoff/chalk_csu.toml $(SIGNOFF_FLAGS) || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	exit $$status

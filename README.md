@@ -92,7 +92,8 @@ fails CI. `.ci/run` installs what is missing and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make model` (the Murphi models, outside
 CI), `make signoff` (from a clean checkout: Release 1.1's layout rebuilt from its commit, the functional ECO of Release
-1.2 on it, the hand-off views, then the full sign-off run and the project's own checks; it takes hours).
+1.2 on it, the hand-off views, then the full sign-off run and the project's own checks; it takes hours;
+`SIGNOFF_FLAGS=--release` makes its sign-off run judge the release bars).
 
 ## Tools
 
