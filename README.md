@@ -84,7 +84,8 @@ It runs the model self-test and then four lanes side by side, which share the ma
 The outline goal is read off the placed database, and goals are judged only in a run that also measures their
 figures, so the bench, placement and goals checks share one run. That run starts once the flow has written
 build/pnr/3_place.odb and coverage is done, while the flow's own checks go on; its bench build is a C++ compile split
-into as many parts as the run has jobs. Coverage and mutants need only the sources. They run as two
+into as many parts as the run has jobs, but one part, the bench's test program, takes most of its ten minutes
+(see Open items). Coverage and mutants need only the sources. They run as two
 sign-off runs, because in one run the mutant runs wait for the coverage build. Each step writes its log to
 build/ci/steps. When all lanes are done, the logs are printed in step order, then a line for each step with its
 result, its time and when it ended, and `ci: N passed, N failed` at the end. A step that fails or leaves no result
@@ -249,7 +250,11 @@ passed; failed: electrical` on two data slew pins at SS, and its own clock tree 
   the aim of 20 minutes (1523 s at 523e75a). The critical path is the flow to the placed database (812 s) followed by
   the sign-off run of bench, placement and goals on four jobs (664 s). An earlier run at 99382f2, beside the release
   build's first stages at the lowest priority, took 1307 s, so the machine's speed varies between runs by more than
-  the lanes' gain; the cause was not looked into.
+  the lanes' gain; the cause was not looked into. More jobs do not shorten the bench build: `signoff run --only bench
+  -j 12` took 718 s (user time 878 s) against 661 s at four jobs in CI, because one of its C++ files (8.4 MB) holds
+  the bench's whole test program as a single coroutine of about 105,000 lines, which one compiler process builds in
+  about ten minutes. Verilator's `no_inline_task` would split it, but Verilator refuses it on tasks that touch the
+  bench's module variables, which every test task does (tried on a copy of the bench, not committed).
 - The cell count is 93,069 after synthesis and 109,523 after the ECO in Release 1.1 (92,626 and 109,537 in the
   Release 1.2 trial). LANES = 4 is the setting nearest the planned
   size, and LANES = 8 would exceed the specification's ceiling of 100,000 cells (104,288 synthesized).
