@@ -240,9 +240,15 @@ passed; failed: electrical` on two data slew pins at SS, and its own clock tree 
 - At the ports, a particle dropped by a DROP pulse at once looks the same as one dropped by AUTO_DROP, so the bench
   tells those outcomes of a swept DROP apart only by their order. A set AUTO_DROP one edge after the judging edge
   drops the held particle before any STATUS read can see it.
-- The routing stage does not repeat exactly between builds of the same scripts on eight threads: two builds of the
-  fourth tree read `clk` 346.1 ps and 347.2 ps at global route, and their ECOs put in 143 and 368 hold buffers. Why
-  was not looked into, so a rebuild can end with other figures than the release's.
+- The flow does not repeat exactly between builds of the same scripts on eight threads: two builds of the fourth
+  tree read `clk` 346.1 ps and 347.2 ps at global route, and their ECOs put in 143 and 368 hold buffers. The first
+  difference was found by comparing every cell's master, site and orientation between the Release 1.1 build and the
+  start that the Release 1.2 build rebuilt from e8c6139: the databases up to 3_5_stitched are equal cell for cell,
+  and in 3_place one flop, `u_sequencer.retire_address[3]_reg`, stands at the same site but R180 in one and MX in
+  the other. The stage logs differ in one line, OpenROAD's `optimize_mirroring` ("Mirrored 30529 instances" against
+  30528; HPWL 861,432.5 um against 861,432.3 um). The tree stage then legalizes from a wirelength 0.4 um apart, and
+  the builds drift from there. The mirroring step gains 0.8% of wirelength; it was not taken out, since the full flow
+  would have to be run again to judge that, so a rebuild can end with other figures than the release's.
 - The cause of the ECO route's DRT-1231 stop (no access point on `u_unit2.cleared[118]_reg/SE`, whose row
   neighbours were unchanged) was not found. The ECO route works round it by moving the named cell one site and
   routing again, at most three tries.
