@@ -311,6 +311,16 @@ routing, and the overflow is from a trial global route where one was made.
      -
      - 109,537
      - 0b8b38c
+   * - ``release_1_2.rst``, Release 1.2 build of one commit, start rebuilt from e8c6139
+     - sign-off (``--release``)
+     - +10.1 (sign-off +10.132)
+     - 0.0
+     - -0.8 FF (sign-off -0.770)
+     - 0
+     - 0
+     -
+     - 109,491
+     - 0285b40
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners

@@ -21,10 +21,14 @@ configuration freeze, no antenna rules in the kit, no hardened sub-block, no fau
 joined at one point: its stages to the routed database come from commit 99382f2 and its ECO onward from 6d0be8d
 (see Release 1.1 and Open items).
 
-**Release 1.2: in progress.** CONTROL.AUTO_DROP is specified, in the RTL and covered by the bench, and the functional
-ECO that puts it into the Release 1.1 layout is written and has been run on the Release 1.1 build in a trial (see
-Release 1.2). The one-commit `make signoff` of Release 1.2 and its `--release` run have not been made, so Release 1.2
-is not signed off, and the figures below are Release 1.1's.
+**Release 1.2: not signed off.** The one-commit build, `make signoff THREADS=8` of 0285b40 from a fresh clone with
+an empty build folder, and `signoff run signoff/chalk_csu.toml --release` on it (views committed as 07655cf) ended
+`SIGNOFF FAIL chalk_csu (not signed off): 30 passed; failed: slack`: one scan link of the rebuilt Release 1.1 start,
+`u_grid_out.gather[18]_reg/QN` to `u_unit4.cleared[117]_reg/SI`, misses hold at FF by 0.77 ps in both modes.
+`frozen` (cells_added 14, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 38), `equiv`, `rtl`,
+`rebuilt` (11 of 11) and `record` (24 of 24) passed, and the own checks passed seven of seven
+(runs/release_1_2.rst). The rebuilt start did not repeat the Release 1.1 checksums. The figures below are
+Release 1.1's.
 
 | Item | Release 1.0 | Release 1.1 | Source in the 1.1 build |
 |---|---|---|---|
@@ -168,7 +172,7 @@ sign-off configuration holds the final layout to its start with a `[frozen]` sec
 The ECO has been run twice on the Release 1.1 build of runs/signoff_release_1_1.rst, whose GDS and netlists have the
 recorded sums, in place of the start that `make` rebuilds (runs/eco_release_1_2.rst). The first trial found two
 faults, fixed in 0b8b38c. The figures below are from the second trial, with the scripts of 0b8b38c, its plain sign-off
-run and the own checks. The views in views/ come from that trial.
+run and the own checks. The views in views/ now come from the one-commit build below.
 
 | Item | Release 1.2 trial 2 | Source |
 |---|---|---|
@@ -187,9 +191,15 @@ run and the own checks. The views in views/ come from that trial.
 | Own checks | 7 of 7 passed | `bash scripts/own_checks.sh` with START_PNR at the start |
 | CI | 7 of 7 passed in 1476 s on a clean clone of ba0d6f6 with nothing else running | `.ci/run` |
 
-Release 1.2 is not signed off until one `make signoff THREADS=8` of a single commit with an empty build folder and a
-`--release` run on its build have passed. That run will also be the first to rebuild the start from e8c6139 inside
-this flow.
+The one-commit Release 1.2 build (runs/release_1_2.rst, commit 0285b40, views 07655cf) failed sign-off on hold:
+
+| Item | Release 1.2 build | Source |
+|---|---|---|
+| Sign-off verdict (`--release`) | `SIGNOFF FAIL`: 30 passed; failed: slack (hold -0.770 ps at FF, func and shift, one endpoint) | sign-off |
+| cells_added, cells_removed, cells_resized, cells_moved, nets_rerouted | 14, 0, 0, 0, 38 | sign-off frozen (7 of 7) |
+| Setup at SS | +10.132 ps | sign-off slack |
+| Start checksums against the Release 1.1 record | GDS, netlist and power netlist all differ | build/release_1_1/checksums.txt |
+| Own checks | 7 of 7 passed; `clk` 343.2 ps and 73.2 ps, `cfg_clk` 280.8 ps and 7.6 ps | own checks in the make |
 
 ## Release 1.1
 
@@ -228,10 +238,13 @@ passed; failed: electrical` on two data slew pins at SS, and its own clock tree 
 
 ## Open items
 
-- Release 1.2 is not signed off: the one-commit `make signoff THREADS=8` with an empty build folder and its
-  `--release` run have not been made. The ECO trials ran on the Release 1.1 build instead of a start rebuilt by
-  `make` from e8c6139, and their views and sign-off figures stand until that run. The rebuild of the start was run
-  only through placement, where its netlist, register plan and scan chains equalled the Release 1.1 build's.
+- Release 1.2 is not signed off: its one-commit build (runs/release_1_2.rst) failed sign-off on one hold miss of
+  0.77 ps at FF on a scan link of the rebuilt start, which the change does not touch. The rebuilt start took the
+  other branch of the flow's nondeterminism (143 hold buffers in its ECO against the record's 368) and its GDS and
+  netlists differ from the Release 1.1 record, so `make` does not rebuild Release 1.1 exactly. No stage times hold
+  on the extracted parasitics after the ECO route; such a stage, mending a miss with a delay cell in a free site,
+  is the planned fix, and it and a new one-commit build have not been made. The views in views/ are those of this
+  failed build.
 - The full flow of the current RTL (`make FINAL_FROM=flow`) has not been run since the AUTO_DROP change. CI runs the
   current RTL through placement.
 - The ECO's new register joins a chain between two `clk` registers, because every `cfg_clk` register is in a chain of
@@ -252,8 +265,9 @@ passed; failed: electrical` on two data slew pins at SS, and its own clock tree 
 - The cause of the ECO route's DRT-1231 stop (no access point on `u_unit2.cleared[118]_reg/SE`, whose row
   neighbours were unchanged) was not found. The ECO route works round it by moving the named cell one site and
   routing again, at most three tries.
-- CI time: 1476 s (24.6 minutes) on a clean clone of ba0d6f6 with nothing else running, 7 of 7 steps passed, against
-  the aim of 20 minutes (1523 s at 523e75a). The critical path is the flow to the placed database (812 s) followed by
+- CI time: 1010 s, 7 of 7 steps passed, on a clean clone of 0285b40 on a new machine, beside the Release 1.2
+  build's first stages; earlier 1476 s (24.6 minutes) on a clean clone of ba0d6f6 with nothing else running
+  (1523 s at 523e75a). The critical path is the flow to the placed database (812 s) followed by
   the sign-off run of bench, placement and goals on four jobs (664 s). An earlier run at 99382f2, beside the release
   build's first stages at the lowest priority, took 1307 s, so the machine's speed varies between runs by more than
   the lanes' gain; the cause was not looked into. More jobs do not shorten the bench build: `signoff run --only bench
