@@ -116,11 +116,42 @@ $(PNR)/eco_3_checked.odb: $(PNR)/eco_2_routed.odb flow/eco_electrical.tcl flow/e
   $(FUNC_SDC) $(SHIFT_SDC)
 	$(call electrical_rounds,eco_2_routed,eco_3_checked,eco_3_round)
 
+# Mend hold on the routed ECO's own extraction, one corner a session
+# eco/routed_hold.tcl gives each endpoint under its aim at FF a delay cell, in the functional mode and then in the
+# shift mode, and checks the new cells at SS. When neither mode lists a cell, the database goes on unchanged and the
+# route and the electrical rounds are skipped; else the new cells' nets are routed and checked as after the patch.
+$(PNR)/eco_4_extract1.spef: $(PNR)/eco_3_checked.odb flow/eco_electrical.tcl
+	ROUND=1 ROUNDS=1 ELECTRICAL_STAGE="eco_3_checked eco_4_unused eco_4_extract" MODE=extract \
+	  $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(PNR)/eco_4_extract.log
+
+$(PNR)/eco_4_func.odb: $(PNR)/eco_3_checked.odb $(PNR)/eco_4_extract1.spef eco/routed_hold.tcl $(ECO_TCL)
+	SCAN_EN_FREE=1 CORNERS=ff MODE=func $(OPENROAD) eco/routed_hold.tcl 2>&1 | tee $(PNR)/eco_4_func.log
+
+$(PNR)/eco_4_held.odb: $(PNR)/eco_4_func.odb eco/routed_hold.tcl $(ECO_TCL)
+	SCAN_EN_FREE=1 CORNERS=ff MODE=shift $(OPENROAD) eco/routed_hold.tcl 2>&1 | tee $(PNR)/eco_4_shift.log
+	SCAN_EN_FREE=1 CORNERS=ss MODE=check $(OPENROAD) eco/routed_hold.tcl 2>&1 | tee $(PNR)/eco_4_check.log
+	cat $(PNR)/eco_4_func.txt $(PNR)/eco_4_shift.txt | sed '/^$$/d' > $(PNR)/eco_4_hold.txt
+
+.PHONY: eco-5-route eco-5-electrical
+eco-5-route:
+	$(call route_tries,eco_4_held,eco_5_routed,eco_5,reroute)
+eco-5-electrical:
+	$(call electrical_rounds,eco_5_routed,eco_5_checked,eco_5_round)
+
+$(PNR)/eco_5_checked.odb: $(PNR)/eco_4_held.odb flow/eco_route.tcl flow/eco_electrical.tcl flow/electrical.tcl \
+  $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC)
+	if [ -s $(PNR)/eco_4_hold.txt ]; then \
+	  $(MAKE) eco-5-route && $(MAKE) eco-5-electrical; \
+	else \
+	  echo "eco: no delay cells on the routed ECO, eco_4_held goes on unchanged"; \
+	  cp $(PNR)/eco_4_held.odb $(PNR)/eco_5_checked.odb; \
+	fi
+
 # Final database, DEF, netlist, parasitics, abstract and functional constraints
 # FINAL_FROM = eco finishes the functional ECO on the Release 1.1 layout (Release 1.2). FINAL_FROM = flow finishes the
 # full flow of the current RTL from synthesis instead.
 FINAL_FROM ?= eco
-FINISH_INPUT := $(if $(filter eco,$(FINAL_FROM)),$(PNR)/eco_3_checked.odb,$(PNR)/5_eco.odb)
+FINISH_INPUT := $(if $(filter eco,$(FINAL_FROM)),$(PNR)/eco_5_checked.odb,$(PNR)/5_eco.odb)
 finish: $(PNR)/6_final.odb
 $(PNR)/6_final.odb: $(FINISH_INPUT) flow/finish.tcl $(BACKEND_TCL)
 	FINISH_INPUT=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR)/6_finish.log
