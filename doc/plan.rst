@@ -693,6 +693,21 @@ sites like the other new cells, aim at 12 ps of hold slack at SS and FF as the R
 with the other new cells. The link is timed with the functional constraints, which leave the scan enable free,
 because both trees have the same delays in shift.
 
+The ECO's hold steps time the new paths on the start's parasitics with estimates for the new nets, and the start's own
+ECO mended hold on estimates before its route, so neither times the whole block on the parasitics of the final
+routing. A last scripted stage, ``eco/routed_hold.tcl``, therefore extracts the routed and checked ECO and times every
+endpoint at FF with the functional constraints and the scan enable free, so that the scan links are timed with the
+functional clocks; sign-off's shift mode has the same trees at a 5 ns period. Every endpoint under 3 ps of hold slack
+gets a delay cell between its net and its pin, sized up from HB1 until it reaches 3 ps and placed in a free site beside
+the pin, as the ECO's other delay cells are; a port endpoint or more than 40 endpoints stop the stage. A second session
+checks setup and hold through the new cells at SS. The new cells' nets are then routed and checked as after the patch,
+with the same detailed route and electrical rounds. When no endpoint is under the aim, the database goes on unchanged
+and both are skipped. The shift constraints are not timed there, because OpenROAD's timing of them does not follow
+sign-off's: with the divider's clock gate held open by ``scan_en``, it gives ``cfg_clk`` no source latency. Such a
+delay cell mends a miss of the rebuilt start rather than of the change, so it is listed apart from the change's cells:
+the Release 1.2 build of 0285b40 missed hold at FF by 0.77 ps, in both modes, on a scan link of the start, a bare wire
+between two ``clk`` registers that the change does not touch.
+
 Sign-off holds the result to its start with a ``[frozen]`` section (ports, placement, clock tree, pins, pin order and
 outline), whose exceptions are the new cells and the fill cells that they replace. ``equiv`` compares the final
 netlist with the synthesis of the changed RTL, and ``rtl`` with the changed RTL.

@@ -7,11 +7,20 @@
 # of its own: the Release 1.2 build of 0285b40 missed hold at FF by 0.77 ps on a scan link that the change does not
 # touch. backend.mk routes the new cells and checks them after this stage, and skips both when the list is empty.
 #
-# MODE=func    CORNERS=ff: functional constraints, eco_3_checked -> eco_4_func (eco_4_func.txt)
-# MODE=shift   CORNERS=ff: shift constraints, eco_4_func -> eco_4_held (eco_4_shift.txt)
-# MODE=check   CORNERS=ss: setup and hold through the new cells of both lists in both modes; fails below zero
+# MODE=fix     CORNERS=ff: eco_3_checked -> eco_4_held, with the new cells listed in eco_4_hold.txt
+# MODE=check   CORNERS=ss: setup and hold through the new cells; fails below zero
 # HOLD_AIM (ps, default 3) is the slack that each endpoint is brought to. HOLD_MAX_ENDPOINTS (default 40) bounds the
 # endpoints that a session mends: more than that is no last fix, and the session fails.
+#
+# Both sessions read the functional constraints with the scan enable free (SCAN_EN_FREE), so that the scan links are
+# timed with the functional clocks: sign-off's shift mode has the same trees at a 5 ns period, and in the Release 1.2
+# build of 0285b40 it missed on the same link by the same 0.77 ps as the functional mode. The shift constraints are
+# not timed here, because OpenROAD's timing of them does not follow sign-off's. A test on the rebuilt start, with the
+# shift constraints alone, gave cfg_clk no source latency at the divider's clock gate (0 ps, against 134 ps in the
+# functional mode), as OpenSTA passes no edge through a clock gate whose enable is held at 1, and read hold at -110 ps
+# on cfg_clk-to-clk paths; with those paths left out it still read 40 endpoints under 3 ps on clk-to-clk paths (data
+# inputs with scan_en held at 1 and scan port paths, the worst -18.6 ps), where sign-off's shift mode missed on one
+# link only.
 
 source flow/corners.tcl
 source flow/report.tcl
@@ -23,8 +32,7 @@ set aim [expr {[info exists ::env(HOLD_AIM)] ? $::env(HOLD_AIM) : 3.0}]
 set max_endpoints [expr {[info exists ::env(HOLD_MAX_ENDPOINTS)] ? $::env(HOLD_MAX_ENDPOINTS) : 40}]
 set spef $pnr/eco_4_extract1.spef
 switch $mode {
-  func {lassign {eco_3_checked eco_4_func eco_4_func} input output listing_name}
-  shift {lassign {eco_4_func eco_4_held eco_4_shift} input output listing_name}
+  fix {lassign {eco_3_checked eco_4_held eco_4_hold} input output listing_name}
   check {lassign {eco_4_held "" ""} input output listing_name}
   default {error "routed_hold: unknown MODE $mode"}
 }
@@ -33,17 +41,14 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 
-# Open the stage with the mode's constraints and the extracted parasitics
-# The shift constraints are read over the functional ones, as in the electrical rounds, and the parasitics after them.
-# Nets that the functional session split keep the extracted parasitics of the whole net, and the new nets are timed
-# with their pins' load alone until the check after routing.
+# Open the stage with the functional constraints and the extracted parasitics
+# No parasitics source is set for the resizer, so that a net that a delay cell splits keeps its extracted parasitics,
+# less the moved pin, and the new net is timed with its pins' load alone until the check after routing. (With the
+# placement estimate as the source, a test re-estimated the block after the first delay cell, read hold 8.6 ps where a
+# new session read 30.5 ps, and sized the cell too big.)
 open_block $pnr/$input.odb
-if {$mode eq "shift"} {
-  read_sdc $::env(SHIFT_SDC)
-}
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $spef
-est::set_parasitics_src placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [ord::microns_to_dbu 1]
@@ -53,43 +58,28 @@ proc worst {check} {
   return [format %.1f [expr {[sta::worst_slack_scene $::corner $check] * 1e12}]]
 }
 
-# Check the new cells at the slow corner in both modes and stop
+# Check the new cells at the slow corner and stop
 if {$mode eq "check"} {
-  set names {}
-  foreach part {eco_4_func eco_4_shift} {
-    set handle [open $pnr/$part.txt]
-    lappend names {*}[split [string trim [read $handle]] \n]
-    close $handle
-  }
-  set names [lsearch -all -inline -not -exact $names ""]
+  set handle [open $pnr/eco_4_hold.txt]
+  set names [lsearch -all -inline -not -exact [split [string trim [read $handle]] \n] ""]
+  close $handle
   if {![llength $names]} {
     puts "routed_hold: no delay cells to check"
     exit
   }
   set through [get_pins -of_objects [get_cells [lmap name $names {[instance $name] getName}]]]
-  set results {}
-  foreach check_mode {func shift} {
-    if {$check_mode eq "shift"} {
-      read_sdc $::env(SHIFT_SDC)
-      set_propagated_clock [all_clocks]
-      read_spef -corner $corner $spef
-    }
-    set setup [through_setup $through]
-    set hold [through_hold $through]
-    puts [format "routed_hold: %s %s setup %.1f ps, hold %.1f ps through %d delay cells; worst setup %s ps, hold %s ps" \
-      $corner $check_mode $setup $hold [llength $names] [worst max] [worst min]]
-    if {$setup < 0 || $hold < 0} {
-      lappend results "$check_mode setup $setup ps hold $hold ps"
-    }
-  }
-  if {[llength $results]} {
-    error "routed_hold: the delay cells miss at $corner: [join $results {; }]"
+  set setup [through_setup $through]
+  set hold [through_hold $through]
+  puts [format "routed_hold: %s setup %.1f ps, hold %.1f ps through %d delay cells; worst setup %s ps, hold %s ps" \
+    $corner $setup $hold [llength $names] [worst max] [worst min]]
+  if {$setup < 0 || $hold < 0} {
+    error "routed_hold: the delay cells miss at $corner: setup $setup ps, hold $hold ps"
   }
   exit
 }
 
 # List the endpoints under the aim
-puts "routed_hold: $mode at $corner before: worst setup [worst max] ps, hold [worst min] ps"
+puts "routed_hold: $corner before: worst setup [worst max] ps, hold [worst min] ps"
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count [expr {$max_endpoints + 1}] \
   -endpoint_path_count 1 -slack_max $aim -sort_by_slack] {
@@ -99,13 +89,13 @@ foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_coun
   set name [get_full_name $pin]
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || $iterm eq ""} {
-    error "routed_hold: $mode endpoint $name at [format %.1f $slack] ps is a port, which a delay cell here cannot mend"
+    error "routed_hold: endpoint $name at [format %.1f $slack] ps is a port, which a delay cell here cannot mend"
   }
   lappend endpoints [list [$iterm getInst] [[$iterm getMTerm] getName] $slack]
-  puts [format "routed_hold: %s endpoint %s at %.1f ps" $mode $name $slack]
+  puts [format "routed_hold: endpoint %s at %.1f ps" $name $slack]
 }
 if {[llength $endpoints] > $max_endpoints} {
-  error "routed_hold: more than $max_endpoints endpoints under $aim ps in $mode at $corner"
+  error "routed_hold: more than $max_endpoints endpoints under $aim ps at $corner"
 }
 
 # Mend each endpoint with delay cells beside its pin
@@ -122,9 +112,9 @@ set index 0
 foreach endpoint $endpoints {
   lassign $endpoint inst pin slack
   incr index
-  delay_branch [$inst getName] $pin eco_routed_hold_${mode}_$index $aim
+  delay_branch [$inst getName] $pin eco_routed_hold_$index $aim
 }
-puts "routed_hold: $mode at $corner after [llength $added] delay cells: worst setup [worst max] ps, hold [worst min] ps"
+puts "routed_hold: $corner after [llength $added] delay cells: worst setup [worst max] ps, hold [worst min] ps"
 global_connect
 
 # Route the delay cells' nets globally
@@ -143,7 +133,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "routed_hold: $mode: [llength $added] delay cells for [llength $endpoints] endpoints, [dict size $touched] nets to route"
+puts "routed_hold: [llength $added] delay cells for [llength $endpoints] endpoints, [dict size $touched] nets to route"
 global_route -end_incremental -congestion_report_file [reports_folder]/${output}_congestion.rpt
 
 # Fill the rest of the opened gaps
@@ -155,7 +145,7 @@ if {[llength $added]} {
       lappend fill_cells ${size}_ASAP7_75t_$flavour
     }
   }
-  filler_placement -prefix eco_routed_hold_${mode}_fill_ $fill_cells
+  filler_placement -prefix eco_routed_hold_fill_ $fill_cells
   check_placement
   global_connect
 }

@@ -116,21 +116,17 @@ $(PNR)/eco_3_checked.odb: $(PNR)/eco_2_routed.odb flow/eco_electrical.tcl flow/e
   $(FUNC_SDC) $(SHIFT_SDC)
 	$(call electrical_rounds,eco_2_routed,eco_3_checked,eco_3_round)
 
-# Mend hold on the routed ECO's own extraction, one corner a session
-# eco/routed_hold.tcl gives each endpoint under its aim at FF a delay cell, in the functional mode and then in the
-# shift mode, and checks the new cells at SS. When neither mode lists a cell, the database goes on unchanged and the
-# route and the electrical rounds are skipped; else the new cells' nets are routed and checked as after the patch.
+# Mend hold on the routed ECO's own extraction
+# eco/routed_hold.tcl gives each endpoint under its aim at FF a delay cell and checks the new cells at SS, one corner a
+# session. When it lists no cell, the database goes on unchanged and the route and the electrical rounds are skipped;
+# else the new cells' nets are routed and checked as after the patch.
 $(PNR)/eco_4_extract1.spef: $(PNR)/eco_3_checked.odb flow/eco_electrical.tcl
 	ROUND=1 ROUNDS=1 ELECTRICAL_STAGE="eco_3_checked eco_4_unused eco_4_extract" MODE=extract \
 	  $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(PNR)/eco_4_extract.log
 
-$(PNR)/eco_4_func.odb: $(PNR)/eco_3_checked.odb $(PNR)/eco_4_extract1.spef eco/routed_hold.tcl $(ECO_TCL)
-	SCAN_EN_FREE=1 CORNERS=ff MODE=func $(OPENROAD) eco/routed_hold.tcl 2>&1 | tee $(PNR)/eco_4_func.log
-
-$(PNR)/eco_4_held.odb: $(PNR)/eco_4_func.odb eco/routed_hold.tcl $(ECO_TCL)
-	SCAN_EN_FREE=1 CORNERS=ff MODE=shift $(OPENROAD) eco/routed_hold.tcl 2>&1 | tee $(PNR)/eco_4_shift.log
+$(PNR)/eco_4_held.odb: $(PNR)/eco_3_checked.odb $(PNR)/eco_4_extract1.spef eco/routed_hold.tcl $(ECO_TCL)
+	SCAN_EN_FREE=1 CORNERS=ff MODE=fix $(OPENROAD) eco/routed_hold.tcl 2>&1 | tee $(PNR)/eco_4_hold.log
 	SCAN_EN_FREE=1 CORNERS=ss MODE=check $(OPENROAD) eco/routed_hold.tcl 2>&1 | tee $(PNR)/eco_4_check.log
-	cat $(PNR)/eco_4_func.txt $(PNR)/eco_4_shift.txt | sed '/^$$/d' > $(PNR)/eco_4_hold.txt
 
 .PHONY: eco-5-route eco-5-electrical
 eco-5-route:
