@@ -151,10 +151,15 @@ if {[llength $added]} {
 }
 
 # Keep the new cells' names and the removed fill for the record
+# An empty list is an empty file, which backend.mk reads as no change.
 set handle [open $pnr/$listing_name.txt w]
-puts $handle [join [lmap inst $added {$inst getName}] \n]
+foreach inst $added {
+  puts $handle [$inst getName]
+}
 close $handle
 set handle [open $pnr/${listing_name}_removed_fill.txt w]
-puts $handle [join $removed_fill \n]
+foreach name $removed_fill {
+  puts $handle $name
+}
 close $handle
 write_db $pnr/$output.odb

@@ -136,7 +136,7 @@ eco-5-electrical:
 
 $(PNR)/eco_5_checked.odb: $(PNR)/eco_4_held.odb flow/eco_route.tcl flow/eco_electrical.tcl flow/electrical.tcl \
   $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC)
-	if [ -s $(PNR)/eco_4_hold.txt ]; then \
+	if grep -q . $(PNR)/eco_4_hold.txt; then \
 	  $(MAKE) eco-5-route && $(MAKE) eco-5-electrical; \
 	else \
 	  echo "eco: no delay cells on the routed ECO, eco_4_held goes on unchanged"; \
