@@ -247,7 +247,9 @@ core period, and the rate of one out-of-order particle every three cycles.
        is not possible: every ``cfg_clk`` register is in a chain of 1,054 flops, and the new register must join a
        chain of 1,053.
      - ECO run of runs/eco_release_1_2.rst: the scan link missed by 13.9 ps at SS and took one HB2 at SS and one at
-       FF; final one-corner reports and sign-off hold
+       FF; final one-corner reports and sign-off hold. The Release 1.2 build of cf1cbbf (runs/release_1_2.rst) put in
+       the same delay cells (+26.2 ps at SS, +12.4 ps at FF on placement estimates); its sign-off hold was +9.955 ps
+       over both modes and all corners
    * - E2
      - The Release 1.1 hold repair puts delay cells at endpoints whose other inputs are unchanged paths, leaves less
        slack than the aim when its margin is held below the worst unchanged path, and legalizes by moving cells

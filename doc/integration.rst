@@ -152,9 +152,11 @@ Sign-off credits the AXI4-Lite input hold with the clock path that the budget's 
 capturing registers behind the divider's gate (44 ps at SS and 26 ps at FF). The Liberty models cannot carry that
 credit, so the ECO puts delay cells right behind each ``s_axil`` input whose hold without the credit is under 6 ps,
 timed one corner a session. With these cells, a chip timed with the models sees the ``s_axil`` input hold met with
-a zero minimum delay. In the Release 1.1 build the ECO put nine such cells in, and the views check, timing the macro
-in a small top with the committed models and the SDCs' budgets, read the ``s_axil`` input hold at +25.7 ps at SS and
-+6.5 ps at FF. The ``s_axil`` inputs therefore need no minimum input delay with the Release 1.1 views. The views of
+a zero minimum delay. In the Release 1.1 layout, which Release 1.2 keeps, the ECO put nine such cells in. The views
+check, timing the macro in a small top with the committed models and the SDCs' budgets, read the ``s_axil`` input
+hold at +25.7 ps at SS and +6.5 ps at FF with the Release 1.1 views, and at +28.4 ps and +7.6 ps with those of the
+Release 1.2 build (runs/release_1_2.rst). The ``s_axil`` inputs therefore need no minimum input delay with either.
+The views of
 Release 1.0 predate these cells and read 15.3 ps short at SS and 17.2 ps short at FF; with them the ``s_axil``
 inputs need a minimum delay of at least 20 ps.
 
@@ -311,5 +313,6 @@ Open items
 - Release 1.1 closes what Release 1.0 left open: no data pin is over its slew limit at SS, TT or FF (sign-off's
   electrical check on the Release 1.1 build), the ``clk`` insertion is 342.3 ps at the latest sink against 350 ps
   with 71.9 ps of skew (own clock tree check), and hold at FF is +10.0 ps in the block's final report. Release 1.0
-  had 2 slew pins at SS, 398.4 ps of ``clk`` insertion and +1.2 ps of hold at FF.
+  had 2 slew pins at SS, 398.4 ps of ``clk`` insertion and +1.2 ps of hold at FF. The Release 1.2 build keeps those
+  figures (342.3 ps and 71.9 ps of ``clk``, no slew pin over, +10.0 ps of hold at FF in the final report).
 - The SRAM model has a typical view only (see `SRAM model`_).

@@ -321,6 +321,26 @@ routing, and the overflow is from a trial global route where one was made.
      -
      - 109,491
      - 0285b40
+   * - ``release_1_2.rst``, test of the routed-hold stage (start and ECO of 4b6d7d5, stage of cf1cbbf)
+     - sign-off (``--release``)
+     - +10.1 (sign-off +10.132)
+     - 0.0
+     - +8.4 FF (sign-off +8.373)
+     - 0
+     - 0
+     -
+     - 109,492
+     - 4b6d7d5 and cf1cbbf
+   * - ``release_1_2.rst``, Release 1.2 build of one commit, start rebuilt from e8c6139
+     - sign-off (``--release``)
+     - +7.7 (sign-off +7.652)
+     - 0.0
+     - +10.0 FF (sign-off +9.955)
+     - 0
+     - 0
+     -
+     - 109,537
+     - cf1cbbf
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners

@@ -9,66 +9,54 @@ automatic mode (Release 1.2), status and counters.
 
 ![Final layout](runs/chalk_csu_final.png)
 
-The picture shows the routed and filled layout of the Release 1.1 build (runs/signoff_release_1_1.rst): the ten
-SRAMs in grey, the read-staging and write-back register columns beside their data pins in orange, other flops in dark
-blue, and the pins in red.
+The picture shows the routed and filled layout of the Release 1.2 build (runs/release_1_2.rst), drawn by
+scripts/layout_picture.py from its final database: the ten SRAMs in grey, the read-staging and write-back register
+columns beside their data pins in orange, other flops in dark blue, other cells in light blue, and the pins in red.
 
-**Status: signed off (Release 1.1).** `signoff run signoff/chalk_csu.toml --release` on the Release 1.1 build
-ended `SIGNOFF PASS chalk_csu: 30 passed; not applicable: frozen, antenna, levels, faults`, with the record check at
-20 of 20 figures within 2% of runs/signoff.csv, and the project's own checks passed seven of seven, the clock tree
-check among them (`clk` insertion 342.3 ps against 350 ps, skew 71.9 ps against 80 ps). Not applicable there: no
-configuration freeze, no antenna rules in the kit, no hardened sub-block, no fault list for the run. The build is
-joined at one point: its stages to the routed database come from commit 99382f2 and its ECO onward from 6d0be8d
-(see Release 1.1 and Open items).
+**Status: Release 1.2 signed off.** The one-commit build, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of cf1cbbf
+from a fresh clone with an empty build folder, and `signoff run signoff/chalk_csu.toml --release` on it (its views
+committed as ce5f951) ended `SIGNOFF PASS chalk_csu: 31 passed; not applicable: antenna, levels, faults`, with
+`frozen` (cells_added 14, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 39), `equiv` and `rtl` among
+the passed checks, and the project's own checks passed seven of seven (runs/release_1_2.rst). The Release 1.1 start
+that it rebuilt from commit e8c6139 came out with the Release 1.1 record's GDS, netlist and power netlist checksums.
+Release 1.1 was signed off on its own build (runs/signoff_release_1_1.rst); Release 1.0 was not (two data slew pins at
+SS, runs/signoff_closing_run.rst).
 
-**Release 1.2: not signed off.** The one-commit build, `make signoff THREADS=8` of 0285b40 from a fresh clone with
-an empty build folder, and `signoff run signoff/chalk_csu.toml --release` on it (views committed as 07655cf) ended
-`SIGNOFF FAIL chalk_csu (not signed off): 30 passed; failed: slack`: one scan link of the rebuilt Release 1.1 start,
-`u_grid_out.gather[18]_reg/QN` to `u_unit4.cleared[117]_reg/SI`, misses hold at FF by 0.77 ps in both modes.
-`frozen` (cells_added 14, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 38), `equiv`, `rtl`,
-`rebuilt` (11 of 11) and `record` (24 of 24) passed, and the own checks passed seven of seven
-(runs/release_1_2.rst). The rebuilt start did not repeat the Release 1.1 checksums. The figures below are
-Release 1.1's.
-
-| Item | Release 1.0 | Release 1.1 | Source in the 1.1 build |
-|---|---|---|---|
-| Sign-off verdict (`--release`) | SIGNOFF FAIL, electrical (2 slew pins) | `SIGNOFF PASS`, 30 checks passed | release run |
-| `clk` insertion and skew, final database (own check) | 398.4 ps and 76.6 ps | 342.3 ps and 71.9 ps | own check, clock tree |
-| `clk` latest sink and skew at the tree stage (SS, placement estimate) | 380.6 ps and 38.2 ps | 323.1 ps and 32.4 ps | stage report 4_cts |
-| Data pins over the slew limit | 2 at SS | 0 at SS, TT and FF | sign-off electrical |
-| Setup at SS, hold at FF (sign-off slack) | +8.863 ps, +1.231 ps | +7.652 ps, +9.955 ps | sign-off slack |
-| AXI4-Lite input hold in the models, SS / FF | -15.3 / -17.2 ps | +25.7 / +6.5 ps | own check, hand-off views |
-| Cells after the ECO | 109,779 | 109,523 | stage report 6_final |
-| CI (.ci/run on a clean clone) | 2256 s, steps one after another | 1523 s in four lanes, 7 of 7 passed, nothing else running | a clean clone of 523e75a |
-
-Release 1.0 repeated exactly from a clean checkout of its commit 2af78b5 (setup +8.863 ps, hold +1.231 ps, the same
-GDS and netlist checksums; runs/signoff_repeat.rst).
+| Item | Release 1.0 | Release 1.1 | Release 1.2 | Source in the 1.2 build |
+|---|---|---|---|---|
+| Sign-off verdict (`--release`) | SIGNOFF FAIL, electrical (2 slew pins) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 31 checks passed | release run |
+| `clk` insertion and skew, final database (own check) | 398.4 ps and 76.6 ps | 342.3 ps and 71.9 ps | 342.3 ps and 71.9 ps | own check, clock tree |
+| Data pins over the slew limit | 2 at SS | 0 at SS, TT and FF | 0 at SS, TT and FF | sign-off electrical |
+| Setup at SS, hold over all corners (sign-off slack) | +8.863 ps, +1.231 ps | +7.652 ps, +9.955 ps | +7.652 ps, +9.955 ps | sign-off slack |
+| AXI4-Lite input hold in the models, SS / FF | -15.3 / -17.2 ps | +25.7 / +6.5 ps | +28.4 / +7.6 ps | own check, hand-off views (top) |
+| Cells after the ECO | 109,779 | 109,523 | 109,537 | stage report 6_final |
+| CI (.ci/run on a clean clone) | 2256 s, steps one after another | 1523 s in four lanes | 1006 s in four lanes (623613d) | see Open items |
 
 ## Targets and results
 
-Figures come from the Release 1.1 build (runs/signoff_release_1_1.rst): its `--release` sign-off run, its
-one-corner final flow reports and its own checks.
+Figures come from the Release 1.2 build of cf1cbbf (runs/release_1_2.rst): its `--release` sign-off run, its
+one-corner final flow reports and the own checks of its make.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Core clock at SS | 1.0 GHz | setup slack +7.652 ps at SS (+7.7 ps in the flow's report) | sign-off slack; flow report 6_final_ss |
 | Hold at FF and SS | met | hold slack +9.955 ps over all modes and corners; +17.5 ps at SS and +10.0 ps at FF in func | sign-off slack; flow reports 6_final_ss and 6_final_ff |
-| Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 (ratio 1.000) | sign-off bench |
-| LANES | 4 to 8, nearest the planned size | 4 (synthesis: 93,069 cells at 4, 104,288 at 8) | doc/plan.rst, Size |
-| Cells | 93,069 planned at LANES = 4 (the plan, Size), ceiling 100,000 | 93,069 synthesized (93,059 standard cells and the 10 SRAMs), 109,523 standard cells after the ECO | own check, utilization; stage report 6_final |
-| Bench runs | all pass | 12 of 12 runs (17 tests), and 12 of 12 at 8 lanes in CI | sign-off bench; scripts/bench_lanes.sh 8 |
-| Coverage | 90% lines and branches | pass | sign-off coverage |
+| Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 | sign-off bench |
+| LANES | 4 to 8, nearest the planned size | 4 (synthesis of the Release 1.1 RTL: 93,069 cells at 4, 104,288 at 8) | doc/plan.rst, Size |
+| Cells | 93,069 planned at LANES = 4 (the plan, Size), ceiling 100,000 | 92,626 synthesized from the Release 1.2 RTL; 109,537 standard cells after the ECO | sign-off size; stage report 6_final |
+| Bench runs | all pass | 12 of 12 runs (27 tests), and 12 of 12 at 8 lanes in CI | sign-off bench; scripts/bench_lanes.sh 8 |
+| Coverage | 90% lines and branches | pass: lines 746 of 746, branches 245 of 245 | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | pass: 30 of 30 caught, control 19 of 20; one survivor, the equivalent `slot_select` inversion (see the plan) | sign-off mutants |
 | Outline | 364.50 x 145.80 um, 5:2 at 54% | 53,144 um2, 54.66% start utilization | sign-off goals; own check, floorplan and chains |
-| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 16,854 registers, every chain shifts its pattern | own check, scan shift |
-| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites | own check, bank register sites |
-| Clock insertion | 350 ps (420 ps cfg_clk) | clk 342.3 ps (latest sink), cfg_clk 281.0 ps | own check, clock tree |
-| Clock skew | 80 ps over every sink | clk 71.9 ps over 16,739 sinks, cfg_clk 6.9 ps | own check, clock tree |
-| Clock slew | 60 ps at TT | 44.2 ps at TT, no clock pin over | sign-off clocks |
+| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 16,855 registers, every chain shifts its pattern | own check, scan shift |
+| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites; longest read net 29.12 um | own check, bank register sites |
+| Clock insertion | 350 ps (420 ps cfg_clk) | clk 342.3 ps (latest sink), cfg_clk 281.2 ps | own check, clock tree |
+| Clock skew | 80 ps over every sink | clk 71.9 ps over 16,739 sinks, cfg_clk 7.0 ps over 126 | own check, clock tree |
+| Clock slew | 60 ps at TT | 44.1 ps at TT, no clock pin over | sign-off clocks |
 | Data slew | Liberty and SDC limits | no pin over at SS, TT or FF in either mode | sign-off electrical (13 of 13 items) |
-| SLVT share | at most 35% | 1.7% of cells | own check, utilization and SLVT share |
+| SLVT share | at most 35% | 1.7% of cells (1,894 of 109,537) | own check, utilization and SLVT share |
 | Static IR drop | 3% per rail | VDD 1.84%, VSS 2.01% | sign-off ir |
-| Hand-off views | match the final database | 11 of 11 committed views equal the rebuilt ones; boundary slacks within 5 ps; `s_axil` input hold in the models +25.7 ps at SS and +6.5 ps at FF | sign-off rebuilt; own check, hand-off views |
+| Hand-off views | match the final database | 11 of 11 committed views equal the rebuilt ones; each interface group's slack at a small top within 1.6 ps of the block's; `s_axil` input hold in the models +28.4 ps at SS and +7.6 ps at FF | sign-off rebuilt; own check, hand-off views |
 
 ## Test command
 
@@ -166,85 +154,89 @@ commit's RTL and scripts, and compares the GDS, netlist and power netlist with t
 (eco/release_1_1.sha256, result in build/release_1_1/checksums.txt). eco/auto_drop.tcl and eco/fast_hold.tcl then
 add the register and its gates in free sites beside their loads, mend hold at SS and then at FF on the three branches
 that carry only new paths, and route the changed nets globally. The Release 1.1 ECO's detailed route and electrical
-rounds follow. rtl/ holds the changed RTL, which synthesis, the `equiv` and `rtl` checks and CI's flow read, and the
-sign-off configuration holds the final layout to its start with a `[frozen]` section.
+rounds follow. A last stage, eco/routed_hold.tcl, extracts the routed ECO, times every endpoint at FF and gives any
+endpoint under 3 ps of hold slack a delay cell in a free site beside its pin, which is then routed and checked the same
+way. rtl/ holds the changed RTL, which synthesis, the `equiv` and `rtl` checks and CI's flow read, and the sign-off
+configuration holds the final layout to its start with a `[frozen]` section.
 
-The ECO has been run twice on the Release 1.1 build of runs/signoff_release_1_1.rst, whose GDS and netlists have the
-recorded sums, in place of the start that `make` rebuilds (runs/eco_release_1_2.rst). The first trial found two
-faults, fixed in 0b8b38c. The figures below are from the second trial, with the scripts of 0b8b38c, its plain sign-off
-run and the own checks. The views in views/ now come from the one-commit build below.
+The Release 1.2 build (runs/release_1_2.rst), `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of cf1cbbf in a fresh
+clone, with views ce5f951:
 
-| Item | Release 1.2 trial 2 | Source |
+| Item | Release 1.2 build of cf1cbbf | Source |
 |---|---|---|
-| Sign-off verdict (plain run, not `--release`) | `SIGNOFF PASS chalk_csu: 30 passed; not applicable: antenna, levels, faults, record`, frozen among the passed; record not compared, since the run wrote runs/signoff.csv | sign-off |
+| Sign-off verdict (`--release`) | `SIGNOFF PASS chalk_csu: 31 passed; not applicable: antenna, levels, faults` | release run |
 | cells_added, cells_removed, cells_resized, cells_moved, nets_rerouted | 14, 0, 0, 0, 39 | sign-off frozen (7 of 7) |
+| Start against the Release 1.1 record | GDS, netlist and power netlist checksums equal; tree 323.1 and 32.4 ps, global route 347.2 and 43.3 ps, 368 ECO hold buffers, 109,523 cells, as recorded | build/release_1_1/checksums.txt; the start's stage reports |
 | New cells | `u_csr.auto_drop_enable_reg` (SDFHx1), eleven gates, two HB2xp67 on its scan link | ECO log |
-| Fill | 25 fill cells removed for the new cells, 27 placed in the rest of their gaps | ECO log |
-| Detailed route | no violation, no DRT-1231 stop, 35 minutes | ECO route |
+| Fill | 25 fill cells removed for the new cells (24 with the register, its gates and the SS delay cell, 1 for the FF delay cell); the rest of their gaps filled again | ECO log |
+| ECO route | no violation on the first try, 10 min 46 s of detailed routing | ECO route |
 | Pins over a slew, capacitance or fanout limit | 0 at SS, TT and FF in both modes, first round | ECO electrical |
-| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps (Release 1.1 the same) | sign-off slack (36 of 36) |
+| Routed-hold stage | worst hold +10.0 ps at FF on the routed ECO's extraction, no endpoint under 3 ps, no cell added | eco_4_hold.log |
+| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps (Release 1.1 +7.652 ps, +9.955 ps) | sign-off slack (36 of 36) |
 | One-corner final reports | setup +7.7 ps at SS, hold +17.5 ps at SS and +10.0 ps at FF | flow reports 6_final_ss, 6_final_ff |
 | Hold on the new branches, placement estimates | scan link +26.2 ps at SS and +12.4 ps at FF after the delay cells, OA21 inputs +20.3 ps or more | ECO log |
 | Clock tree | `clk` 342.3 ps and 71.9 ps over 16,739 sinks, `cfg_clk` 281.2 ps and 7.0 ps over 126 | own check, clock tree |
 | Scan | chain 7 lengthened to 1,054, 16 chains of 1,053 or 1,054 flops, 16,855 registers | own check, scan shift |
 | Cells | 109,537 standard cells (Release 1.1 109,523); synthesis of the changed RTL 92,626 | stage report 6_final; sign-off size |
-| Own checks | 7 of 7 passed | `bash scripts/own_checks.sh` with START_PNR at the start |
-| CI | 7 of 7 passed in 1476 s on a clean clone of ba0d6f6 with nothing else running | `.ci/run` |
+| Power, IR drop | 85.50 mW at TT on the workload; VDD 1.84%, VSS 2.01% | sign-off power, ir |
+| Own checks | 7 of 7 passed | own checks in the make |
 
-The one-commit Release 1.2 build (runs/release_1_2.rst, commit 0285b40, views 07655cf) failed sign-off on hold:
+One slip in the build: the routed-hold stage listed no cell, but its make recipe tested the list for a size above
+zero and the empty list held one newline, so the route and the electrical round ran again on the unchanged database
+(5 min 22 s of detailed routing, no violation, no pin over a limit). 623613d mends the test; the figures above are
+cf1cbbf's build as it stands.
 
-| Item | Release 1.2 build | Source |
-|---|---|---|
-| Sign-off verdict (`--release`) | `SIGNOFF FAIL`: 30 passed; failed: slack (hold -0.770 ps at FF, func and shift, one endpoint) | sign-off |
-| cells_added, cells_removed, cells_resized, cells_moved, nets_rerouted | 14, 0, 0, 0, 38 | sign-off frozen (7 of 7) |
-| Setup at SS | +10.132 ps | sign-off slack |
-| Start checksums against the Release 1.1 record | GDS, netlist and power netlist all differ | build/release_1_1/checksums.txt |
-| Own checks | 7 of 7 passed; `clk` 343.2 ps and 73.2 ps, `cfg_clk` 280.8 ps and 7.6 ps | own checks in the make |
+Before it, the stage was tried on a build whose start took the other branch of the flow's nondeterminism: there it
+found the one scan link under 3 ps (-0.8 ps), mended it with one HB1xp67 (+15.0 ps on the routed extraction), and a
+`--release` run on that build ended `SIGNOFF PASS chalk_csu: 31 passed` with hold +8.373 ps and frozen
+cells_added 15, nets_rerouted 40 (runs/release_1_2.rst, Test of the routed-hold stage). That build is joined from two
+commits and is not the release.
+
+The first one-commit build, of 0285b40 (views 07655cf), had no such stage. Its start took the other branch, and its
+`--release` run ended `SIGNOFF FAIL chalk_csu (not signed off): 30 passed; failed: slack` on one scan link of the start,
+`u_grid_out.gather[18]_reg/QN` to `u_unit4.cleared[117]_reg/SI`, 0.77 ps short of hold at FF in both modes
+(runs/release_1_2.rst, Build of 0285b40). The two ECO trials on the Release 1.1 build before it are in
+runs/eco_release_1_2.rst.
 
 ## Release 1.1
 
-Release 1.1 is the build of runs/signoff_release_1_1.rst, with the views of commit 54158b7 and the figures above.
-Since Release 1.0 it changes:
-
-- the clock tree: the fourth design (commit ba4d813; the plan, section Clock tree, with its latency budget), an
-  express trunk line to the output buffer's entry gates, balancing that never adds delay past the latest sink, and
-  the SRAMs hung before the balancing;
-- the ECO: every pin over its Liberty or SDC limit on the extracted parasitics is sized or split before the repair,
-  and after the route a step extracts, checks both modes at SS, TT and FF and mends what is left; hold repair aims at
-  12 ps; delay cells on the AXI4-Lite inputs make the models hold-clean at the pins; changed cells are legalized with
-  one free site on either side; and the route runs in a session of its own that moves a cell whose pin the router
-  finds without an access point (DRT-1231) and routes again;
-- CI: four lanes side by side.
-
-Its `--release` run ended `SIGNOFF PASS chalk_csu: 30 passed; not applicable: frozen, antenna, levels, faults`
-(41 minutes, runs/signoff_release_1_1.rst), and the own checks passed seven of seven. The figures stayed within 2% of
-runs/signoff.csv, so the record was not written again.
-
-The release build was not made from one commit: `make signoff THREADS=8` of 99382f2 built every stage to the routed
-database and stopped in the ECO's detailed route, and the ECO onward was rebuilt at 6d0be8d (`make handoff`), whose
-changes touch only the ECO. The sign-off run was the `--release` run itself, on that build at commit 54158b7. A later
-clean-checkout `make signoff THREADS=8` of e8c6139 with an empty build folder was reported to have ended
-`SIGNOFF PASS chalk_csu: 30 passed` in 174 minutes, with a `--release` run on the same build ending the same, the own
-checks at seven of seven, and the GDS, netlist and power netlist byte-identical to the release record. That run was
-made outside this repository's records, so runs/ keeps no excerpt of it. Release 1.2's `make signoff` rebuilds the same
-commit and compares the same sums.
+Release 1.1 (runs/signoff_release_1_1.rst, views of 54158b7) brought the fourth clock tree, the ECO's electrical rounds
+and hold aim, and CI in four lanes; its `--release` run ended `SIGNOFF PASS chalk_csu: 30 passed` (setup +7.652 ps,
+hold +9.955 ps). Its release build was joined from 99382f2 (to the routed database) and 6d0be8d (the ECO on). The
+start of the Release 1.2 build is a one-commit build of its last commit, e8c6139, and repeated its GDS, netlist and
+power netlist checksums.
 
 ## Release 1.0
 
-Release 1.0 is the build of the closing run (runs/signoff_closing_run.rst), with the views and sign-off figures of
-commit ed63d0b. It was not signed off: its `--release` run ended `SIGNOFF FAIL chalk_csu (not signed off): 29
-passed; failed: electrical` on two data slew pins at SS, and its own clock tree check failed on `clk` insertion
-(398.4 ps against 350 ps).
+Release 1.0 (runs/signoff_closing_run.rst, views of ed63d0b) was not signed off: its `--release` run ended
+`SIGNOFF FAIL chalk_csu (not signed off): 29 passed; failed: electrical` on two data slew pins at SS, and its own clock
+tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exactly from a clean checkout of 2af78b5
+(runs/signoff_repeat.rst).
 
 ## Open items
 
-- Release 1.2 is not signed off: its one-commit build (runs/release_1_2.rst) failed sign-off on one hold miss of
-  0.77 ps at FF on a scan link of the rebuilt start, which the change does not touch. The rebuilt start took the
-  other branch of the flow's nondeterminism (143 hold buffers in its ECO against the record's 368) and its GDS and
-  netlists differ from the Release 1.1 record, so `make` does not rebuild Release 1.1 exactly. No stage times hold
-  on the extracted parasitics after the ECO route; such a stage, mending a miss with a delay cell in a free site,
-  is the planned fix, and it and a new one-commit build have not been made. The views in views/ are those of this
-  failed build.
+- The routed-hold stage mends misses of the rebuilt start, not of the change, so any cell it adds is an exception to
+  "repair only what the change breaks". In the Release 1.2 build it added nothing. It was exercised only on the test
+  build (one HB1xp67 on `u_unit4.cleared[117]_reg/SI`, two nets rerouted) and on the rebuilt start's own final
+  database; its skip of the route when nothing is added (623613d) was tried on the release build's `eco_3_checked`
+  only, not in a full build.
+- The routed-hold stage times the functional constraints only, with the scan enable free. OpenROAD's timing of the
+  shift constraints does not follow sign-off's: with the divider's clock gate held open by `scan_en`, it gives
+  `cfg_clk` no source latency (0 ps against 134 ps) and read -110 ps of hold on paths that sign-off passes, and with
+  those left out still 40 endpoints under 3 ps where sign-off found one miss. A miss that only the shift mode has
+  would therefore reach sign-off unmended.
+- The flow does not repeat exactly between builds of the same scripts on eight threads. Of five builds of the Release
+  1.1 flow (the Release 1.1 build, the build reported for e8c6139, the starts of the two one-commit Release 1.2 builds
+  and that of the stage's test), three repeated the record (`clk` 347.2 ps at global route, 368 ECO hold buffers, the
+  recorded checksums) and two took another branch (346.1 ps, 143 hold buffers, other checksums, and a 0.77 ps hold
+  miss at FF that the routed-hold stage now mends). The first difference was found by comparing every cell's master,
+  site and orientation between the Release 1.1 build and the start of the 0285b40 build: the databases up to
+  3_5_stitched are equal cell for cell, and in 3_place one flop, `u_sequencer.retire_address[3]_reg`, stands at the
+  same site but R180 in one and MX in the other. The stage logs differ in one line, OpenROAD's `optimize_mirroring`
+  ("Mirrored 30529 instances" against 30528; HPWL 861,432.5 um against 861,432.3 um). The tree stage then legalizes
+  from a wirelength 0.4 um apart, and the builds drift from there. The mirroring step gains 0.8% of wirelength; it
+  was not taken out, since the full flow would have to be run again to judge that, so a rebuild can end with other
+  figures than the release's.
 - The full flow of the current RTL (`make FINAL_FROM=flow`) has not been run since the AUTO_DROP change. CI runs the
   current RTL through placement.
 - The ECO's new register joins a chain between two `clk` registers, because every `cfg_clk` register is in a chain of
@@ -253,31 +245,21 @@ passed; failed: electrical` on two data slew pins at SS, and its own clock tree 
 - At the ports, a particle dropped by a DROP pulse at once looks the same as one dropped by AUTO_DROP, so the bench
   tells those outcomes of a swept DROP apart only by their order. A set AUTO_DROP one edge after the judging edge
   drops the held particle before any STATUS read can see it.
-- The flow does not repeat exactly between builds of the same scripts on eight threads: two builds of the fourth
-  tree read `clk` 346.1 ps and 347.2 ps at global route, and their ECOs put in 143 and 368 hold buffers. The first
-  difference was found by comparing every cell's master, site and orientation between the Release 1.1 build and the
-  start that the Release 1.2 build rebuilt from e8c6139: the databases up to 3_5_stitched are equal cell for cell,
-  and in 3_place one flop, `u_sequencer.retire_address[3]_reg`, stands at the same site but R180 in one and MX in
-  the other. The stage logs differ in one line, OpenROAD's `optimize_mirroring` ("Mirrored 30529 instances" against
-  30528; HPWL 861,432.5 um against 861,432.3 um). The tree stage then legalizes from a wirelength 0.4 um apart, and
-  the builds drift from there. The mirroring step gains 0.8% of wirelength; it was not taken out, since the full flow
-  would have to be run again to judge that, so a rebuild can end with other figures than the release's.
 - The cause of the ECO route's DRT-1231 stop (no access point on `u_unit2.cleared[118]_reg/SE`, whose row
   neighbours were unchanged) was not found. The ECO route works round it by moving the named cell one site and
-  routing again, at most three tries.
-- CI time: 1010 s, 7 of 7 steps passed, on a clean clone of 0285b40 on a new machine, beside the Release 1.2
-  build's first stages; earlier 1476 s (24.6 minutes) on a clean clone of ba0d6f6 with nothing else running
-  (1523 s at 523e75a). The critical path is the flow to the placed database (812 s) followed by
-  the sign-off run of bench, placement and goals on four jobs (664 s). An earlier run at 99382f2, beside the release
-  build's first stages at the lowest priority, took 1307 s, so the machine's speed varies between runs by more than
-  the lanes' gain; the cause was not looked into. More jobs do not shorten the bench build: `signoff run --only bench
-  -j 12` took 718 s (user time 878 s) against 661 s at four jobs in CI, because one of its C++ files (8.4 MB) holds
-  the bench's whole test program as a single coroutine of about 105,000 lines, which one compiler process builds in
-  about ten minutes. Verilator's `no_inline_task` would split it, but Verilator refuses it on tasks that touch the
-  bench's module variables, which every test task does (tried on a copy of the bench, not committed).
-- The cell count is 93,069 after synthesis and 109,523 after the ECO in Release 1.1 (92,626 and 109,537 in the
-  Release 1.2 trial). LANES = 4 is the setting nearest the planned
-  size, and LANES = 8 would exceed the specification's ceiling of 100,000 cells (104,288 synthesized).
+  routing again, at most three tries; the Release 1.2 build's start needed the second try.
+- CI time: 1006 s, 7 of 7 steps passed, on a clean clone of 623613d beside the Release 1.2 `--release` run; also
+  1006 s on a clean clone of 2780b28 with nothing else running, on an earlier machine of the same kind (1476 s at
+  ba0d6f6 and 1523 s at 523e75a on older ones). The critical path is the flow to the placed database followed by
+  the sign-off run of bench, placement and goals on four jobs (517 s to the placed database in the 623613d run). More
+  jobs do not shorten the bench build: `signoff run --only bench -j 12` took 718 s (user time 878 s) against 661 s at
+  four jobs in CI, because one of its C++ files (8.4 MB) holds the bench's whole test program as a single coroutine
+  of about 105,000 lines, which one compiler process builds in about ten minutes. Verilator's `no_inline_task` would
+  split it, but Verilator refuses it on tasks that touch the bench's module variables, which every test task does
+  (tried on a copy of the bench, not committed).
+- The cell count is 92,626 after synthesis of the Release 1.2 RTL and 109,537 after the ECO (93,069 and 109,523 in
+  Release 1.1). LANES = 4 is the setting nearest the planned size, and LANES = 8 would exceed the specification's
+  ceiling of 100,000 cells (104,288 synthesized from the Release 1.1 RTL).
 - One mutant survives (an inverted pointer of two equal product slots); the plan explains why no test can catch it.
 - The bench is limited to twelve runs by sign-off, so the five tests of the second review and the ten AUTO_DROP
   tests share runs with earlier tests (`+test=a,b`).
