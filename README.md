@@ -30,7 +30,7 @@ SS, runs/signoff_closing_run.rst).
 | Setup at SS, hold over all corners (sign-off slack) | +8.863 ps, +1.231 ps | +7.652 ps, +9.955 ps | +7.652 ps, +9.955 ps | sign-off slack |
 | AXI4-Lite input hold in the models, SS / FF | -15.3 / -17.2 ps | +25.7 / +6.5 ps | +28.4 / +7.6 ps | own check, hand-off views (top) |
 | Cells after the ECO | 109,779 | 109,523 | 109,537 | stage report 6_final |
-| CI (.ci/run on a clean clone) | 2256 s, steps one after another | 1523 s in four lanes | 1006 s in four lanes (623613d) | see Open items |
+| CI (.ci/run on a clean clone) | 2256 s, steps one after another | 1523 s in four lanes | 1101 s in four lanes (9233259) | see Open items |
 
 ## Targets and results
 
@@ -248,10 +248,11 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
 - The cause of the ECO route's DRT-1231 stop (no access point on `u_unit2.cleared[118]_reg/SE`, whose row
   neighbours were unchanged) was not found. The ECO route works round it by moving the named cell one site and
   routing again, at most three tries; the Release 1.2 build's start needed the second try.
-- CI time: 1006 s, 7 of 7 steps passed, on a clean clone of 623613d beside the Release 1.2 `--release` run; also
-  1006 s on a clean clone of 2780b28 with nothing else running, on an earlier machine of the same kind (1476 s at
+- CI time: 1101 s, 7 of 7 steps passed, on a clean clone of 9233259 with nothing else running, and 1006 s on one of
+  623613d beside the Release 1.2 `--release` run; also 1006 s on a clean clone of 2780b28 with nothing else running,
+  on an earlier machine of the same kind (1476 s at
   ba0d6f6 and 1523 s at 523e75a on older ones). The critical path is the flow to the placed database followed by
-  the sign-off run of bench, placement and goals on four jobs (517 s to the placed database in the 623613d run). More
+  the sign-off run of bench, placement and goals on four jobs (543 s to the placed database in the 9233259 run). More
   jobs do not shorten the bench build: `signoff run --only bench -j 12` took 718 s (user time 878 s) against 661 s at
   four jobs in CI, because one of its C++ files (8.4 MB) holds the bench's whole test program as a single coroutine
   of about 105,000 lines, which one compiler process builds in about ten minutes. Verilator's `no_inline_task` would
