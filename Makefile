@@ -44,8 +44,12 @@ $(PNR)/3_1_scan.odb: $(PNR)/2_pdn.odb flow/scan_swap.py
 $(PNR)/3_2_registers.odb: $(PNR)/3_1_scan.odb flow/place_registers.py
 	$(ODB_PYTHON) flow/place_registers.py $< $@ $(PNR)/register_sites.csv 2>&1 | tee $(PNR)/3_2_registers.log
 
+# spare cells for metal-only ECOs
+$(PNR)/3_2_spares.odb: $(PNR)/3_2_registers.odb flow/spare_cells.py
+	$(ODB_PYTHON) flow/spare_cells.py $< $@ $(PNR)/spare_cells.csv 2>&1 | tee $(PNR)/3_2_spares.log
+
 # global placement, reset copies, scan stitching, repair and legalization
-$(PNR)/3_3_global.odb: $(PNR)/3_2_registers.odb flow/place.tcl $(FUNC_SDC)
+$(PNR)/3_3_global.odb: $(PNR)/3_2_spares.odb flow/place.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(PNR)/3_3_global.log
 $(PNR)/3_4_reset.odb: $(PNR)/3_3_global.odb flow/reset_clone.py
 	$(ODB_PYTHON) flow/reset_clone.py $< $@ 2>&1 | tee $(PNR)/3_4_reset.log

@@ -275,6 +275,62 @@ divider's gate open, so every register shifts on ``clk`` and no lockup latch is 
 with ``scan_en`` held at 1 and the budgets given above. Capture runs at speed in the functional mode with ``scan_en``
 low.
 
+Spare cells
+-----------
+
+The block carries spare cells for fixes that change the metal layers only. They come with layouts built by the full
+flow from the current RTL. The Release 1.2 layout is the Release 1.1 layout with its functional ECO and holds none.
+
+There are 27 clusters, and each holds 37 spare cells and 5 tie cells: two SDFHx1 scan flops, four INVx1, a BUFx2,
+HB1xp67 and HB2xp67 delay cells, NAND, NOR, AND and OR gates of two to four inputs, AO21, OA21, AOI21, OAI21, AOI22,
+OAI22 and two AO22 (a 2:1 mux with a spare inverter on its select), XOR2, XNOR2, MAJ, a full adder and a half adder.
+The Chalk-CSU plan lists the kit in its section Spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Clusters
+     - Region
+     - Where
+   * - ``spare_west_0`` to ``spare_west_3``
+     - West strip
+     - Middle of the strip, evenly from south to north
+   * - ``spare_unit0_0`` to ``spare_unit4_1``
+     - Unit columns
+     - In each unit's channel west of the bank register columns, ``_0`` level with the south bank and ``_1`` with
+       the north bank
+   * - ``spare_band_0`` to ``spare_band_9``
+     - Middle band
+     - Two per unit column, on the middle line of the band, west to east
+   * - ``spare_east_0`` to ``spare_east_2``
+     - East strip
+     - Middle of the strip, evenly from south to north
+
+A cell is named ``spare_<region>_<cluster>_<kind>_<n>``, such as ``spare_unit2_1_sdfh_0``, so you find a cluster's
+cells by its prefix. ``build/pnr/spare_cells.csv`` lists every spare with its master, site, orientation and region.
+Every flop of the block lies within 50 um of a spare flop, measured as |dx| + |dy|. The spares are fixed and
+dont_touch, and so are their tie nets. Every input is tied low through a TIELOx1 of the cluster, and every output is
+open. A spare inverter or NAND whose inputs stay tied gives you a constant 1.
+
+To use a spare cell in an ECO:
+
+1. Pick the cells from the cluster nearest the logic that you change.
+2. Clear dont_touch on each cell and on its tie net (``unset_dont_touch``), because the database refuses any
+   connection change to either while it is set.
+3. Take the inputs that you use off the tie net and connect them and the outputs to their new nets. Inputs that you
+   do not use stay on the tie net.
+4. For a flop, move the clock pin from the tie net to the net of the nearest leaf buffer of the right tree, ``clk`` or
+   ``cfg_clk``, below the same clock gate as the registers that it joins. Then check hold and skew on that leaf.
+5. Put the flop in one of the shortest scan chains, at the link that it lengthens least: its scan input takes the
+   output of the flop before it, its output drives the scan input of the flop after it, and its scan enable goes on
+   the net of that next flop's. The chains then stay within one flop of each other (see `Scan`_). The output is
+   inverted, so the rest of the chain flips its polarity, which the scan shift check reads from the netlist.
+6. Route the changed nets and check the layout as for any ECO.
+
+Until an ECO uses them, timing reports the spare flops as unclocked registers, and a netlist check finds their
+outputs open. Both are expected, and the ``spare_`` prefix tells them apart from a fault.
+
 SRAM model
 ----------
 

@@ -464,6 +464,111 @@ The placement script fixes each bank's 256 read-staging registers in bit-ordered
 is placed around them, with room for one hold buffer per SRAM input beside the write-back columns. After routing, every
 such register must still be at its planned site and no SRAM read-data net may be longer than 30 um.
 
+Spare cells
+~~~~~~~~~~~
+
+The placed block carries spare cells, so that a later fix can change the metal layers only. Every cluster holds the
+same kit, chosen from the changes that this block has taken or is likely to take. The Release 1.2 ECO needed a scan
+flop, AND, OR, AOI and OAI gates, a select and delay cells, and a data-path fix in a plane unit or in the sequencer
+needs an adder's and a mux's worth of gates. The kit has no mux cell, so a 2:1 mux is an AO22 with a spare inverter on
+its select. All cells are of the L flavour, as synthesis maps them.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+   :widths: 24 50 12 14
+
+   * - Group
+     - Cells
+     - Count
+     - Area (um2)
+   * - Scan flops
+     - SDFHx1
+     - 2
+     - 0.729
+   * - Inverters, buffer and delay cells
+     - INVx1 (4), BUFx2, HB1xp67 (2), HB2xp67
+     - 8
+     - 0.437
+   * - NAND and NOR
+     - NAND2x1 (2), NOR2x1 (2), NAND3x1, NOR3x1
+     - 6
+     - 0.671
+   * - AND and OR
+     - AND2x2, OR2x2, AND3x1, OR3x1, AND4x1, OR4x1
+     - 6
+     - 0.554
+   * - AND-OR and OR-AND
+     - AO21x1 (2), OA21x2 (2), AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1 (2)
+     - 10
+     - 1.166
+   * - Adder and parity
+     - XOR2x2, XNOR2x2, MAJx2, FAx1, HAxp5
+     - 5
+     - 0.787
+   * - Tie cells
+     - TIELOx1, one for the flops and one for every 24 gate inputs
+     - 5
+     - 0.219
+   * - Cluster
+     -
+     - 42
+     - 4.564
+
+The size aims at 1% of the synthesized standard-cell area. The floorplan stage records that area as the sum of width
+times height of every standard cell of the synthesized netlist, before the scan swap: 12,276.6 um2 for the current
+RTL, so 1% is 123 um2. The 27 clusters take 117.3 um2 of spare cells and 5.9 um2 of tie cells, 123.2 um2 in all,
+which raises the start utilization from 54.63% to 54.87%.
+
+The clusters follow the data flow through every region of the floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - Region
+     - Clusters
+     - Names
+     - Centre
+   * - West strip
+     - 4
+     - ``spare_west_0`` to ``_3``, south to north
+     - Middle of the strip, at 1/8, 3/8, 5/8 and 7/8 of the core height
+   * - Unit columns
+     - 2 each
+     - ``spare_unitN_0`` beside the south bank, ``spare_unitN_1`` beside the north bank
+     - Halfway between the channel's west edge and the bank register columns, level with the middle of the bank
+   * - Middle band
+     - 10
+     - ``spare_band_0`` to ``_9``, west to east
+     - Two per unit column, evenly from the west strip to the east strip, on the middle line of the band
+   * - East strip
+     - 3
+     - ``spare_east_0`` to ``_2``, south to north
+     - Middle of the strip, at 1/6, 1/2 and 5/6 of the core height
+
+Every flop of the block must lie within 50 um of a spare flop, measured as |dx| + |dy| between cell centres. On the
+placed database of the current RTL the farthest flops are 39.4 um away, the two read-staging registers of bit 0 in unit
+0, at the south and north core edges. ``flow/spare_cells.py`` places the clusters after the bank registers and before
+global placement. It finds the banks, the strips, the band and the register columns in the database, and puts each cell
+in the free site nearest its cluster centre, one site clear of any other cell and outside the channel mouths. A cell is
+named ``spare_<region>_<cluster>_<kind>_<n>``, such as ``spare_band_3_fa_0``. The cells are fixed and dont_touch, and so
+are their tie nets, so global placement, legalization and every repair leave them as placed. Every input, the flops'
+clock, data, scan enable and scan input among them, is tied low, and every output is left open. With the clock tied low
+the flops stay off the clock tree, whose stage collects its registers from the ``clk`` port's net. The scan stitching
+leaves them out as well, because a flop with a tied clock would break its chain. Timing sees them as the block's only
+unclocked registers. The stage lists every spare with its master, site and region in ``build/pnr/spare_cells.csv``.
+
+An ECO that takes a spare flop clears dont_touch on it and on its tie net, and hangs its clock pin by metal on the net
+of the nearest leaf buffer of its clock's tree, ``clk`` or ``cfg_clk``, below the same clock gate as the registers
+that it joins. It joins one of the shortest scan chains at the link that it lengthens least, with its scan enable on
+the net of the next register's, as the Release 1.2 ECO did. As stitched, the first chains hold one flop more than the
+others, so the chains stay within one flop of each other as long as each new flop goes into a chain that is then
+shortest. SDFHx1 has an inverted output only, so a new flop flips the polarity of the rest of its chain.
+
+The floorplan check counts the spare clusters and cells of each region, checks that they are fixed, dont_touch and at
+their listed sites, that no spare flop is on a chain and that every cluster holds the same kit, and measures the
+distance rule.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -1,5 +1,10 @@
 # Chalk-CSU detailed placement
 
+# run the stage on one thread
+# optimize_mirroring flips another flop now and then on equal input when the repair before it ran on eight threads,
+# though the legalized database is the same; on one thread the stage repeats (about 10 s longer).
+set_thread_count 1
+
 read_db $::env(BUILD)/pnr/3_5_stitched.odb
 source flow/liberty.tcl
 read_sdc $::env(FUNC_SDC)

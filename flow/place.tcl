@@ -1,6 +1,6 @@
 # Chalk-CSU global placement
 
-read_db $::env(BUILD)/pnr/3_2_registers.odb
+read_db $::env(BUILD)/pnr/3_2_spares.odb
 source flow/liberty.tcl
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

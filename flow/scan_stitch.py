@@ -29,8 +29,9 @@ def center(inst):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
-# collect the scan flops
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+# collect the scan flops, spares left out
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")]
 if not all(flop.isPlaced() for flop in flops):
     sys.exit("error: scan flops must be placed before stitching")
 print(f"stitching {len(flops)} scan flops into {chains} chains")

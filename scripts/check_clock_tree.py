@@ -148,14 +148,26 @@ def trace_clock(iterm):
     return None
 
 
+def tied_spare(inst, iterm):
+    # A spare flop's clock stays tied low until an ECO hangs it on a leaf
+    if not inst.getName().startswith("spare_"):
+        return False
+    driver = next((pin for pin in iterm.getNet().getITerms() if pin.isOutputSignal()), None)
+    return driver is not None and driver.getInst().getMaster().getName().startswith("TIELO")
+
+
 # Collect every register and SRAM clock pin
 sinks = {name: [] for name in edges}
 lost = []
+spares = 0
 for inst in block.getInsts():
     if not is_sink(inst):
         continue
     for iterm in inst.getITerms():
         if not is_clock_pin(iterm) or iterm.getNet() is None:
+            continue
+        if tied_spare(inst, iterm):
+            spares += 1
             continue
         clock = trace_clock(iterm)
         if clock is None:
@@ -168,7 +180,8 @@ for inst in block.getInsts():
         sinks[clock].append((arrival * 1e12 - edges[clock] * 1e12, plain(design.getITermName(iterm))))
 registers = sum(1 for inst in block.getInsts() if is_sink(inst))
 found = sum(len(pins) for pins in sinks.values())
-print(f"check_clock_tree: {registers} registers and SRAMs, {found} clock sinks traced to a root")
+print(f"check_clock_tree: {registers} registers and SRAMs, {found} clock sinks traced to a root, "
+      f"{spares} spare flops with the clock tied low")
 
 failures = []
 if lost:

@@ -37,6 +37,22 @@ check_setup -verbose {*}$endpoint_checks -loops -generated_clocks -multiple_cloc
 set handle [open $report]
 set issues [string trim [read $handle]]
 close $handle
+
+# set aside the spare flops' tied clocks
+# Spare flops keep their clock pin tied low until an ECO hangs them on a leaf, so they are the only unclocked
+# registers allowed, and only as a block that lists nothing else.
+set spares 0
+if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.\n((?:  \S+\n?)+)(.*)$} $issues -> count pins rest]} {
+  set pins [split [string trim $pins] \n]
+  set named [lsearch -all -inline -regexp $pins {^\s*spare_\S+/CLK$}]
+  if {[llength $named] == [llength $pins] && [llength $pins] == $count} {
+    set spares $count
+    set issues [string trim $rest]
+  }
+}
+if {$spares > 0} {
+  puts "note: $spares spare flop clock pins are tied low and left unclocked"
+}
 if {$issues ne ""} {
   puts [join [lrange [split $issues \n] 0 9] \n]
   puts "FAIL  timing setup: check_setup reports gaps, all of them in $report"

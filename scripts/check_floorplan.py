@@ -12,6 +12,9 @@ pnr = os.path.join(os.environ.get("BUILD", "build"), "pnr")
 parser = argparse.ArgumentParser(description="Floorplan and scan targets of the placed block")
 parser.add_argument("--db", default=os.path.join(pnr, "3_place.odb"))
 parser.add_argument("--sites", default=os.path.join(pnr, "register_sites.csv"))
+parser.add_argument("--spares", default=os.path.join(pnr, "spare_cells.csv"))
+parser.add_argument("--spare-reach", type=float, default=50.0,
+                    help="longest distance in um, |dx| + |dy|, from any flop to a spare flop")
 arguments = parser.parse_args()
 source = arguments.db
 plan_file = arguments.sites
@@ -24,6 +27,9 @@ aspect = 2.5
 chains = 16
 top_signal_layer = "M7"
 corner_reach_um = 1.0
+spare_prefix = "spare_"
+spare_clusters = {"west": 4, "unit0": 2, "unit1": 2, "unit2": 2, "unit3": 2, "unit4": 2, "band": 10, "east": 3}
+spare_reach_um = arguments.spare_reach
 
 db = odb.dbDatabase.create()
 odb.read_db(db, source)
@@ -49,6 +55,16 @@ def clean(name):
     return name.replace("\\", "")
 
 
+def center(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+# spare cells by name
+spares = sorted((inst for inst in block.getInsts() if inst.getName().startswith(spare_prefix)),
+                key=lambda inst: inst.getName())
+spare_area = sum(um(inst.getBBox().getDX()) * um(inst.getBBox().getDY()) for inst in spares)
+
 # outline and utilization
 print(f"checking {source}")
 ratio = die.dx() / die.dy()
@@ -63,8 +79,10 @@ if cell_property is None or macro_property is None:
 else:
     core_area = um(core.dx()) * um(core.dy())
     start = (cell_property.getValue() + macro_property.getValue()) / core_area
+    with_spares = start + spare_area / core_area
     check(abs(start - start_utilization) <= utilization_tolerance, "start utilization",
-          f"{100 * start:.2f}% of {core_area:.0f} um2, target {100 * start_utilization:.0f} +- {100 * utilization_tolerance:.0f}%")
+          f"{100 * start:.2f}% of {core_area:.0f} um2 ({100 * with_spares:.2f}% with {spare_area:.1f} um2 of spares), "
+          f"target {100 * start_utilization:.0f} +- {100 * utilization_tolerance:.0f}%")
 placed_area = 0
 for inst in block.getInsts():
     if inst.getMaster().isFiller() or inst.getMaster().getName().startswith("DECAP"):
@@ -232,7 +250,9 @@ def follow(net):
     return found
 
 
-flops = {inst.getId() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+flops = {inst.getId() for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith(spare_prefix)}
+spare_flops = [inst for inst in spares if inst.getMaster().getName().startswith("SDFH")]
 stitched = set()
 lengths = []
 broken = []
@@ -261,7 +281,64 @@ for index in range(chains):
 check(not broken and len(lengths) == chains, "scan chains", f"{len(lengths)} traced" if not broken else "; ".join(broken[:4]))
 if lengths:
     check(max(lengths) - min(lengths) <= 1, "chain balance", f"{min(lengths)} to {max(lengths)} flops")
-check(flops and stitched == flops, "flops on chains", f"{len(stitched)} of {len(flops)} scan flops")
+check(flops and stitched == flops, "flops on chains",
+      f"{len(stitched & flops)} of {len(flops)} scan flops, spares aside")
+chained_spares = [inst.getName() for inst in spare_flops if inst.getId() in stitched]
+check(not chained_spares, "spare flops off the chains",
+      f"{len(chained_spares)} of {len(spare_flops)} on a chain" + (f", {chained_spares[:2]}" if chained_spares else ""))
+
+# spare cells
+# The spare stage records its cell count, so a database that never passed the stage fails here.
+recorded = odb.dbIntProperty_find(block, "spare_cell_count")
+if recorded is None and not spares:
+    check(False, "spare cells", "none in this database and no spare stage recorded")
+else:
+    check(recorded is not None and recorded.getValue() == len(spares), "spare cells",
+          f"{len(spares)} found, {'none' if recorded is None else recorded.getValue()} placed by the spare stage, "
+          f"{spare_area:.1f} um2")
+    kits = {}
+    for inst in spares:
+        parts = inst.getName()[len(spare_prefix):].split("_")
+        kits.setdefault(parts[0], {}).setdefault(parts[1], []).append(inst.getMaster().getName())
+    for region in sorted(set(spare_clusters) | set(kits)):
+        clusters = kits.get(region, {})
+        cells = [inst for inst in spares if inst.getName().startswith(f"{spare_prefix}{region}_")]
+        loose = [inst.getName() for inst in cells if inst.getPlacementStatus() != "FIRM" or not inst.isDoNotTouch()]
+        flop_count = sum(1 for inst in cells if inst.getMaster().getName().startswith("SDFH"))
+        check(len(clusters) == spare_clusters.get(region, 0) and not loose, f"spares {region}",
+              f"{len(clusters)} clusters of {spare_clusters.get(region, 0)}, {len(cells)} cells, {flop_count} flops, "
+              + (f"not fixed and dont_touch: {loose[:2]}" if loose else "all fixed and dont_touch"))
+    if os.path.exists(arguments.spares):
+        with open(arguments.spares) as handle:
+            listed = list(csv.DictReader(handle))
+        moved = []
+        for row in listed:
+            inst = block.findInst(row["name"])
+            if inst is None or inst.getOrient() != row["orient"] or \
+                    inst.getLocation() != [round(float(row["x_um"]) * dbu), round(float(row["y_um"]) * dbu)]:
+                moved.append(row["name"])
+        check(not moved, "spare sites", f"{len(listed) - len(moved)} of {len(listed)} at their listed sites"
+              + (f", not {moved[:2]}" if moved else ""))
+    else:
+        check(False, "spare sites", f"no spare list at {arguments.spares}")
+    contents = {tuple(sorted(masters)) for clusters in kits.values() for masters in clusters.values()}
+    check(len(contents) == 1, "spare kit", "every cluster holds the same cells" if len(contents) == 1 else
+          f"{len(contents)} different cluster contents")
+
+    # every flop near a spare flop
+    # Distances run |dx| + |dy| between cell centres, the least wire that an ECO can lay.
+    spare_centres = [center(inst) for inst in spare_flops]
+    distances = []
+    for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
+        if inst.getId() in flops and spare_centres:
+            x, y = center(inst)
+            nearest = min(abs(x - spare_x) + abs(y - spare_y) for spare_x, spare_y in spare_centres)
+            distances.append((nearest, clean(inst.getName())))
+    farthest, farthest_name = max(distances, default=(0, "none"))
+    beyond = sum(1 for distance, _ in distances if distance > spare_reach_um * dbu)
+    check(spare_centres and beyond == 0, "spare reach",
+          f"{beyond} of {len(flops)} flops farther than {spare_reach_um:g} um from a spare flop, farthest "
+          f"{um(farthest):.1f} um ({farthest_name})" if spare_centres else "no spare flops")
 
 print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
 sys.exit(1 if failures else 0)

@@ -114,10 +114,15 @@ for chain in range(CHAINS):
           f"{plain(flops[0].getName()) if flops else '-'} to {plain(flops[-1].getName()) if flops else '-'}")
 
 # Look for registers outside the chains
+# Spare flops stay off the chains until an ECO uses one.
 registers = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("DFF", "SDF"))]
+spares = [inst for inst in registers if inst.getName().startswith("spare_") and inst.getName() not in on_chain]
+spare_names = {inst.getName() for inst in spares}
+registers = [inst for inst in registers if inst.getName() not in spare_names]
 outside = [plain(inst.getName()) for inst in registers if inst.getName() not in on_chain]
 lengths = [length for length, _ in chains if length]
-print(f"check_scan_shift: {len(registers)} registers, {len(on_chain)} on chains, {len(outside)} outside")
+print(f"check_scan_shift: {len(registers)} registers, {len(on_chain)} on chains, {len(outside)} outside, "
+      f"{len(spares)} spare flops apart")
 for name in outside[:10]:
     print(f"  not on a chain: {name}")
 if outside:

@@ -40,6 +40,8 @@ for inst in block.getInsts():
         continue
     if master.isBlock():
         draw("sram", inst.getBBox())
+    elif inst.getName().startswith("spare_"):
+        draw("logic", inst.getBBox())
     elif master.getName().startswith("SDFH"):
         draw("bank register" if inst.getPlacementStatus() == "FIRM" else "flop", inst.getBBox())
     else:
