@@ -76,7 +76,7 @@ model:
 	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/release_1_1
+	rm -rf $(BUILD)/synth $(BUILD)/pnr
 
 # continuous integration, the README's test command
 ci:

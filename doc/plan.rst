@@ -441,6 +441,11 @@ Changes after the freeze:
      - Specification change for Release 1.2: the adjacent sort unit must not stall behind an out-of-order particle
        until software answers
      - One flop, eleven gates and two delay cells, added to the Release 1.1 layout by the functional ECO
+   * - Each SRAM's clock passes through a clock gate of its own, enabled by the registered chip enable and opened
+       by ``scan_en`` (``sram_64x256``, Release 1.3)
+     - Power table (section Power): the SRAM model charges 26.90 mW of clock power on idle edges as well, and the
+       chip enable is high in 29.8% of the workload's cycles
+     - Ten clock gates, in place of the tree stage's ten SRAM clock buffers
 
 .. list-table::
    :header-rows: 1
@@ -607,7 +612,7 @@ them, and every other group is delayed to match. The levels are:
    * - Gate drivers
      - BUFx16f in the band, BUFx24 beside the SRAMs
      - One for each column of clock gates, 10 um or more apart in x. Those beside the SRAMs also drive SRAM clock
-       buffers
+       gates
    * - Built levels
      - BUFx4 to BUFx16f, leaves BUFx12f
      - The tree builder's levels below each tap and gate. Its leaf clusters aim at 16 sinks within 30 um, and a
@@ -615,10 +620,11 @@ them, and every other group is delayed to match. The levels are:
        gate's first level only splits its net, and the gate can drive the second level (six buffers at most), the
        first level is taken out
    * - SRAM feeds
-     - BUFx6f, HB1xp67, BUFx2
-     - One buffer for each SRAM, hung on the nearby ungated net that reaches it closest to 20 ps ahead of its bank
-       registers. Delay cells ahead of the buffer bring the SRAM back to that lead after every balancing pass, and
-       the ECO does the same on the extracted parasitics
+     - ICGx4, HB1xp67, BUFx2
+     - Each SRAM's own clock gate, moved beside its clock pin and hung on the nearby ungated net that reaches it
+       closest to 20 ps ahead of its bank registers. Delay cells ahead of the gate bring the SRAM back to that lead
+       after every balancing pass, and the routed repair does the same on the extracted parasitics. A gate that
+       falls behind its lead stays there, because only a delay cell ahead of it can come out
    * - Balancing
      - HB4xp67 to HB1xp67, BUFx2
      - Delay cells ahead of the taps and gates, described below
@@ -637,7 +643,7 @@ cells ahead of each group until its mean arrival reaches the latest mean or its 
 the tree, whichever comes first. The group that holds the latest sink gets no delay, so the balancing adds no
 insertion. A delay cell's delay changes with its load by up to 20 ps, so a group that then ends more than 2 ps past the
 latest unbalanced sink has the cell ahead of it stepped down one size, and a BUFx2 is taken out. The SRAMs are hung
-on the tree before the balancing, because their buffers slow the gate drivers that they share by up to 30 ps. The
+on the tree before the balancing, because their gates slow the gate drivers that they share by up to 30 ps. The
 balancing runs again after the setup repair, and the step-down runs once more at the end of the tree stage, because
 sizing, hold cells and legalization move the delay cells by up to 12 ps. That last step-down moves a group earlier by
 up to one cell size after the tree stage's hold repair, and delay cells scale differently from buffers between SS and
@@ -739,6 +745,118 @@ SRAMs' M4 supply pins are joined by a macro grid. Each bump feeds one M9 strap, 
 so the M8 and M9 straps must spread each bump's current sideways. They run at a 5.4 um pitch, a divisor of 43.2 um that
 keeps every bump over a strap of its own net. At the 21.6 um pitch of M7 they gave half of the worst drop. Static IR drop is judged with the supplies fed at bump points on M9
 and 3 mW per SRAM, and is at most 3% per rail. Signals route on M1 to M7.
+
+Power
+~~~~~
+
+Power is judged on the bench's workload run (12.13 us at 1 GHz, one long frame at 15.8 cycles per particle) at TT,
+with the final layout's parasitics and each SRAM counted at its Liberty power plus the specification's fixed 3 mW.
+Release 1.2 drew 85.50 mW there. The table splits it by class, from the sign-off power figures of the Release 1.2
+build (commit cf1cbbf) and its per-instance table.
+
+.. list-table:: Release 1.2 power on the workload run, TT
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Class
+     - mW
+     - Note
+   * - SRAMs, fixed 3 mW each
+     - 30.00
+     - Specification figure, for any activity
+   * - SRAM clock pins
+     - 26.90
+     - 1.345 pJ on each rising and falling edge, whatever ``ce_in`` is
+   * - SRAM leakage and data pins
+     - 1.45
+     - 128.9 uW of leakage a macro
+   * - Clock tree buffers, delay cells and clock gates
+     - 8.39
+     - 1,274 tree cells and 60 gates
+   * - Flops
+     - 9.30
+     - 16,855 scan flops, 8.51 mW of it internal power
+   * - Combinational cells
+     - 9.46
+     - 
+   * - Total
+     - 85.50
+     - Leakage 1.52 mW in all, 1.29 mW of it in the SRAMs
+
+.. list-table:: Flops, clock gates and SRAMs by unit, Release 1.2, mW
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Flops
+     - Gates
+     - SRAMs
+     - Sum
+   * - Each plane unit (five)
+     - 0.83 to 0.86
+     - 0.015
+     - 5.67
+     - 6.52 to 6.55
+   * - ``charge_products``
+     - 1.56
+     - 0.11
+     -
+     - 1.67
+   * - ``grid_out``
+     - 1.19
+     - 0.04
+     -
+     - 1.23
+   * - ``bspline_weights``
+     - 0.95
+     -
+     -
+     - 0.95
+   * - ``plane_sequencer``
+     - 0.67
+     -
+     -
+     - 0.67
+   * - ``particle_in``
+     - 0.40
+     -
+     -
+     - 0.40
+   * - ``csr_axil``
+     - 0.24
+     -
+     -
+     - 0.24
+
+The flat netlist gives combinational cells and most tree cells no unit, so they are not split by unit.
+
+The SRAMs take 68% of the power, and their clock pins alone 31%. A bank's chip enable is high in 28.6 to 31.1% of the
+workload's cycles (29.8% on average), and an idle edge changes nothing in the macro, so a clock gate of its own on
+each SRAM removes the idle edges. The estimate before building was 26.90 mW times 70.2% of idle cycles, 18.9 mW,
+less about 0.1 mW for the ten gates and plus 0.16 mW for the ten SRAM clock buffers that they replace. That is the
+change of Release 1.3. The saving comes from what the kit's SRAM model charges for an idle edge. A real memory
+gated by its chip enable draws far less clock power on an idle edge, so its saving would be smaller.
+
+Other candidates were examined and not built, because the clock gates alone reach the goal with margin and each
+would need its own RTL change and review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Candidate
+     - Estimate
+     - Why not built
+   * - Gate the clocks of ``bspline_weights``, ``particle_in`` and ``plane_sequencer``, whose pipeline registers load
+       once in 16 cycles at 4 lanes
+     - 1.5 to 1.8 mW
+     - New enables in three units under a locked bench, and hold at their gates
+   * - A smaller or shallower clock tree
+     - under 2 mW
+     - The tree meets insertion and skew by 8 ps and 8 ps, so a change risks both limits
+   * - Vt and size recovery on cells with slack
+     - under 0.2 mW
+     - Cell leakage is 0.23 mW at TT, and 1.7% of the cells are SLVT
 
 Release 1.2 ECO
 ~~~~~~~~~~~~~~~

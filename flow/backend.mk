@@ -83,71 +83,8 @@ $(PNR)/5_eco.odb: $(PNR)/5_eco_routed.odb flow/eco_electrical.tcl flow/electrica
   $(SHIFT_SDC)
 	$(call electrical_rounds,5_eco_routed,5_eco,5_eco_round)
 
-# Release 1.1 start for the functional ECO
-# Release 1.2 is the Release 1.1 layout with CONTROL.AUTO_DROP added by a functional ECO. The start is rebuilt from the
-# repository's history: the last commit of Release 1.1 is unpacked into a folder of the build and its own flow builds
-# its final database, GDS and views there. The checksums of its GDS and netlists are compared with the ones recorded
-# for Release 1.1, and the comparison is kept beside the start.
-RELEASE_1_1 := e8c6139
-START := $(BUILD)/release_1_1
-START_PNR := $(START)/build/pnr
-export START_PNR
-$(START_PNR)/6_final.gds:
-	rm -rf $(START)
-	mkdir -p $(START)/src
-	git archive $(RELEASE_1_1) | tar -x -C $(START)/src
-	$(MAKE) -C $(START)/src BUILD=$(abspath $(START))/build gds
-	cd $(START_PNR) && sha256sum -c $(abspath eco/release_1_1.sha256) 2>&1 | tee $(abspath $(START))/checksums.txt || true
-
-# Functional ECO: patch and mend its hold at SS, then at FF with the global route, then route in detail and check
-# Hold is timed one corner a session, because the divided clock's latency mixes the corners in a session with both.
-ECO_TCL := eco/cells.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC)
-$(PNR)/eco_1_cells.odb: $(START_PNR)/6_final.gds $(SYNTH)/chalk_csu.v eco/auto_drop.tcl $(ECO_TCL)
-	mkdir -p $(PNR)
-	SCAN_EN_FREE=1 CORNERS=ss $(OPENROAD) eco/auto_drop.tcl 2>&1 | tee $(PNR)/eco_1_cells.log
-
-$(PNR)/eco_1_patched.odb: $(PNR)/eco_1_cells.odb eco/fast_hold.tcl $(ECO_TCL)
-	SCAN_EN_FREE=1 CORNERS=ff $(OPENROAD) eco/fast_hold.tcl 2>&1 | tee $(PNR)/eco_1_patch.log
-
-$(PNR)/eco_2_routed.odb: $(PNR)/eco_1_patched.odb flow/eco_route.tcl $(BACKEND_TCL)
-	$(call route_tries,eco_1_patched,eco_2_routed,eco_2,reroute)
-
-$(PNR)/eco_3_checked.odb: $(PNR)/eco_2_routed.odb flow/eco_electrical.tcl flow/electrical.tcl $(BACKEND_TCL) \
-  $(FUNC_SDC) $(SHIFT_SDC)
-	$(call electrical_rounds,eco_2_routed,eco_3_checked,eco_3_round)
-
-# Mend hold on the routed ECO's own extraction
-# eco/routed_hold.tcl gives each endpoint under its aim at FF a delay cell and checks the new cells at SS, one corner a
-# session. When it lists no cell, the database goes on unchanged and the route and the electrical rounds are skipped;
-# else the new cells' nets are routed and checked as after the patch.
-$(PNR)/eco_4_extract1.spef: $(PNR)/eco_3_checked.odb flow/eco_electrical.tcl
-	ROUND=1 ROUNDS=1 ELECTRICAL_STAGE="eco_3_checked eco_4_unused eco_4_extract" MODE=extract \
-	  $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(PNR)/eco_4_extract.log
-
-$(PNR)/eco_4_held.odb: $(PNR)/eco_3_checked.odb $(PNR)/eco_4_extract1.spef eco/routed_hold.tcl $(ECO_TCL)
-	SCAN_EN_FREE=1 CORNERS=ff MODE=fix $(OPENROAD) eco/routed_hold.tcl 2>&1 | tee $(PNR)/eco_4_hold.log
-	SCAN_EN_FREE=1 CORNERS=ss MODE=check $(OPENROAD) eco/routed_hold.tcl 2>&1 | tee $(PNR)/eco_4_check.log
-
-.PHONY: eco-5-route eco-5-electrical
-eco-5-route:
-	$(call route_tries,eco_4_held,eco_5_routed,eco_5,reroute)
-eco-5-electrical:
-	$(call electrical_rounds,eco_5_routed,eco_5_checked,eco_5_round)
-
-$(PNR)/eco_5_checked.odb: $(PNR)/eco_4_held.odb flow/eco_route.tcl flow/eco_electrical.tcl flow/electrical.tcl \
-  $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC)
-	if grep -q . $(PNR)/eco_4_hold.txt; then \
-	  $(MAKE) eco-5-route && $(MAKE) eco-5-electrical; \
-	else \
-	  echo "eco: no delay cells on the routed ECO, eco_4_held goes on unchanged"; \
-	  cp $(PNR)/eco_4_held.odb $(PNR)/eco_5_checked.odb; \
-	fi
-
 # Final database, DEF, netlist, parasitics, abstract and functional constraints
-# FINAL_FROM = eco finishes the functional ECO on the Release 1.1 layout (Release 1.2). FINAL_FROM = flow finishes the
-# full flow of the current RTL from synthesis instead.
-FINAL_FROM ?= eco
-FINISH_INPUT := $(if $(filter eco,$(FINAL_FROM)),$(PNR)/eco_5_checked.odb,$(PNR)/5_eco.odb)
+FINISH_INPUT := $(PNR)/5_eco.odb
 finish: $(PNR)/6_final.odb
 $(PNR)/6_final.odb: $(FINISH_INPUT) flow/finish.tcl $(BACKEND_TCL)
 	FINISH_INPUT=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR)/6_finish.log

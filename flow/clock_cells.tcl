@@ -5,6 +5,15 @@ proc sta_pin {pin} {
   return [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
 }
 
+# Clock input of a buffer or a clock gate
+proc clock_input {inst} {
+  set pin [$inst findITerm A]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm CLK]
+  }
+  return $pin
+}
+
 # Take out the delay cell right ahead of a clock pin, and tell whether there was one
 proc remove_delay_ahead {pin} {
   set net [$pin getNet]

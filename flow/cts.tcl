@@ -11,7 +11,7 @@ set db [ord::get_db]
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_root_buffer BUFx16f_ASAP7_75t_SL
-set sram_buffer BUFx6f_ASAP7_75t_SL
+set sram_gate_cell ICGx4_ASAP7_75t_SL
 
 # Microns to database units
 proc um {value} {
@@ -172,7 +172,7 @@ proc trim_balance {} {
 }
 
 # Bring each SRAM's clock to the lead ahead of its bank registers
-# Delay cells go in front of the SRAM's own buffer, which alone drives the 25 fF clock pin, and come out again
+# Delay cells go in front of the SRAM's own clock gate, which alone drives the 25 fF clock pin, and come out again
 # where an SRAM has fallen behind.
 proc adjust_srams {} {
   for {set round 0} {$round < 6} {incr round} {
@@ -182,7 +182,7 @@ proc adjust_srams {} {
       lassign $entry sram target pin_x pin_y net buffer
       set target [expr {[dict get [bank_register_latency $sram $latencies] $::slow] - $::lead}]
       set gap [expr {$target - [slow_arrival [get_pins [$sram getName]/clk]]}]
-      set input [[$::block findInst $buffer] findITerm A]
+      set input [clock_input [$::block findInst $buffer]]
       if {$gap < -10e-12 && [remove_delay_ahead $input]} {
         incr moved
       } elseif {$gap >= 10e-12} {
@@ -219,7 +219,7 @@ proc measure_feeds {} {
   }
 }
 
-# Pick the tree net whose arrival plus the SRAM buffer lands nearest the target, not after it
+# Pick the tree net whose arrival plus the SRAM gate lands nearest the target, not after it
 proc pick_feed {pin_x pin_y target delay} {
   set best ""
   set best_cost 1.0
@@ -243,17 +243,24 @@ proc pick_feed {pin_x pin_y target delay} {
 # Clone inverters next to their registers
 repair_clock_inverters
 
-# Take the SRAM clock pins off the tree
-# The tree builder would put them on a macro tree of their own, clocked far ahead of the bank registers.
+# Take the SRAM clock gates off the tree
+# The tree builder would put them on a macro tree of their own, clocked far ahead of the bank registers. Each SRAM
+# has a clock gate of its own, which stays on the SRAM's clock pin and is hung on the tree below.
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      puts "cts: [$inst getName] has no clock gate of its own"
+      exit 1
+    }
     lappend srams $inst
-    set pin [$inst findITerm clk]
-    $pin disconnect
+    dict set sram_gates [$inst getName] $gate
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "cts: [llength $srams] SRAM clock pins held back"
+puts "cts: [llength $srams] SRAM clock gates held back"
 
 # Measure the core and the middle band
 set core [$block getCoreArea]
@@ -583,18 +590,18 @@ estimate_parasitics -placement
 report_clock_tree_stage 4_cts_tree
 
 # Hang each SRAM on the tree about 20 ps ahead of its bank registers
-# Each SRAM gets a buffer of its own, fed from the nearby ungated tree net whose arrival fits best, and delay
-# buffers close what is left once the groups are balanced. The SRAMs are hung first, because their buffers slow the
+# Each SRAM's clock gate moves beside its clock pin and is fed from the nearby ungated tree net whose arrival fits
+# best, and delay buffers close what is left once the groups are balanced. The SRAMs are hung first, because their gates slow the
 # gate drivers that they share by up to 30 ps, and the balancing must see that. The lead covers part of the SRAM inputs' 50 ps hold and gives the read path the
 # same time back. After routing the registers spread over about 60 ps, so a lead of 20 ps keeps the earliest SRAM
 # pin within the 80 ps skew window, and hold cells at the SRAM inputs cover the rest of their hold.
 set lead 20e-12
-set buffer_delay 35e-12
+set gate_delay 50e-12
 set slow [lindex $corners 0]
 
 # Collect the ungated tree nets that an SRAM may hang on
 # Only nets driven by the taps, the tree buffers below them and the drivers of the gates beside the SRAMs qualify.
-# A balancing cell is too weak to drive an SRAM buffer's branch as well, and an SRAM on the trunk or on a driver of
+# A balancing cell is too weak to drive an SRAM gate's branch as well, and an SRAM on the trunk or on a driver of
 # gates in the band slows the output gates, whose registers arrive last.
 set tree_nets [list [list $root 0]]
 set candidates {}
@@ -615,7 +622,7 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
 }
 puts "cts: [llength $candidates] ungated tree nets can feed an SRAM"
 
-# Give each SRAM its buffer on the best net
+# Hang each SRAM gate on the best net
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 measure_feeds
 set sram_feeds {}
@@ -630,25 +637,28 @@ foreach sram $srams {
   set box [[$sram findITerm clk] getBBox]
   set pin_x [ord::dbu_to_microns [$box xMin]]
   set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set net [pick_feed $pin_x $pin_y $target $buffer_delay]
+  set net [pick_feed $pin_x $pin_y $target $gate_delay]
   if {$net eq ""} {
     puts "cts: no tree net reaches $name early enough"
     exit 1
   }
-  set buffer clock_sram[llength $sram_feeds]
-  set feed [add_clock_buffer $buffer $sram_buffer [expr {$pin_x - 3.0}] $pin_y $net]
-  [$sram findITerm clk] connect $feed
-  lappend sram_feeds [list $sram $target $pin_x $pin_y $net $buffer]
+  set gate [dict get $sram_gates $name]
+  $gate swapMaster [$db findMaster $sram_gate_cell]
+  $gate setLocation [um [expr {$pin_x - 3.0}]] [um $pin_y]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $net
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  lappend sram_feeds [list $sram $target $pin_x $pin_y $net [$gate getName]]
 }
 estimate_parasitics -placement
 
-# Pick again with the buffer delay that each SRAM now shows, until none lands after its target
+# Pick again with the gate delay that each SRAM now shows, until none lands after its target
 for {set round 0} {$round < 3} {incr round} {
   set moved 0
   measure_feeds
   foreach entry $sram_feeds {
     lassign $entry sram target pin_x pin_y net buffer
-    set input [[$block findInst $buffer] findITerm A]
+    set input [clock_input [$block findInst $buffer]]
     set driver [[[$input getNet] getFirstOutput] getInst]
     set arrival [slow_arrival [get_pins [$sram getName]/clk]]
     if {$round > 0 && $arrival <= $target + 5e-12} continue
@@ -660,7 +670,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     $input disconnect
     $input connect $better
-    puts [format "cts: %s fed from %s, buffer %.1f ps" [$sram getName] [$better getName] [expr {$delay * 1e12}]]
+    puts [format "cts: %s fed from %s, gate %.1f ps" [$sram getName] [$better getName] [expr {$delay * 1e12}]]
     incr moved
   }
   if {$moved == 0} break

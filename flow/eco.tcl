@@ -112,15 +112,14 @@ est::set_parasitics_src placement
 
 # Bring each SRAM clock back to its lead on the routed parasitics
 # Routing slows the long register leaves more than an SRAM's own feed, so the leads set by the tree stage grow.
-# A delay cell goes in front of the SRAM's buffer, or comes out, where the lead is 10 ps or more off.
+# A delay cell goes in front of the SRAM's clock gate, or comes out, where the lead is 10 ps or more off.
 set lead 20e-12
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set sram_delays 0
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock]} continue
   set name [$sram getName]
-  set input [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
-  set input [$input findITerm A]
+  set input [clock_input [[[$sram findITerm clk] getNet] getFirstOutput] getInst]]
   set banks [dict get [bank_register_latency $sram $latencies] [lindex $corners 0]]
   set arrival [slow_arrival [get_pins $name/clk]]
   set gap [expr {$banks - $lead - $arrival}]

@@ -240,21 +240,23 @@ module plane_unit
   end
 
   sram_64x256 u_sram_even (
-    .clk   (clk),
-    .ce    (port_ce[0]),
-    .we    (port_we[0]),
-    .addr  (port_address[0]),
-    .wdata (wr_back_even),
-    .rdata (sram_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (port_ce[0]),
+    .we      (port_we[0]),
+    .addr    (port_address[0]),
+    .wdata   (wr_back_even),
+    .rdata   (sram_rdata[0])
   );
 
   sram_64x256 u_sram_odd (
-    .clk   (clk),
-    .ce    (port_ce[1]),
-    .we    (port_we[1]),
-    .addr  (port_address[1]),
-    .wdata (wr_back_odd),
-    .rdata (sram_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (port_ce[1]),
+    .we      (port_we[1]),
+    .addr    (port_address[1]),
+    .wdata   (wr_back_odd),
+    .rdata   (sram_rdata[1])
   );
 
   // Advance the read pipeline

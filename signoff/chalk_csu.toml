@@ -12,18 +12,6 @@ synth = "build/synth/chalk_csu.v"
 odb = "build/pnr/$stage.odb"
 gds = "build/pnr/6_final.gds"
 
-# Release 1.2 functional ECO
-# The final layout is the Release 1.1 layout with CONTROL.AUTO_DROP added by the script in eco/, and it is held to
-# its start: Release 1.1's final database as make rebuilds it from that release's commit.
-[frozen]
-start = "build/release_1_1/build/pnr/6_final.odb"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = [
-  # the AUTO_DROP register, a new sink of the cfg_clk tree
-  "u_csr.auto_drop_enable_reg",
-]
-reason = """the specification change of Release 1.2 adds the AUTO_DROP register to the config clock tree; its gates and delay cells stand in free sites in place of fill, which the placement and clock tree comparisons do not count as changes"""
-
 # Modes
 [[mode]]
 name = "func"
@@ -32,6 +20,12 @@ sdc = ["flow/constraints/chalk_csu_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/chalk_csu_shift.sdc"]
+
+# Power on the workload run
+# Release 1.2 drew 85.50 mW on this run at TT. The goal is 15.8% below it.
+[[goal]]
+figure = "power_mw"
+max = 72.0
 
 # Buffer banks
 [[macro]]
