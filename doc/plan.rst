@@ -620,16 +620,17 @@ them, and every other group is delayed to match. The levels are:
        gate's first level only splits its net, and the gate can drive the second level (six buffers at most), the
        first level is taken out
    * - SRAM feeds
-     - ICGx4, HB1xp67, BUFx2
+     - ICGx8DC, HB1xp67, BUFx2
      - Each SRAM's own clock gate, moved beside its clock pin and hung on the nearby ungated net that reaches it
-       closest to 20 ps ahead of its bank registers. Delay cells ahead of the gate bring the SRAM back to that lead
-       after every balancing pass, and the routed repair does the same on the extracted parasitics. A gate that
-       falls behind its lead stays there, because only a delay cell ahead of it can come out
+       closest to 20 ps ahead of its bank registers, or on the earliest net within 80 um where none is early
+       enough. Delay cells ahead of the gate bring the SRAM back to that lead after every balancing pass, and the
+       routed repair does the same on the extracted parasitics. A gate that falls behind its lead stays there,
+       because only a delay cell ahead of it can come out
    * - Balancing
      - HB4xp67 to HB1xp67, BUFx2
      - Delay cells ahead of the taps and gates, described below
 
-The entry gates are ICGx8DC, the other gates ICGx5, the divider's gate among them. The trunk and the express line run
+The entry gates and the SRAM gates are ICGx8DC, the other gates ICGx5, the divider's gate among them. The trunk and the express line run
 east and west on M6, between M6 straps that take 0.67 um of every 10.8 um, and cross the vertical M5 and M7 straps.
 The leaves are kept small because the router keeps only non-leaf
 clock nets on M5 to M7 and routes the leaves as signals on M2 to M4, where their wire has about twice the resistance

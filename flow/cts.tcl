@@ -11,7 +11,7 @@ set db [ord::get_db]
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_root_buffer BUFx16f_ASAP7_75t_SL
-set sram_gate_cell ICGx4_ASAP7_75t_SL
+set sram_gate_cell ICGx8DC_ASAP7_75t_SL
 
 # Microns to database units
 proc um {value} {
@@ -220,9 +220,13 @@ proc measure_feeds {} {
 }
 
 # Pick the tree net whose arrival plus the SRAM gate lands nearest the target, not after it
+# Where no net within reach is early enough, the earliest one is taken and the SRAM trails its lead. The SRAM inputs'
+# hold repair then covers the difference.
 proc pick_feed {pin_x pin_y target delay} {
   set best ""
   set best_cost 1.0
+  set earliest ""
+  set earliest_arrival 1.0
   foreach candidate $::candidates {
     lassign $candidate net driver box
     lassign $box left bottom right top
@@ -230,12 +234,21 @@ proc pick_feed {pin_x pin_y target delay} {
     set dy [expr {max(0.0, $bottom - $pin_y, $pin_y - $top)}]
     if {$dx + $dy > 80.0} continue
     set arrival [expr {[dict get $::feed_arrivals [$net getName]] + $delay}]
+    if {$arrival < $earliest_arrival} {
+      set earliest $net
+      set earliest_arrival $arrival
+    }
     if {$arrival > $target + 5e-12} continue
     set cost [expr {$target - $arrival}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
+  }
+  if {$best eq "" && $earliest ne ""} {
+    puts [format "cts: no tree net within reach lands by the target, the earliest is %.1f ps late" \
+      [expr {($earliest_arrival - $target) * 1e12}]]
+    return $earliest
   }
   return $best
 }
@@ -596,7 +609,7 @@ report_clock_tree_stage 4_cts_tree
 # same time back. After routing the registers spread over about 60 ps, so a lead of 20 ps keeps the earliest SRAM
 # pin within the 80 ps skew window, and hold cells at the SRAM inputs cover the rest of their hold.
 set lead 20e-12
-set gate_delay 50e-12
+set gate_delay 40e-12
 set slow [lindex $corners 0]
 
 # Collect the ungated tree nets that an SRAM may hang on
