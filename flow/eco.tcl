@@ -119,7 +119,7 @@ set sram_delays 0
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock]} continue
   set name [$sram getName]
-  set input [clock_input [[[$sram findITerm clk] getNet] getFirstOutput] getInst]]
+  set input [clock_input [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]]
   set banks [dict get [bank_register_latency $sram $latencies] [lindex $corners 0]]
   set arrival [slow_arrival [get_pins $name/clk]]
   set gap [expr {$banks - $lead - $arrival}]
