@@ -132,6 +132,15 @@ $(VIEWS)/chalk_csu_shift.sdc: $(PNR)/6_final.odb flow/views.tcl $(SHIFT_SDC)
 
 handoff: gds views
 
+# Shift-mode hold on the final database, one corner a session
+# The sessions read the clock gates' arcs as sign-off reads them (MENDED_GATES). Outside the default build.
+SHIFT_HOLD := $(CORNER_NAMES:%=$(PNR)/reports/6_final_shift_hold_%.txt)
+.PHONY: shift-hold
+shift-hold: $(SHIFT_HOLD)
+$(SHIFT_HOLD): $(PNR)/reports/6_final_shift_hold_%.txt: $(PNR)/6_final.odb flow/shift_report.tcl flow/shift_hold.tcl \
+  flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	MENDED_GATES=1 CORNERS=$* $(OPENROAD) flow/shift_report.tcl 2>&1 | tee $(PNR)/6_shift_hold_$*.log
+
 # Copy the small text views into views/ for a commit, from a closing run's build
 copy-views: $(VIEW_FILES)
 	mkdir -p views

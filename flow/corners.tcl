@@ -7,6 +7,34 @@ if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
   set corners $::env(CORNERS)
 }
 
+# Copy of a SEQ library with the clock gates' arcs mended as sign-off mends them
+# OpenSTA disables a clock gate's unconditional CLK to GCLK arc, the only one with a rising edge, once the condition
+# "(ENA) + (!ENA * SE)" of its falling-only arc is true. A gate whose ENA or SE is held at 1 then passes no rising
+# edge, which in the shift mode (scan_en at 1 on every gate's SE) gives cfg_clk no source latency and leaves the
+# registers behind the other gates untimed. Sign-off drops that condition in its copy of the library, and a session
+# run with MENDED_GATES reads the same text. The build's own stages read the kit's library and time the shift paths
+# in the functional mode with the scan enable free. Parallel sessions each write their own file and rename it into
+# place.
+proc mended_liberty {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  if {![regsub -all $pattern $text {\1} text]} {
+    return $path
+  }
+  set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+  set folder [file join $build liberty]
+  file mkdir $folder
+  set copy [file join $folder [file tail $path]]
+  set handle [open $copy.[pid] w]
+  fconfigure $handle -translation binary
+  puts -nonewline $handle $text
+  close $handle
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
 # Read every flavour at each corner
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners {*}$corners
@@ -17,7 +45,11 @@ foreach corner $corners {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    set sequential $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    if {[info exists ::env(MENDED_GATES)]} {
+      set sequential [mended_liberty $sequential]
+    }
+    read_liberty -corner $corner $sequential
   }
 
   # The SRAM has a typical view only, which the SDC derates by 10%.
@@ -40,13 +72,25 @@ proc open_block {odb} {
   set_layer_parasitics
 }
 
-# Read the functional constraints
-# With SCAN_EN_FREE the shift paths are timed for hold repair. The scan enable itself is held by case analysis in
-# every sign-off mode, so its own paths are left out here rather than repaired as 1 ns paths.
-proc read_constraints {} {
-  read_sdc $::env(FUNC_SDC)
-  if {[info exists ::env(SCAN_EN_FREE)]} {
-    set_false_path -from [get_ports scan_en]
+# Read the constraints of a mode, func by default or shift
+# With SCAN_EN_FREE the shift paths are timed in the functional mode for hold repair. The scan enable itself is held
+# by case analysis in every sign-off mode, so its own paths are left out here rather than repaired as 1 ns paths.
+# Read over the functional constraints, the shift ones replace every clock, case and port delay, but the session's
+# own exceptions stay.
+proc read_constraints {{mode func}} {
+  switch $mode {
+    func {
+      read_sdc $::env(FUNC_SDC)
+      if {[info exists ::env(SCAN_EN_FREE)]} {
+        set_false_path -from [get_ports scan_en]
+      }
+    }
+    shift {
+      read_sdc $::env(SHIFT_SDC)
+    }
+    default {
+      error "read_constraints: unknown mode $mode"
+    }
   }
 }
 
