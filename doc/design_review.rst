@@ -293,3 +293,37 @@ core period, and the rate of one out-of-order particle every three cycles.
      - lesser
      - The interface document now says so.
      - Testbench test ``auto_drop_config_reset`` (run 8)
+
+Release 1.3 power change
+------------------------
+
+The SRAM clock gates and the tree stage's handling of them (the plan, sections Power and Clock tree) were reviewed by
+a reader who had no part in them, given the plan, the interface document and the change. The reader worked through a
+read, a write, back-to-back accesses of one bank, a retire read, reset, scan shift and capture, the gate's latch
+timing, the SRAM input hold, the clock limits and the simulation order of the gated clock, and found no functional
+fault. The two findings were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The tree stage picked each SRAM's feed net for a gate delay of 35 ps, the former buffer's, where the ICGx4 gate
+       took 56 to 71 ps from feed to pin. Five SRAMs ended on tap nets, the balancing then delayed those taps, and
+       ``u_unit2.u_sram_even`` trailed its bank registers by 3.5 ps at SS at the end of the stage, against the aim of
+       a 20 ps lead. A later build with the spare cells stopped because no net within reach was early enough.
+     - lesser
+     - The SRAM gates are ICGx8DC (42 to 52 ps from feed to pin), the pick assumes 40 ps, and an SRAM that no net
+       brings by its target takes the earliest net within reach instead of stopping the stage. A trailing SRAM is
+       left to the hold repair at its inputs.
+     - Tree stage report ``4_cts_clock.txt`` of the Release 1.3 build; sign-off slack
+   * - P2
+     - The plan still described one clock buffer for each SRAM in the clock tree table and in the balancing text
+     - lesser
+     - The plan now names the SRAM gates there and in the RTL freeze table
+     - Reading of the plan

@@ -1,9 +1,9 @@
 # Chalk-CSU sign-off
 
-include = "signoff/chalk_csu.limits.toml"
+include = ["signoff/chalk_csu.limits.toml", "signoff/chalk_csu_$stage.toml"]
 design = "design.json"
 
-# CI judges the placed database with -D stage=3_place
+# CI judges the placed database with -D stage=3_place, which also picks the goals file of that stage
 [vars]
 stage = "6_final"
 
@@ -20,12 +20,6 @@ sdc = ["flow/constraints/chalk_csu_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/chalk_csu_shift.sdc"]
-
-# Power on the workload run
-# Release 1.2 drew 85.50 mW on this run at TT. The goal is 15.8% below it.
-[[goal]]
-figure = "power_mw"
-max = 72.0
 
 # Buffer banks
 [[macro]]
