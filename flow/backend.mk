@@ -83,8 +83,28 @@ $(PNR)/5_eco.odb: $(PNR)/5_eco_routed.odb flow/eco_electrical.tcl flow/electrica
   $(SHIFT_SDC)
 	$(call electrical_rounds,5_eco_routed,5_eco,5_eco_round)
 
+# Move registers left far out on upper tree nets to a leaf net, and route the change
+# When no register is listed, 5_eco goes on unchanged and the route and the electrical rounds are skipped.
+$(PNR)/5_sinks_placed.odb: $(PNR)/5_eco.odb flow/clock_sinks.tcl $(BACKEND_TCL)
+	$(OPENROAD) flow/clock_sinks.tcl 2>&1 | tee $(PNR)/5_sinks.log
+
+.PHONY: sinks-route sinks-electrical
+sinks-route:
+	$(call route_tries,5_sinks_placed,5_sinks_routed,5_sinks,reroute)
+sinks-electrical:
+	$(call electrical_rounds,5_sinks_routed,5_sinks,5_sinks_round)
+
+$(PNR)/5_sinks.odb: $(PNR)/5_sinks_placed.odb flow/eco_route.tcl flow/eco_electrical.tcl flow/electrical.tcl \
+  $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC)
+	if grep -q . $(PNR)/5_sinks.txt; then \
+	  $(MAKE) sinks-route && $(MAKE) sinks-electrical; \
+	else \
+	  echo "sinks: no register moved, 5_eco goes on unchanged"; \
+	  cp $(PNR)/5_eco.odb $(PNR)/5_sinks.odb; \
+	fi
+
 # Final database, DEF, netlist, parasitics, abstract and functional constraints
-FINISH_INPUT := $(PNR)/5_eco.odb
+FINISH_INPUT := $(PNR)/5_sinks.odb
 finish: $(PNR)/6_final.odb
 $(PNR)/6_final.odb: $(FINISH_INPUT) flow/finish.tcl $(BACKEND_TCL)
 	FINISH_INPUT=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR)/6_finish.log
