@@ -13,29 +13,30 @@ The picture shows the routed and filled layout of the Release 1.2 build (runs/re
 scripts/layout_picture.py from its final database: the ten SRAMs in grey, the read-staging and write-back register
 columns beside their data pins in orange, other flops in dark blue, other cells in light blue, and the pins in red.
 
-**Status: Release 1.2 signed off.** The one-commit build, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of cf1cbbf
-from a fresh clone with an empty build folder, and `signoff run signoff/chalk_csu.toml --release` on it (its views
-committed as ce5f951) ended `SIGNOFF PASS chalk_csu: 31 passed; not applicable: antenna, levels, faults`, with
-`frozen` (cells_added 14, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 39), `equiv` and `rtl` among
-the passed checks, and the project's own checks passed seven of seven (runs/release_1_2.rst). The Release 1.1 start
-that it rebuilt from commit e8c6139 came out with the Release 1.1 record's GDS, netlist and power netlist checksums.
-Release 1.1 was signed off on its own build (runs/signoff_release_1_1.rst); Release 1.0 was not (two data slew pins at
-SS, runs/signoff_closing_run.rst).
+**Status: Release 1.3 in its release build; Release 1.2 signed off.** Release 1.3 is a respin of the whole flow from
+the current RTL. It gives each SRAM clock a clock gate of its own (power 66.52 mW on the workload run against
+85.50 mW, in a trial of the change), adds 27 clusters of spare cells for metal-only fixes, and places the same way on
+every build (three builds from an empty folder equal byte for byte through the clock tree stage). The release build,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` of a4ad879 from a fresh clone, continued with the clock sink stage of
+e388a2a, had not ended when this was written; runs/release_1_3.rst gives its state and the trial's sign-off run.
+Release 1.2 was signed off on the build of cf1cbbf (runs/release_1_2.rst) and rebuilds from its release commit
+eecb409 (section Release 1.2).
 
-| Item | Release 1.0 | Release 1.1 | Release 1.2 | Source in the 1.2 build |
-|---|---|---|---|---|
-| Sign-off verdict (`--release`) | SIGNOFF FAIL, electrical (2 slew pins) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 31 checks passed | release run |
-| `clk` insertion and skew, final database (own check) | 398.4 ps and 76.6 ps | 342.3 ps and 71.9 ps | 342.3 ps and 71.9 ps | own check, clock tree |
-| Data pins over the slew limit | 2 at SS | 0 at SS, TT and FF | 0 at SS, TT and FF | sign-off electrical |
-| Setup at SS, hold over all corners (sign-off slack) | +8.863 ps, +1.231 ps | +7.652 ps, +9.955 ps | +7.652 ps, +9.955 ps | sign-off slack |
-| AXI4-Lite input hold in the models, SS / FF | -15.3 / -17.2 ps | +25.7 / +6.5 ps | +28.4 / +7.6 ps | own check, hand-off views (top) |
-| Cells after the ECO | 109,779 | 109,523 | 109,537 | stage report 6_final |
-| CI (.ci/run on a clean clone) | 2256 s, steps one after another | 1523 s in four lanes | 1101 s in four lanes (9233259) | see Open items |
+| Item | Release 1.1 | Release 1.2 | Release 1.3 trial (ad3c7c8, no spare cells) |
+|---|---|---|---|
+| Sign-off verdict | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF FAIL`, 27 passed; clocks (one pin 60.73 ps at TT), rebuilt (old views) and record (power moved) failed |
+| Power on the workload run, TT | not measured the same way | 85.50 mW | 66.52 mW |
+| SRAMs' power (fixed 3 mW each included) | | 58.35 mW | 39.48 mW |
+| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +7.652 ps, +9.955 ps | +6.651 ps, +2.835 ps |
+| Cells (final standard cells) | 109,523 | 109,537 | 109,315 |
+| CI (.ci/run on a clean clone) | 1523 s | 1101 s (9233259) | 1443 s (8b3855f, beside the release build) |
 
 ## Targets and results
 
 Figures come from the Release 1.2 build of cf1cbbf (runs/release_1_2.rst): its `--release` sign-off run, its
-one-corner final flow reports and the own checks of its make.
+one-corner final flow reports and the own checks of its make. The power target of Release 1.3 is 72.0 mW on the
+workload run (a goal of the sign-off configuration, signoff/chalk_csu_6_final.toml); the Release 1.3 trial measured
+66.52 mW.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -84,9 +85,10 @@ result, its time and when it ended, and `ci: N passed, N failed` at the end. A s
 fails CI. `.ci/run` installs what is missing and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make model` (the Murphi models, outside
-CI), `make signoff` (from a clean checkout: Release 1.1's layout rebuilt from its commit, the functional ECO of Release
-1.2 on it, the hand-off views, then the full sign-off run and the project's own checks; it takes hours;
-`SIGNOFF_FLAGS=--release` makes its sign-off run judge the release bars).
+CI), `make shift-hold` (shift-mode hold of the final database, one corner a session, outside the default build), and
+`make signoff` (from a clean checkout: the full flow of the current RTL, the hand-off views, then the full sign-off run
+and the project's own checks; it takes about two and a half hours; `SIGNOFF_FLAGS=--release` makes its sign-off run
+judge the release bars).
 
 ## Tools
 
@@ -97,9 +99,8 @@ command `signoff`, which judges every result and is part of the project's requir
 
 ## Hand-off views
 
-`make handoff` builds the views for chip integration from the final database, build/pnr/6_final.odb (`make signoff`
-calls it), which is the Release 1.1 layout with the functional ECO of Release 1.2 (`make FINAL_FROM=flow handoff`
-would finish the full flow of the current RTL instead, which has not been run). They lie in build/pnr/views:
+`make handoff` builds the views for chip integration from the final database, build/pnr/6_final.odb, the end of the
+full flow of the current RTL (`make signoff` calls it). They lie in build/pnr/views:
 
 | View | File | Made by |
 |---|---|---|
@@ -139,72 +140,68 @@ bank register check reads.
 - `doc/protocol_models.rst`: the two Murphi models
 - `runs/`: the runs table and a record of each run that decided something
 
+## Release 1.3
+
+Release 1.3 respins the base layers from the current RTL with one aim, lower power, and with what a production
+block carries into its next release: a flow that gives the same layout each time it runs, and spare cells, so that
+the next fix can change the metal layers only.
+
+Power. The plan (section Power) splits the 85.50 mW of Release 1.2 by class and unit. The SRAMs took 68% of it, and
+their clock pins alone 26.90 mW, because the kit's SRAM model charges 1.345 pJ on every clock edge whether the chip
+enable is high or not. A bank's chip enable is high in 29.8% of the workload's cycles, so each SRAM's clock now passes
+through a clock gate of its own (`sram_64x256`), enabled by the registered chip enable and opened by `scan_en` in
+shift. The estimate before building was 18.9 mW. The trial of the change measured 66.52 mW, with the SRAMs 18.87 mW
+lower and every other class within 0.2 mW (runs/release_1_3.rst). That saving comes from what the SRAM model charges
+for an idle clock edge; a real memory gated by its chip enable draws much less on such an edge, so it would save
+less. The change is not visible at the ports or registers, and the bench, coverage and mutants pass on it as they
+stand. The design review rows P1 and P2 (doc/design_review.rst) cover it.
+
+Spare cells. 27 clusters of 42 cells each (two scan flops, inverters, a buffer, delay cells, NAND, NOR, AND, OR,
+AND-OR and OR-AND gates, XOR, XNOR, a majority gate, a full and a half adder, and their tie cells), 1.0% of the
+synthesized cell area, stand in the west strip (4), beside each bank (2 per unit), in the middle band (10) and in the
+east strip (3). They are placed and fixed before global placement by flow/spare_cells.py, named
+`spare_<region>_<cluster>_<kind>_<n>`, listed in build/pnr/spare_cells.csv, and every flop lies within 50 um of a
+spare flop (the floorplan check measures it). Inputs are tied low and outputs open; spare flops are off the tree and
+off the chains until an ECO uses one. The plan (section Spare cells) and the integration notes (section Spare cells)
+say how an ECO hangs a spare flop on a leaf of its tree and joins it to a chain.
+
+A flow that repeats. The branch between builds was decided in the detailed placement stage: OpenROAD's mirroring
+step chose another flop on equal input after the multi-threaded repair before it. That stage now runs on one thread.
+runs/repeat_placement.rst gives the runs on equal input, and runs/release_1_3.rst the three builds from an empty
+folder that are equal byte for byte through the clock tree stage.
+
+Shift-mode timing. OpenROAD gave the shift mode's `cfg_clk` no source latency because of a condition on the kit
+Liberty's clock gate arcs: with SE held at 1 it disables the gate's only rising arc. Sign-off reads the library
+without that condition. Sessions run with MENDED_GATES read it the same way, and `make shift-hold` then reports the
+shift mode on the final database one corner a session; on the Release 1.2 database it agreed with sign-off at every
+endpoint (worst hold +10.0 ps at FF). The build's own hold repair times the shift paths in the functional mode with
+the scan enable free, which on that database gave every endpoint the same hold as the shift mode or less.
+
+Clock sinks. The trial failed sign-off's clock slew on one register that the tree builder had left 77.6 um out on an
+upper tree net. The clock sink stage (flow/clock_sinks.tcl) moves such registers after routing to the nearest leaf
+buffer's net and routes the two nets again.
+
 ## Release 1.2
 
-Release 1.2 adds CONTROL.AUTO_DROP (bit 1). While it is set, an out-of-order particle is dropped at once, as a DROP
-would drop it, instead of holding the particle stream until software writes DROP. With it at 0 the block behaves as in
-Release 1.1. The interface document gives the register, the throughput of a dropped particle and the outcome wherever
-the setting meets DROP, a particle's judging edge or a reset. Ten new bench tests cover those cases in mid-traffic, and
-each was seen to fail on the Release 1.1 RTL (Bench cases, AUTO_DROP tests). The plan was reviewed again for the change,
-and its seven findings are in doc/design_review.rst with the test or run that covers each.
-
-The change reaches the Release 1.1 layout as a functional ECO (the plan, Release 1.2 ECO). `make` unpacks commit
-e8c6139, the last of Release 1.1, into build/release_1_1/src, builds its final database and GDS there with that
-commit's RTL and scripts, and compares the GDS, netlist and power netlist with the sums of the Release 1.1 record
-(eco/release_1_1.sha256, result in build/release_1_1/checksums.txt). eco/auto_drop.tcl and eco/fast_hold.tcl then
-add the register and its gates in free sites beside their loads, mend hold at SS and then at FF on the three branches
-that carry only new paths, and route the changed nets globally. The Release 1.1 ECO's detailed route and electrical
-rounds follow. A last stage, eco/routed_hold.tcl, extracts the routed ECO, times every endpoint at FF and gives any
-endpoint under 3 ps of hold slack a delay cell in a free site beside its pin, which is then routed and checked the same
-way. rtl/ holds the changed RTL, which synthesis, the `equiv` and `rtl` checks and CI's flow read, and the sign-off
-configuration holds the final layout to its start with a `[frozen]` section.
-
-The Release 1.2 build (runs/release_1_2.rst), `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of cf1cbbf in a fresh
-clone, with views ce5f951:
-
-| Item | Release 1.2 build of cf1cbbf | Source |
-|---|---|---|
-| Sign-off verdict (`--release`) | `SIGNOFF PASS chalk_csu: 31 passed; not applicable: antenna, levels, faults` | release run |
-| cells_added, cells_removed, cells_resized, cells_moved, nets_rerouted | 14, 0, 0, 0, 39 | sign-off frozen (7 of 7) |
-| Start against the Release 1.1 record | GDS, netlist and power netlist checksums equal; tree 323.1 and 32.4 ps, global route 347.2 and 43.3 ps, 368 ECO hold buffers, 109,523 cells, as recorded | build/release_1_1/checksums.txt; the start's stage reports |
-| New cells | `u_csr.auto_drop_enable_reg` (SDFHx1), eleven gates, two HB2xp67 on its scan link | ECO log |
-| Fill | 25 fill cells removed for the new cells (24 with the register, its gates and the SS delay cell, 1 for the FF delay cell); the rest of their gaps filled again | ECO log |
-| ECO route | no violation on the first try, 10 min 46 s of detailed routing | ECO route |
-| Pins over a slew, capacitance or fanout limit | 0 at SS, TT and FF in both modes, first round | ECO electrical |
-| Routed-hold stage | worst hold +10.0 ps at FF on the routed ECO's extraction, no endpoint under 3 ps, no cell added | eco_4_hold.log |
-| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps (Release 1.1 +7.652 ps, +9.955 ps) | sign-off slack (36 of 36) |
-| One-corner final reports | setup +7.7 ps at SS, hold +17.5 ps at SS and +10.0 ps at FF | flow reports 6_final_ss, 6_final_ff |
-| Hold on the new branches, placement estimates | scan link +26.2 ps at SS and +12.4 ps at FF after the delay cells, OA21 inputs +20.3 ps or more | ECO log |
-| Clock tree | `clk` 342.3 ps and 71.9 ps over 16,739 sinks, `cfg_clk` 281.2 ps and 7.0 ps over 126 | own check, clock tree |
-| Scan | chain 7 lengthened to 1,054, 16 chains of 1,053 or 1,054 flops, 16,855 registers | own check, scan shift |
-| Cells | 109,537 standard cells (Release 1.1 109,523); synthesis of the changed RTL 92,626 | stage report 6_final; sign-off size |
-| Power, IR drop | 85.50 mW at TT on the workload; VDD 1.84%, VSS 2.01% | sign-off power, ir |
-| Own checks | 7 of 7 passed | own checks in the make |
-
-One slip in the build: the routed-hold stage listed no cell, but its make recipe tested the list for a size above
-zero and the empty list held one newline, so the route and the electrical round ran again on the unchanged database
-(5 min 22 s of detailed routing, no violation, no pin over a limit). 623613d mends the test; the figures above are
-cf1cbbf's build as it stands.
-
-Before it, the stage was tried on a build whose start took the other branch of the flow's nondeterminism: there it
-found the one scan link under 3 ps (-0.8 ps), mended it with one HB1xp67 (+15.0 ps on the routed extraction), and a
-`--release` run on that build ended `SIGNOFF PASS chalk_csu: 31 passed` with hold +8.373 ps and frozen
-cells_added 15, nets_rerouted 40 (runs/release_1_2.rst, Test of the routed-hold stage). That build is joined from two
-commits and is not the release.
-
-The first one-commit build, of 0285b40 (views 07655cf), had no such stage. Its start took the other branch, and its
-`--release` run ended `SIGNOFF FAIL chalk_csu (not signed off): 30 passed; failed: slack` on one scan link of the start,
-`u_grid_out.gather[18]_reg/QN` to `u_unit4.cleared[117]_reg/SI`, 0.77 ps short of hold at FF in both modes
-(runs/release_1_2.rst, Build of 0285b40). The two ECO trials on the Release 1.1 build before it are in
-runs/eco_release_1_2.rst.
+Release 1.2 added CONTROL.AUTO_DROP (bit 1): while it is set, an out-of-order particle is dropped at once instead of
+holding the particle stream until software writes DROP. The change reached the Release 1.1 layout as a functional ECO
+(eco/ of that commit), with a `[frozen]` section holding the layout to its start. Its release commit is eecb409. To
+rebuild it, check that commit out into a fresh clone with an empty build folder and run
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which rebuilds the Release 1.1 start from commit e8c6139, applies the
+ECO and signs the result off. A clean build of eecb409 on 2026-12-22 (190 min) ended
+`SIGNOFF PASS chalk_csu: 31 passed; not applicable: antenna, levels, faults`, with rebuilt 11 of 11 and record 24 of
+24, the own checks passed seven of seven (`clk` 342.3 ps and 71.9 ps, `cfg_clk` 281.2 ps and 7.0 ps), the rebuilt
+start's GDS, netlist and power netlist checksums equal to the Release 1.1 record, frozen 14/0/0/0/39, setup
++7.652 ps, hold +9.955 ps, power 85.498 mW and IR drop 2.009%; its routed-hold stage added nothing. The build recorded
+in runs/release_1_2.rst is the earlier one of cf1cbbf, judged with the views of the later commit ce5f951. The
+Release 1.3 flow takes the ECO path and the `[frozen]` section out of the default build.
 
 ## Release 1.1
 
 Release 1.1 (runs/signoff_release_1_1.rst, views of 54158b7) brought the fourth clock tree, the ECO's electrical rounds
 and hold aim, and CI in four lanes; its `--release` run ended `SIGNOFF PASS chalk_csu: 30 passed` (setup +7.652 ps,
-hold +9.955 ps). Its release build was joined from 99382f2 (to the routed database) and 6d0be8d (the ECO on). The
-start of the Release 1.2 build is a one-commit build of its last commit, e8c6139, and repeated its GDS, netlist and
-power netlist checksums.
+hold +9.955 ps). Its last commit, e8c6139, rebuilds it with `make gds` in a fresh clone, and the Release 1.2 flow
+did so as its start, with the recorded GDS, netlist and power netlist checksums.
 
 ## Release 1.0
 
@@ -215,52 +212,40 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
 
 ## Open items
 
-- The routed-hold stage mends misses of the rebuilt start, not of the change, so any cell it adds is an exception to
-  "repair only what the change breaks". In the Release 1.2 build it added nothing. It was exercised only on the test
-  build (one HB1xp67 on `u_unit4.cleared[117]_reg/SI`, two nets rerouted) and on the rebuilt start's own final
-  database; its skip of the route when nothing is added (623613d) was tried on the release build's `eco_3_checked`
-  only, not in a full build.
-- The routed-hold stage times the functional constraints only, with the scan enable free. OpenROAD's timing of the
-  shift constraints does not follow sign-off's: with the divider's clock gate held open by `scan_en`, it gives
-  `cfg_clk` no source latency (0 ps against 134 ps) and read -110 ps of hold on paths that sign-off passes, and with
-  those left out still 40 endpoints under 3 ps where sign-off found one miss. A miss that only the shift mode has
-  would therefore reach sign-off unmended.
-- The flow does not repeat exactly between builds of the same scripts on eight threads. Of five builds of the Release
-  1.1 flow (the Release 1.1 build, the build reported for e8c6139, the starts of the two one-commit Release 1.2 builds
-  and that of the stage's test), three repeated the record (`clk` 347.2 ps at global route, 368 ECO hold buffers, the
-  recorded checksums) and two took another branch (346.1 ps, 143 hold buffers, other checksums, and a 0.77 ps hold
-  miss at FF that the routed-hold stage now mends). The first difference was found by comparing every cell's master,
-  site and orientation between the Release 1.1 build and the start of the 0285b40 build: the databases up to
-  3_5_stitched are equal cell for cell, and in 3_place one flop, `u_sequencer.retire_address[3]_reg`, stands at the
-  same site but R180 in one and MX in the other. The stage logs differ in one line, OpenROAD's `optimize_mirroring`
-  ("Mirrored 30529 instances" against 30528; HPWL 861,432.5 um against 861,432.3 um). The tree stage then legalizes
-  from a wirelength 0.4 um apart, and the builds drift from there. The mirroring step gains 0.8% of wirelength; it
-  was not taken out, since the full flow would have to be run again to judge that, so a rebuild can end with other
-  figures than the release's.
-- The full flow of the current RTL (`make FINAL_FROM=flow`) has not been run since the AUTO_DROP change. CI runs the
-  current RTL through placement.
-- The ECO's new register joins a chain between two `clk` registers, because every `cfg_clk` register is in a chain of
-  1,054 flops and the chains must stay balanced to one. Its scan link therefore crosses from the `cfg_clk` tree into
-  the `clk` tree and needs two delay cells, and it runs about 90 um to the next register of chain 7.
+- The second clean build of the release commit, meant to show equal GDS and netlist checksums, could run its routing
+  only after the release build's last detailed route, since two detailed routes need about 44 GB of the machine's
+  47 GB. Its state is given in runs/release_1_3.rst. Three builds from an empty folder are equal byte for byte
+  through the clock tree stage.
+- The shift mode is not repaired by a stage of its own. With the scan enable free, the functional constraints at one
+  corner time every shift path, and on the Release 1.2 database their hold was equal to the shift mode's at SS and
+  within 0.05 ps at FF at every endpoint, so a miss only the shift mode has is not expected. The flow's two-corner
+  sessions (tree stage, routed repair) set hold from `clk` into `cfg_clk` aside, because there the divided clock's
+  latency mixes the corners, and since the routed-hold stage went with the ECO path no stage times those crossings
+  one corner at a time. `make shift-hold` reports them on the final database, and flow/shift_hold.tcl holds procs
+  that list and mend them, tried on the Release 1.2 database only (seven crossings under 20 ps mended with one
+  HB1xp67 each), not in the build.
+- Why the tree builder leaves some registers on upper tree nets, up to 78 um from the net's driver, was not found.
+  The clock sink stage moves those more than 50 um out after routing.
+- An SRAM clock gate that no net within reach brings 20 ps ahead of its bank registers hangs on the earliest net and
+  trails its lead; the SRAM inputs' hold repair covers the difference.
+- The detailed placement stage runs on one thread. The cause of the mirroring step's other choice on equal input was
+  inferred from the runs (the visiting order after multi-threaded repair), not seen in OpenROAD's code.
+- Power candidates examined and not built are listed in the plan (section Power): clock gates for the weight,
+  particle input and sequencer pipelines (1.5 to 1.8 mW), a smaller tree and Vt recovery. The saving of the SRAM
+  clock gates comes from what the kit's SRAM model charges for an idle clock edge; a real memory would save less.
+- The bench is locked, so the new clock gates have no test of their own beyond the bench, coverage and mutants as
+  they stand. In the trial's sign-off draw no mutant fell on an SRAM gate's enable.
+- The cause of the ECO route's DRT-1231 stop (no access point on a pin whose row neighbours were unchanged) was not
+  found. The routed repair works round it by moving the named cell one site and routing again, at most three tries.
 - At the ports, a particle dropped by a DROP pulse at once looks the same as one dropped by AUTO_DROP, so the bench
   tells those outcomes of a swept DROP apart only by their order. A set AUTO_DROP one edge after the judging edge
   drops the held particle before any STATUS read can see it.
-- The cause of the ECO route's DRT-1231 stop (no access point on `u_unit2.cleared[118]_reg/SE`, whose row
-  neighbours were unchanged) was not found. The ECO route works round it by moving the named cell one site and
-  routing again, at most three tries; the Release 1.2 build's start needed the second try.
-- CI time: 1101 s, 7 of 7 steps passed, on a clean clone of 9233259 with nothing else running, and 1006 s on one of
-  623613d beside the Release 1.2 `--release` run; also 1006 s on a clean clone of 2780b28 with nothing else running,
-  on an earlier machine of the same kind (1476 s at
-  ba0d6f6 and 1523 s at 523e75a on older ones). The critical path is the flow to the placed database followed by
-  the sign-off run of bench, placement and goals on four jobs (543 s to the placed database in the 9233259 run). More
-  jobs do not shorten the bench build: `signoff run --only bench -j 12` took 718 s (user time 878 s) against 661 s at
-  four jobs in CI, because one of its C++ files (8.4 MB) holds the bench's whole test program as a single coroutine
-  of about 105,000 lines, which one compiler process builds in about ten minutes. Verilator's `no_inline_task` would
-  split it, but Verilator refuses it on tasks that touch the bench's module variables, which every test task does
-  (tried on a copy of the bench, not committed).
-- The cell count is 92,626 after synthesis of the Release 1.2 RTL and 109,537 after the ECO (93,069 and 109,523 in
-  Release 1.1). LANES = 4 is the setting nearest the planned size, and LANES = 8 would exceed the specification's
-  ceiling of 100,000 cells (104,288 synthesized from the Release 1.1 RTL).
+- CI time: 1443 s, 7 of 7 steps passed, on a clean clone of 8b3855f beside the release build and a trial's sign-off
+  run; 1101 s on one of 9233259 with nothing else running. The critical path is the flow to the placed database
+  followed by the sign-off run of bench, placement and goals on four jobs. More jobs do not shorten the bench build,
+  because one of its C++ files holds the bench's whole test program as a single coroutine, which one compiler process
+  builds in about ten minutes.
+- LANES = 4 is the setting nearest the planned size; LANES = 8 would exceed the specification's ceiling of 100,000
+  cells (104,288 synthesized from the Release 1.1 RTL).
 - One mutant survives (an inverted pointer of two equal product slots); the plan explains why no test can catch it.
-- The bench is limited to twelve runs by sign-off, so the five tests of the second review and the ten AUTO_DROP
-  tests share runs with earlier tests (`+test=a,b`).
+- The bench is limited to twelve runs by sign-off, so several tests share a run (`+test=a,b`).
