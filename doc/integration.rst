@@ -232,6 +232,10 @@ activity of the testbench's workload run on the final netlist with extracted par
 frame at the full particle rate with ``m_grid_tready`` high, and the figure counts 3 mW for each SRAM as the
 specification sets.
 
+From Release 1.3 each SRAM's clock passes through a clock gate enabled by its chip enable, and the Release 1.3 build
+gives 66.6 mW on the same run, with a block drop of 1.48% on VDD and 1.80% on VSS. The saving is what the SRAM model
+charges for an idle clock edge, so expect less from a real memory.
+
 Reset and power-up
 ------------------
 

@@ -93,11 +93,82 @@ Release build
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` started in a fresh clone of a4ad879 with an empty build folder
 at 02:35 UTC on 2026-12-23 (an earlier start of a8b752f was stopped at the tree stage once the trial showed the bracket
-error in ``flow/eco.tcl``). The trial's clock slew miss was found while it routed, so its make is stopped once
-``5_eco.odb`` is written, the clone is fast-forwarded to e388a2a, which adds the clock sink stage after ``5_eco.odb``
-and changes no earlier stage's commands, and ``make -o build/pnr/5_eco.odb handoff`` finishes it. Its views are then
-committed and ``signoff run signoff/chalk_csu.toml --release --record`` judges it, followed by the own checks.
+error in ``flow/eco.tcl``). The trial's clock slew miss was found while it routed, so its make was stopped once
+``5_eco.odb`` was written (04:31), the clone was fast-forwarded to e388a2a, which adds the clock sink stage after
+``5_eco.odb`` and changes no earlier stage's commands, and ``make -o build/pnr/5_eco.odb handoff`` finished it
+(04:31 to 05:08). Its views were committed as d158f95 and the clone fast-forwarded to it. ``signoff run
+signoff/chalk_csu.toml --record --out ...`` (05:09 to 05:44) wrote runs/signoff.csv, since a ``--release`` run
+refuses to record, and ``signoff run signoff/chalk_csu.toml --release`` (05:14 to 05:45) judged the build:
 
-The second clean build of a4ad879 reached ``4_cts.odb`` (equal to the release build's) and routes under a gate that
-lets only one of the two builds run a detailed route at a time, since each takes about 22 GB of the machine's 47 GB.
-It is then fast-forwarded to e388a2a in the same way and streamed, for the checksums of its GDS and netlists.
+.. code-block:: text
+
+   PASS  rebuilt      11 of 11 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed      (slew 52.125 ps at TT, u_csr.plane_count[30]_reg/CLK)
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed        (VDD 1.4816 %, VSS 1.8033 %)
+   PASS  goals        6 of 6 items passed        (power_mw 66.615, at most 72)
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS chalk_csu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The routes: the first detailed route and the routed repair's needed one try each, with no DRT-1231 stop. The clock
+sink stage moved ``u_grid_out.beat_data[65]_reg`` (70.3 um out on ``clknet_1_0_0_u_grid_out.beat_clock``) to
+``clknet_leaf_21_u_grid_out.beat_clock``, 31.6 um away, and its route and electrical round found nothing over a limit.
+One-corner final reports: setup +11.6 ps and hold +17.7 ps at SS, hold +4.8 ps at FF. The SRAMs lead their bank
+registers by -18.1 to +34.3 ps at SS on the final database; three trail them (the plan, Clock tree).
+
+Power on the workload run at TT (sign-off power of the two release builds):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (mW)
+     - Release 1.2
+     - Release 1.3
+     - Change
+   * - ``power_mw``
+     - 85.50
+     - 66.62
+     - -18.88
+   * - ``macro_power_mw`` (SRAMs, 30.00 of it fixed)
+     - 58.35
+     - 39.48
+     - -18.87
+   * - ``clock_power_mw``
+     - 8.39
+     - 8.27
+     - -0.12
+   * - ``sequential_power_mw``
+     - 9.30
+     - 9.28
+     - -0.02
+   * - ``combinational_power_mw``
+     - 9.46
+     - 9.59
+     - +0.13
+   * - ``leakage_power_mw``
+     - 1.52
+     - 1.53
+     - +0.01
+
+The make's own checks (after the continuation) passed six of seven. The bank register check failed on one read net:
+
+.. code-block:: text
+
+   check_register_sites: 5120 of 5120 at their site, 5120 fixed
+   u_unit0.u_sram_odd.u_macro/rd_out[135] (u_unit0.sram_rdata[135])   33.01
+   error: 1 read-data nets longer than 30 um, longest 33.01 um
+
+Clock tree (own check): ``clk`` 343.7 ps at the latest sink and 61.2 ps of skew over 16,739 sinks, ``cfg_clk``
+297.6 ps and 7.9 ps over 126, with 54 spare flops' clocks tied low. Scan: 16,855 registers on 16 chains of 1,053 or
+1,054 flops, 54 spare flops apart. Floorplan: 54.62% start utilization, 54.86% with the spare cells, every flop within
+39.4 um of a spare flop.
+
+Second build
+------------
+
+The second clean build of a4ad879 reached ``4_cts.odb`` at 03:18, equal to the release build's, and waited for the
+release build's last detailed route. Its first route was killed by the kernel at 05:17 for memory (22 GB, beside the
+two sign-off runs of the release build) and was started again at 05:46 at e388a2a from its ``4_cts.odb``
+(``make -o build/pnr/4_cts.odb gds``). Its result was not in when this record was written.

@@ -341,6 +341,26 @@ routing, and the overflow is from a trial global route where one was made.
      -
      - 109,537
      - cf1cbbf
+   * - ``release_1_3.rst``, trial of the SRAM clock gates (no spare cells)
+     - sign-off, no ``--release``
+     - +9.4 (sign-off +6.651)
+     - 0.0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 15,795
+     - 109,315
+     - ad3c7c8
+   * - ``release_1_3.rst``, Release 1.3 build
+     - sign-off (``--release``)
+     - +11.6 (one-corner report at SS)
+     - 0.0
+     - +4.8 FF (one-corner report)
+     - 0
+     - 0
+     - 16,008
+     - 111,295
+     - a4ad879, e388a2a
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners

@@ -9,55 +9,62 @@ automatic mode (Release 1.2), status and counters.
 
 ![Final layout](runs/chalk_csu_final.png)
 
-The picture shows the routed and filled layout of the Release 1.2 build (runs/release_1_2.rst), drawn by
+The picture shows the routed and filled layout of the Release 1.3 build (runs/release_1_3.rst), drawn by
 scripts/layout_picture.py from its final database: the ten SRAMs in grey, the read-staging and write-back register
-columns beside their data pins in orange, other flops in dark blue, other cells in light blue, and the pins in red.
+columns beside their data pins in orange, other flops in dark blue, other cells and the spare cells in light blue,
+and the pins in red.
 
-**Status: Release 1.3 in its release build; Release 1.2 signed off.** Release 1.3 is a respin of the whole flow from
-the current RTL. It gives each SRAM clock a clock gate of its own (power 66.52 mW on the workload run against
-85.50 mW, in a trial of the change), adds 27 clusters of spare cells for metal-only fixes, and places the same way on
-every build (three builds from an empty folder equal byte for byte through the clock tree stage). The release build,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` of a4ad879 from a fresh clone, continued with the clock sink stage of
-e388a2a, had not ended when this was written; runs/release_1_3.rst gives its state and the trial's sign-off run.
-Release 1.2 was signed off on the build of cf1cbbf (runs/release_1_2.rst) and rebuilds from its release commit
-eecb409 (section Release 1.2).
+**Status: Release 1.3 signed off; one own target missed.** The release build, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` of a4ad879 from a fresh clone with an empty build folder, stopped after `5_eco.odb`,
+fast-forwarded to e388a2a (the clock sink stage after `5_eco.odb`, no earlier stage changed) and finished with
+`make -o build/pnr/5_eco.odb handoff`, was judged with its own views (d158f95) by `signoff run
+signoff/chalk_csu.toml --release`: `SIGNOFF PASS chalk_csu: 30 passed; not applicable: frozen, antenna, levels,
+faults`, the power goal (66.615 mW, at most 72.0) among the passed checks. A `--record` run on the same build wrote
+runs/signoff.csv first. The own checks passed six of seven: one SRAM read-data net routed 33.01 um, over the 30 um of
+the specification (Open items). The second clean build, for the GDS and netlist checksums, could not route beside
+the first for memory; its state is in runs/release_1_3.rst. Release 1.2 rebuilds from its release commit eecb409
+(section Release 1.2).
 
-| Item | Release 1.1 | Release 1.2 | Release 1.3 trial (ad3c7c8, no spare cells) |
-|---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF FAIL`, 27 passed; clocks (one pin 60.73 ps at TT), rebuilt (old views) and record (power moved) failed |
-| Power on the workload run, TT | not measured the same way | 85.50 mW | 66.52 mW |
-| SRAMs' power (fixed 3 mW each included) | | 58.35 mW | 39.48 mW |
-| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +7.652 ps, +9.955 ps | +6.651 ps, +2.835 ps |
-| Cells (final standard cells) | 109,523 | 109,537 | 109,315 |
-| CI (.ci/run on a clean clone) | 1523 s | 1101 s (9233259) | 1443 s (8b3855f, beside the release build) |
+| Item | Release 1.1 | Release 1.2 | Release 1.3 | Source in the 1.3 build |
+|---|---|---|---|---|
+| Sign-off verdict (`--release`) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed (no `frozen`) | release run |
+| Power on the workload run, TT | | 85.50 mW | 66.62 mW | sign-off power |
+| `clk` insertion and skew, final database (own check) | 342.3 ps and 71.9 ps | 342.3 ps and 71.9 ps | 343.7 ps and 61.2 ps | own check, clock tree |
+| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +7.652 ps, +9.955 ps | +11.639 ps, +4.844 ps | sign-off slack |
+| Clock slew at TT | 44.1 ps | 44.1 ps | 52.1 ps | sign-off clocks |
+| Static IR drop, VDD / VSS | | 1.84% / 2.01% | 1.48% / 1.80% | sign-off ir |
+| Final standard cells | 109,523 | 109,537 | 111,295 (1,134 spare cells) | stage report 6_final |
+| Longest SRAM read-data net | | 29.12 um | 33.01 um (limit 30 um) | own check, bank register sites |
+| CI (.ci/run on a clean clone) | 1523 s | 1101 s (9233259) | 1443 s (8b3855f, beside the release build) | see Open items |
 
 ## Targets and results
 
-Figures come from the Release 1.2 build of cf1cbbf (runs/release_1_2.rst): its `--release` sign-off run, its
-one-corner final flow reports and the own checks of its make. The power target of Release 1.3 is 72.0 mW on the
-workload run (a goal of the sign-off configuration, signoff/chalk_csu_6_final.toml); the Release 1.3 trial measured
-66.52 mW.
+Figures come from the Release 1.3 build (runs/release_1_3.rst): its `--release` sign-off run, its one-corner final
+flow reports and its own checks.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz | setup slack +7.652 ps at SS (+7.7 ps in the flow's report) | sign-off slack; flow report 6_final_ss |
-| Hold at FF and SS | met | hold slack +9.955 ps over all modes and corners; +17.5 ps at SS and +10.0 ps at FF in func | sign-off slack; flow reports 6_final_ss and 6_final_ff |
+| Core clock at SS | 1.0 GHz | setup slack +11.639 ps at SS (+11.6 ps in the flow's report) | sign-off slack; flow report 6_final_ss |
+| Hold at FF and SS | met | hold slack +4.844 ps over all modes and corners; +17.7 ps at SS and +4.8 ps at FF in func | sign-off slack; flow reports 6_final_ss and 6_final_ff |
+| Power on the workload run | at most 72.0 mW (Release 1.2 less 15.8%) | 66.615 mW at TT | sign-off power and goals |
 | Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 | sign-off bench |
 | LANES | 4 to 8, nearest the planned size | 4 (synthesis of the Release 1.1 RTL: 93,069 cells at 4, 104,288 at 8) | doc/plan.rst, Size |
-| Cells | 93,069 planned at LANES = 4 (the plan, Size), ceiling 100,000 | 92,626 synthesized from the Release 1.2 RTL; 109,537 standard cells after the ECO | sign-off size; stage report 6_final |
-| Bench runs | all pass | 12 of 12 runs (27 tests), and 12 of 12 at 8 lanes in CI | sign-off bench; scripts/bench_lanes.sh 8 |
+| Cells | 93,069 planned at LANES = 4 (the plan, Size), ceiling 100,000 | 92,618 synthesized; 111,295 standard cells in the final layout | sign-off size; stage report 6_final |
+| Bench runs | all pass | 12 of 12 runs, and 12 of 12 at 8 lanes in CI | sign-off bench; scripts/bench_lanes.sh 8 |
 | Coverage | 90% lines and branches | pass: lines 746 of 746, branches 245 of 245 | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | pass: 30 of 30 caught, control 19 of 20; one survivor, the equivalent `slot_select` inversion (see the plan) | sign-off mutants |
-| Outline | 364.50 x 145.80 um, 5:2 at 54% | 53,144 um2, 54.66% start utilization | sign-off goals; own check, floorplan and chains |
-| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 16,855 registers, every chain shifts its pattern | own check, scan shift |
-| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites; longest read net 29.12 um | own check, bank register sites |
-| Clock insertion | 350 ps (420 ps cfg_clk) | clk 342.3 ps (latest sink), cfg_clk 281.2 ps | own check, clock tree |
-| Clock skew | 80 ps over every sink | clk 71.9 ps over 16,739 sinks, cfg_clk 7.0 ps over 126 | own check, clock tree |
-| Clock slew | 60 ps at TT | 44.1 ps at TT, no clock pin over | sign-off clocks |
-| Data slew | Liberty and SDC limits | no pin over at SS, TT or FF in either mode | sign-off electrical (13 of 13 items) |
-| SLVT share | at most 35% | 1.7% of cells (1,894 of 109,537) | own check, utilization and SLVT share |
-| Static IR drop | 3% per rail | VDD 1.84%, VSS 2.01% | sign-off ir |
-| Hand-off views | match the final database | 11 of 11 committed views equal the rebuilt ones; each interface group's slack at a small top within 1.6 ps of the block's; `s_axil` input hold in the models +28.4 ps at SS and +7.6 ps at FF | sign-off rebuilt; own check, hand-off views |
+| Outline | 364.50 x 145.80 um, 5:2 at 54% | 53,144 um2, 54.62% start utilization (54.86% with the spare cells) | sign-off goals; own check, floorplan and chains |
+| Spare cells | about 1% of the cell area, every region | 27 clusters, 1,134 cells, 123.2 um2 (1.0%); every flop within 50 um of a spare flop (farthest 39.4 um) | own check, floorplan and chains |
+| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 16,855 registers, every chain shifts its pattern; 54 spare flops off the chains | own check, scan shift |
+| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites; **missed**: one read net 33.01 um (`u_unit0.sram_rdata[135]`) | own check, bank register sites |
+| Clock insertion | 350 ps (420 ps cfg_clk) | clk 343.7 ps (latest sink), cfg_clk 297.6 ps | own check, clock tree |
+| Clock skew | 80 ps over every sink | clk 61.2 ps over 16,739 sinks, cfg_clk 7.9 ps over 126 | own check, clock tree |
+| Clock slew | 60 ps at TT | 52.1 ps at TT, no clock pin over | sign-off clocks |
+| Data slew | Liberty and SDC limits | no pin over at SS, TT or FF in either mode | sign-off electrical |
+| SLVT share | at most 35% | 1.7% of cells (1,898) | own check, utilization and SLVT share |
+| Static IR drop | 3% per rail | VDD 1.48%, VSS 1.80% | sign-off ir |
+| Hand-off views | match the final database | 11 of 11 committed views equal the rebuilt ones; each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +30.1 ps at SS and +7.8 ps at FF (top) | sign-off rebuilt; own check, hand-off views |
+| Repeatable layout | the same layout on every build | three builds from an empty folder equal byte for byte through the clock tree stage | runs/release_1_3.rst |
 
 ## Test command
 
@@ -150,8 +157,10 @@ Power. The plan (section Power) splits the 85.50 mW of Release 1.2 by class and 
 their clock pins alone 26.90 mW, because the kit's SRAM model charges 1.345 pJ on every clock edge whether the chip
 enable is high or not. A bank's chip enable is high in 29.8% of the workload's cycles, so each SRAM's clock now passes
 through a clock gate of its own (`sram_64x256`), enabled by the registered chip enable and opened by `scan_en` in
-shift. The estimate before building was 18.9 mW. The trial of the change measured 66.52 mW, with the SRAMs 18.87 mW
-lower and every other class within 0.2 mW (runs/release_1_3.rst). That saving comes from what the SRAM model charges
+shift. The estimate before building was 18.9 mW. The release build measured 66.615 mW against 85.498 mW, with the
+SRAMs 18.87 mW lower (58.35 to 39.48 mW), the clock tree 0.12 mW lower (8.39 to 8.27 mW), the flops and the
+combinational cells within 0.13 mW, and leakage 1.53 mW as before (sign-off power of both builds; runs/release_1_3.rst
+has the table). That saving comes from what the SRAM model charges
 for an idle clock edge; a real memory gated by its chip enable draws much less on such an edge, so it would save
 less. The change is not visible at the ports or registers, and the bench, coverage and mutants pass on it as they
 stand. The design review rows P1 and P2 (doc/design_review.rst) cover it.
@@ -177,7 +186,7 @@ shift mode on the final database one corner a session; on the Release 1.2 databa
 endpoint (worst hold +10.0 ps at FF). The build's own hold repair times the shift paths in the functional mode with
 the scan enable free, which on that database gave every endpoint the same hold as the shift mode or less.
 
-Clock sinks. The trial failed sign-off's clock slew on one register that the tree builder had left 77.6 um out on an
+Clock sinks. A trial of the change failed sign-off's clock slew on one register that the tree builder had left 77.6 um out on an
 upper tree net. The clock sink stage (flow/clock_sinks.tcl) moves such registers after routing to the nearest leaf
 buffer's net and routes the two nets again.
 
@@ -212,10 +221,17 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
 
 ## Open items
 
-- The second clean build of the release commit, meant to show equal GDS and netlist checksums, could run its routing
-  only after the release build's last detailed route, since two detailed routes need about 44 GB of the machine's
-  47 GB. Its state is given in runs/release_1_3.rst. Three builds from an empty folder are equal byte for byte
+- One SRAM read-data net of the release build, `u_unit0.sram_rdata[135]` from `u_unit0.u_sram_odd` to the OA21 gate
+  `_120280_`, routed 33.01 um, over the specification's 30 um; the other 2,559 are at most 27.36 um. The gate stands
+  13 um from the pin, and the routed repair's pull of such gates (from the list flow/read_net_gates.py makes) moved it
+  only 0.8 um. The cause of the detour was not found, and no fix was tried before the release run.
+- The second clean build of the release commit, meant to show equal GDS and netlist checksums, could route only
+  after the release build's last detailed route, since two detailed routes need about 44 GB of the machine's 47 GB;
+  its first route was killed by the kernel for memory beside the release build's sign-off runs and was started
+  again. Its state is given in runs/release_1_3.rst. Three builds from an empty folder are equal byte for byte
   through the clock tree stage.
+- The release build is joined: a4ad879 to `5_eco.odb`, then e388a2a, which only adds the clock sink stage after it,
+  and the views commit d158f95 for the sign-off run. A build of e388a2a alone was not run.
 - The shift mode is not repaired by a stage of its own. With the scan enable free, the functional constraints at one
   corner time every shift path, and on the Release 1.2 database their hold was equal to the shift mode's at SS and
   within 0.05 ps at FF at every endpoint, so a miss only the shift mode has is not expected. The flow's two-corner
@@ -234,7 +250,7 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
   particle input and sequencer pipelines (1.5 to 1.8 mW), a smaller tree and Vt recovery. The saving of the SRAM
   clock gates comes from what the kit's SRAM model charges for an idle clock edge; a real memory would save less.
 - The bench is locked, so the new clock gates have no test of their own beyond the bench, coverage and mutants as
-  they stand. In the trial's sign-off draw no mutant fell on an SRAM gate's enable.
+  they stand. In the release run's draw no mutant fell on an SRAM gate's enable.
 - The cause of the ECO route's DRT-1231 stop (no access point on a pin whose row neighbours were unchanged) was not
   found. The routed repair works round it by moving the named cell one site and routing again, at most three tries.
 - At the ports, a particle dropped by a DROP pulse at once looks the same as one dropped by AUTO_DROP, so the bench
