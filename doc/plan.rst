@@ -835,7 +835,9 @@ The SRAMs take 68% of the power, and their clock pins alone 31%. A bank's chip e
 workload's cycles (29.8% on average), and an idle edge changes nothing in the macro, so a clock gate of its own on
 each SRAM removes the idle edges. The estimate before building was 26.90 mW times 70.2% of idle cycles, 18.9 mW,
 less about 0.1 mW for the ten gates and plus 0.16 mW for the ten SRAM clock buffers that they replace. That is the
-change of Release 1.3. The saving comes from what the kit's SRAM model charges for an idle edge. A real memory
+change of Release 1.3, and the Release 1.3 build measured 66.62 mW on the same run, with the SRAMs at 39.48 mW
+(18.87 mW lower) and every other class within 0.13 mW of Release 1.2. The saving comes from what the kit's SRAM model
+charges for an idle edge. A real memory
 gated by its chip enable draws far less clock power on an idle edge, so its saving would be smaller.
 
 Other candidates were examined and not built, because the clock gates alone reach the goal with margin and each
@@ -861,6 +863,9 @@ would need its own RTL change and review:
 
 Release 1.2 ECO
 ~~~~~~~~~~~~~~~
+
+This section describes how Release 1.2 was built, at its release commit eecb409. From Release 1.3 the default build
+runs the full flow of the current RTL, and the ECO scripts and the ``[frozen]`` section are no longer in the tree.
 
 AUTO_DROP reaches the Release 1.1 layout as a functional ECO, so that placement, clock tree and routing of the
 unchanged logic stay as they were signed off. ``make`` rebuilds the start, Release 1.1's final database, from the
