@@ -35,7 +35,7 @@ the first for memory; its state is in runs/release_1_3.rst. Release 1.2 rebuilds
 | Static IR drop, VDD / VSS | | 1.84% / 2.01% | 1.48% / 1.80% | sign-off ir |
 | Final standard cells | 109,523 | 109,537 | 111,295 (1,134 spare cells) | stage report 6_final |
 | Longest SRAM read-data net | | 29.12 um | 33.01 um (limit 30 um) | own check, bank register sites |
-| CI (.ci/run on a clean clone) | 1523 s | 1101 s (9233259) | 1443 s (8b3855f, beside the release build) | see Open items |
+| CI (.ci/run on a clean clone) | 1523 s | 1101 s (9233259) | 1122 s (32ecb6c, beside the second build's route) | see Open items |
 
 ## Targets and results
 
@@ -256,8 +256,9 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
 - At the ports, a particle dropped by a DROP pulse at once looks the same as one dropped by AUTO_DROP, so the bench
   tells those outcomes of a swept DROP apart only by their order. A set AUTO_DROP one edge after the judging edge
   drops the held particle before any STATUS read can see it.
-- CI time: 1443 s, 7 of 7 steps passed, on a clean clone of 8b3855f beside the release build and a trial's sign-off
-  run; 1101 s on one of 9233259 with nothing else running. The critical path is the flow to the placed database
+- CI time: 1122 s, 7 of 7 steps passed, on a clean clone of 32ecb6c beside the second build's route, and 1443 s on
+  one of 8b3855f beside the release build and a trial's sign-off run; 1101 s on one of 9233259 with nothing else
+  running. The critical path is the flow to the placed database
   followed by the sign-off run of bench, placement and goals on four jobs. More jobs do not shorten the bench build,
   because one of its C++ files holds the bench's whole test program as a single coroutine, which one compiler process
   builds in about ten minutes.
