@@ -222,9 +222,10 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
 ## Open items
 
 - One SRAM read-data net of the release build, `u_unit0.sram_rdata[135]` from `u_unit0.u_sram_odd` to the OA21 gate
-  `_120280_`, routed 33.01 um, over the specification's 30 um; the other 2,559 are at most 27.36 um. The gate stands
-  13 um from the pin, and the routed repair's pull of such gates (from the list flow/read_net_gates.py makes) moved it
-  only 0.8 um. The cause of the detour was not found, and no fix was tried before the release run.
+  `_120280_`, routed 33.01 um, over the specification's 30 um; the other 2,559 are at most 27.36 um. The routed
+  repair's pull of such gates (from the list flow/read_net_gates.py makes) put the gate beside its staging register,
+  13 um from the pin by Manhattan distance, and the route still detours to 33.01 um near the north core edge. The
+  cause of the detour was not found, and no fix was tried before the release run.
 - The second clean build of the release commit, meant to show equal GDS and netlist checksums, could route only
   after the release build's last detailed route, since two detailed routes need about 44 GB of the machine's 47 GB;
   its first route was killed by the kernel for memory beside the release build's sign-off runs and was started
