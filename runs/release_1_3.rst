@@ -171,4 +171,7 @@ Second build
 The second clean build of a4ad879 reached ``4_cts.odb`` at 03:18, equal to the release build's, and waited for the
 release build's last detailed route. Its first route was killed by the kernel at 05:17 for memory (22 GB, beside the
 two sign-off runs of the release build) and was started again at 05:46 at e388a2a from its ``4_cts.odb``
-(``make -o build/pnr/4_cts.odb gds``). Its result was not in when this record was written.
+(``make -o build/pnr/4_cts.odb gds``). Its ``5_route.odb`` is equal byte for byte to the release build's (sha256
+edc0d2c4...), its route log equals the release build's but for run times, its ``5_route.spef`` differs only in the
+date line, and its list of long read-net gates is the same. Its later stages were not in when this record was
+written.

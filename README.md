@@ -229,7 +229,8 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
 - The second clean build of the release commit, meant to show equal GDS and netlist checksums, could route only
   after the release build's last detailed route, since two detailed routes need about 44 GB of the machine's 47 GB;
   its first route was killed by the kernel for memory beside the release build's sign-off runs and was started
-  again. Its state is given in runs/release_1_3.rst. Three builds from an empty folder are equal byte for byte
+  again. Its `5_route.odb` is equal byte for byte to the release build's, but its GDS and netlists were not yet
+  compared when this was written (runs/release_1_3.rst). Three builds from an empty folder are equal byte for byte
   through the clock tree stage.
 - The release build is joined: a4ad879 to `5_eco.odb`, then e388a2a, which only adds the clock sink stage after it,
   and the views commit d158f95 for the sign-off run. A build of e388a2a alone was not run.
