@@ -173,5 +173,5 @@ release build's last detailed route. Its first route was killed by the kernel at
 two sign-off runs of the release build) and was started again at 05:46 at e388a2a from its ``4_cts.odb``
 (``make -o build/pnr/4_cts.odb gds``). Its ``5_route.odb`` is equal byte for byte to the release build's (sha256
 edc0d2c4...), its route log equals the release build's but for run times, its ``5_route.spef`` differs only in the
-date line, and its list of long read-net gates is the same. Its later stages were not in when this record was
-written.
+date line, and its list of long read-net gates is the same. Its ``5_eco_placed.odb`` and ``5_eco.odb`` are equal
+byte for byte to the release build's too. Its later stages were not in when this record was written.
