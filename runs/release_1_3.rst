@@ -174,4 +174,13 @@ two sign-off runs of the release build) and was started again at 05:46 at e388a2
 (``make -o build/pnr/4_cts.odb gds``). Its ``5_route.odb`` is equal byte for byte to the release build's (sha256
 edc0d2c4...), its route log equals the release build's but for run times, its ``5_route.spef`` differs only in the
 date line, and its list of long read-net gates is the same. Its ``5_eco_placed.odb`` and ``5_eco.odb`` are equal
-byte for byte to the release build's too. Its later stages were not in when this record was written.
+byte for byte to the release build's too. It ended at 07:43 UTC (``make ... gds``, rc 0) with a GDS, final database,
+netlist and power netlist equal to the release build's:
+
+.. code-block:: text
+
+   04dcb325e535208200e0b4d82ffa97e46dc7b41fe1dfa5e234aece4863b509bc  6_final.gds
+   d92f8b04305f434268c9b818a44a5e0de26d8850b5fc170b3063b10faa86f9b9  views/chalk_csu.v
+   cdd3fb4b1387e506e12c75cc4bee08a6e6c65ce6caaa52c5a9fef96aff163fcb  views/chalk_csu_pwr.v
+
+The two builds' ``6_final.odb`` are equal as well, and so are ``5_sinks_routed.odb``.

@@ -21,8 +21,8 @@ fast-forwarded to e388a2a (the clock sink stage after `5_eco.odb`, no earlier st
 signoff/chalk_csu.toml --release`: `SIGNOFF PASS chalk_csu: 30 passed; not applicable: frozen, antenna, levels,
 faults`, the power goal (66.615 mW, at most 72.0) among the passed checks. A `--record` run on the same build wrote
 runs/signoff.csv first. The own checks passed six of seven: one SRAM read-data net routed 33.01 um, over the 30 um of
-the specification (Open items). The second clean build, for the GDS and netlist checksums, could not route beside
-the first for memory; its state is in runs/release_1_3.rst. Release 1.2 rebuilds from its release commit eecb409
+the specification (Open items). A second clean build of the same commits gave equal GDS, netlist and power netlist
+checksums (runs/release_1_3.rst). Release 1.2 rebuilds from its release commit eecb409
 (section Release 1.2).
 
 | Item | Release 1.1 | Release 1.2 | Release 1.3 | Source in the 1.3 build |
@@ -64,7 +64,7 @@ flow reports and its own checks.
 | SLVT share | at most 35% | 1.7% of cells (1,898) | own check, utilization and SLVT share |
 | Static IR drop | 3% per rail | VDD 1.48%, VSS 1.80% | sign-off ir |
 | Hand-off views | match the final database | 11 of 11 committed views equal the rebuilt ones; each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +30.1 ps at SS and +7.8 ps at FF (top) | sign-off rebuilt; own check, hand-off views |
-| Repeatable layout | the same layout on every build | three builds from an empty folder equal byte for byte through the clock tree stage | runs/release_1_3.rst |
+| Repeatable layout | the same layout on every build | three builds from an empty folder equal byte for byte through the clock tree stage; the second clean build's GDS, netlist and power netlist equal the release build's | runs/release_1_3.rst |
 
 ## Test command
 
@@ -226,12 +226,10 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
   repair's pull of such gates (from the list flow/read_net_gates.py makes) put the gate beside its staging register,
   13 um from the pin by Manhattan distance, and the route still detours to 33.01 um near the north core edge. The
   cause of the detour was not found, and no fix was tried before the release run.
-- The second clean build of the release commit, meant to show equal GDS and netlist checksums, could route only
-  after the release build's last detailed route, since two detailed routes need about 44 GB of the machine's 47 GB;
-  its first route was killed by the kernel for memory beside the release build's sign-off runs and was started
-  again. Its `5_route.odb` is equal byte for byte to the release build's, but its GDS and netlists were not yet
-  compared when this was written (runs/release_1_3.rst). Three builds from an empty folder are equal byte for byte
-  through the clock tree stage.
+- The second clean build routed only after the release build's last detailed route, since two detailed routes need
+  about 44 GB of the machine's 47 GB; its first route was killed by the kernel for memory beside the release build's
+  sign-off runs and was started again from its `4_cts.odb`. It then gave a GDS, netlist and power netlist equal to
+  the release build's (runs/release_1_3.rst), but no sign-off run was made on it.
 - The release build is joined: a4ad879 to `5_eco.odb`, then e388a2a, which only adds the clock sink stage after it,
   and the views commit d158f95 for the sign-off run. A build of e388a2a alone was not run.
 - The shift mode is not repaired by a stage of its own. With the scan enable free, the functional constraints at one
