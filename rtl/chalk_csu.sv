@@ -378,6 +378,7 @@ module chalk_csu
     .rst_n(core_rst_n),
     .cfg_clk(cfg_clk),
     .cfg_rst_n(config_rst_n),
+    .cfg_rst_in_n(cfg_rst_n),
     .cfg_edge(cfg_phase),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),

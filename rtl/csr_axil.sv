@@ -7,6 +7,7 @@ module csr_axil
   input  logic        rst_n,
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        cfg_rst_in_n,
   input  logic        cfg_edge,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -59,6 +60,7 @@ module csr_axil
   logic        address_held;
   logic        data_held;
   logic        write_fire;
+  logic        origin_write;
   logic [7:0]  held_address;
   logic [31:0] held_data;
   logic [3:0]  held_strobe;
@@ -178,12 +180,17 @@ module csr_axil
   assign s_axil_bresp = write_response & {2{s_axil_bvalid}};
 
   // Origin registers
+  // A write taken at the edge that first samples the config reset is undone by that reset, so the unregistered
+  // reset input keeps it out of the registers. They hold their value until the registered reset clears them one
+  // config edge later, and the core reads them directly.
+  assign origin_write = write_fire & cfg_rst_in_n;
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       origin_x_reg <= '0;
       origin_y_reg <= '0;
       origin_z_reg <= '0;
-    end else if (write_fire) begin
+    end else if (origin_write) begin
       case (write_address)
         ADDR_ORIGIN_X: origin_x_reg <= write_merged[16:0];
         ADDR_ORIGIN_Y: origin_y_reg <= write_merged[16:0];
@@ -193,10 +200,9 @@ module csr_axil
     end
   end
 
-  // Hide a write taken at the edge that first samples the config reset
-  assign origin_x = origin_x_reg & {17{cfg_rst_n}};
-  assign origin_y = origin_y_reg & {17{cfg_rst_n}};
-  assign origin_z = origin_z_reg & {20{cfg_rst_n}};
+  assign origin_x = origin_x_reg;
+  assign origin_y = origin_y_reg;
+  assign origin_z = origin_z_reg;
 
   // Drop request, one config cycle long
   always_ff @(posedge cfg_clk) begin
