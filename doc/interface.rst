@@ -170,7 +170,7 @@ For every later particle the offset k = (iz - 1 - b) mod 256 decides what happen
 
 Every plane from the first base of a frame to the top plane of its last window is retired exactly once, in increasing
 plane order modulo 256, whether or not a particle touched it. A plane that no particle touched streams as zeros. A frame
-therefore spans at most 128 planes.
+can span any number of planes, and plane numbers wrap modulo 256.
 
 The particle that carries ``s_part_tlast`` ends the frame. After it has been added, the four open planes are retired
 in order (the flush), and the last of them is marked as the frame's last plane. The first particle of the next frame is
@@ -245,7 +245,10 @@ The registers are 32 bits wide at byte offsets on the AXI4-Lite port. Unused bit
    * - 0x04
      - STATUS
      - R
-     - Bit 0 HOLD, a particle is held out of order. Bit 1 FRAME, a frame is open. Bit 2 FLUSH, a flush is retiring planes.
+     - Bit 0 HOLD, a particle is held out of order. Bit 1 FRAME, set when the sequencer starts a frame's first particle
+       and cleared when the frame's flush starts. A particle of the next frame that waits at the port does not set it.
+       Bit 2 FLUSH, set from the start of a flush until the last read of its four planes has been issued, so beats
+       can still be leaving after it falls.
    * - 0x08
      - ORIGIN_X
      - RW
@@ -261,11 +264,13 @@ The registers are 32 bits wide at byte offsets on the AXI4-Lite port. Unused bit
    * - 0x14
      - PARTICLES
      - R
-     - Particles added to the grid. Dropped particles are not counted.
+     - Particles added to the grid. Dropped particles are not counted. Each is counted at the ``clk`` edge that ends
+       the cycle after the sequencer starts adding it, before any plane that it touches leaves.
    * - 0x18
      - OUT_OF_ORDER
      - R
-     - Out-of-order particles, each counted once, in the cycle after the sequencer first judges it out of order.
+     - Out-of-order particles, each counted once, at the ``clk`` edge that ends the cycle after the sequencer first
+       judges it out of order.
    * - 0x1C
      - PLANES
      - R
@@ -365,21 +370,22 @@ reset therefore takes effect one edge after the edge that first samples it low.
        ``s_part_tready``, ``m_grid_tvalid`` and ``cfg_phase`` are low while the registered reset is asserted. The
        ORIGIN registers and AUTO_DROP keep their values, and a particle held out of order is discarded with the rest
        of the input. ``s_part_tready`` then stays low until the config registers are out of reset, as given below.
+       The AXI4-Lite handshake state is kept, so a transfer in progress completes after the reset.
    * - Config reset alone (``cfg_rst_n``)
      - Returns the ORIGIN registers and AUTO_DROP to 0 and clears the AXI4-Lite handshake state, so a waiting
        response is lost. AUTO_DROP acts as 0 from the first core cycle in which the registered reset is asserted, so an
        out-of-order particle that the sequencer judges during the reset or after it is held until a DROP, or until
        AUTO_DROP is set again.
-       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the registered reset is asserted.
+       ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low
+       while the registered reset is asserted.
        A write address or data held without its partner is lost. The core carries on with the origin it latched at
        its frame start and the counters keep counting. The reset itself does not lower ``s_part_tready``, but a
        particle held because AUTO_DROP has returned to 0 stops the stream as any held particle does.
 
 At the edge where a reset is first sampled low, the logic behind a port is not yet in reset. A particle accepted at that
 edge is discarded by the core reset. A grid beat transferred at that edge has been delivered. An AXI4-Lite write
-accepted at that edge is undone by the config reset and gets no response, and a DROP or an AUTO_DROP that it carries
-never acts. The
-AXI4-Lite port is ready again at most two ``cfg_clk`` cycles after the first edge that samples ``cfg_rst_n`` high, and a
+accepted at that edge is undone by the config reset and gets no response, and a DROP, an AUTO_DROP or an ORIGIN value
+that it carries never acts. The AXI4-Lite port is ready again at most two ``cfg_clk`` cycles after the first edge that samples ``cfg_rst_n`` high, and a
 transfer offered in the first cycle after the reset ends is then taken as usual. The first read of CONTROL after a
 config reset returns 0. After a core reset alone it returns the AUTO_DROP value written before the reset, and the first
 out-of-order particle after the reset is dropped at once if that value is 1.
