@@ -9,14 +9,15 @@ export SHIFT_SDC
 .PHONY: cts route eco finish gds views handoff copy-views signoff
 
 # Clock tree, useful skew at the SRAMs, and repair at SS and FF
+# SCAN_EN_FREE lets the repair see the shift paths, so hold is mended there too.
 cts: $(PNR)/4_cts.odb
 $(PNR)/4_cts.odb: $(PNR)/3_place.odb flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC)
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR)/4_cts.log
+	SCAN_EN_FREE=1 $(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR)/4_cts.log
 
 # Global and detailed routing with fill
 route: $(PNR)/5_route.odb
 $(PNR)/5_route.odb: $(PNR)/4_cts.odb flow/route.tcl $(BACKEND_TCL)
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR)/5_route.log
+	SCAN_EN_FREE=1 $(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR)/5_route.log
 
 # Extract the routed parasitics for the ECO
 # Extraction drops the router's patches from the database in memory, so it runs in a session of its own.
@@ -37,7 +38,7 @@ $(AXIL_HOLD): $(PNR)/5_axil_hold_%.txt: $(PNR)/5_route.odb $(PNR)/5_route.spef f
 eco: $(PNR)/5_eco.odb
 $(PNR)/5_eco_placed.odb: $(PNR)/5_route.odb $(PNR)/5_route.spef $(PNR)/5_read_net_gates.txt $(AXIL_HOLD) flow/eco.tcl \
   flow/electrical.tcl $(BACKEND_TCL)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/5_eco.log
+	SCAN_EN_FREE=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/5_eco.log
 
 # Route a repaired database in detail
 # A try that stops on DRT-1231 (a pin without an access point) adds the pin's cell to the stage's nudge list, and the

@@ -13,7 +13,7 @@ if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
 # edge, which in the shift mode (scan_en at 1 on every gate's SE) gives cfg_clk no source latency and leaves the
 # registers behind the other gates untimed. Sign-off drops that condition in its copy of the library, and a session
 # run with MENDED_GATES reads the same text. The build's own stages read the kit's library and time the shift paths
-# in the functional mode, where the scan enable is free. Parallel sessions each write their own file and rename it into
+# in the functional mode with the scan enable free. Parallel sessions each write their own file and rename it into
 # place.
 proc mended_liberty {path} {
   set handle [open $path]
@@ -73,13 +73,17 @@ proc open_block {odb} {
 }
 
 # Read the constraints of a mode, func by default or shift
-# The functional mode leaves scan_en free, so the repair sees the shift paths and the scan enable's own paths.
+# With SCAN_EN_FREE the shift paths are timed in the functional mode for hold repair. The scan enable itself is held
+# by case analysis in every sign-off mode, so its own paths are left out here rather than repaired as 1 ns paths.
 # Read over the functional constraints, the shift ones replace every clock, case and port delay, but the session's
 # own exceptions stay.
 proc read_constraints {{mode func}} {
   switch $mode {
     func {
       read_sdc $::env(FUNC_SDC)
+      if {[info exists ::env(SCAN_EN_FREE)]} {
+        set_false_path -from [get_ports scan_en]
+      }
     }
     shift {
       read_sdc $::env(SHIFT_SDC)

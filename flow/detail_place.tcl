@@ -12,9 +12,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}]
 
 # buffer the ports and repair slew, load and fanout
+# The functional constraints hold scan_en at 0, which leaves its 16,000 loads
+# unrepaired, so the case is lifted for this step only.
 buffer_ports
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # repair setup at SS
 repair_timing -setup -skip_pin_swap -skip_gate_cloning

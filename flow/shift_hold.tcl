@@ -30,7 +30,8 @@ proc enter_shift_mode {} {
 }
 
 # Read the functional constraints back
-# The shift constraints hold scan_en at 1. The functional ones set no case there, so the case is taken off first. The port budgets read back count from the register nearest the mean arrival on the parasitics now
+# The shift constraints hold scan_en at 1. Under SCAN_EN_FREE the functional ones set no case there, so the case is
+# taken off first. The port budgets read back count from the register nearest the mean arrival on the parasitics now
 # loaded, as sign-off's do; a session that read its constraints before its SPEF sees its port paths move (by 4.4 ps
 # on the Release 1.2 database).
 proc leave_shift_mode {} {

@@ -15,8 +15,11 @@ create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} \
 set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# scan_en is free in this mode: the shift paths and the paths from scan_en to every scan enable and every clock gate's
-# test enable are timed at speed, beside the functional paths of capture, with scan_en at 0.
+# Leave scan_en free when SCAN_EN_FREE is set, so that the flow repairs hold on the shift paths too
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # Hold scan shift off, so that capture runs on the functional paths.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -65,7 +68,6 @@ set_input_delay {*}$core -max 500 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Scan ports
-# scan_en may change up to its budget after a clk edge and is settled at the next, at speed.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -max 500 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
