@@ -10,8 +10,7 @@ if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
 # Copy of a SEQ library with the clock gates' arcs mended as sign-off mends them
 # OpenSTA disables a clock gate's unconditional CLK to GCLK arc, the only one with a rising edge, once the condition
 # "(ENA) + (!ENA * SE)" of its falling-only arc is true. A gate whose ENA or SE is held at 1 then passes no rising
-# edge, which in the shift mode (scan_en at 1 on every gate's SE) gives cfg_clk no source latency and leaves the
-# registers behind the other gates untimed. Sign-off drops that condition in its copy of the library, and a session
+# edge, which leaves the registers behind it untimed. Sign-off drops that condition in its copy of the library, and a session
 # run with MENDED_GATES reads the same text. The build's own stages read the kit's library and time the shift paths
 # in the functional mode with the scan enable free. Parallel sessions each write their own file and rename it into
 # place.

@@ -20,7 +20,16 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# repair the scan enable's tree in the shift mode
+# scan_en is timed only in the shift mode, at 5 ns from a 2 ns budget. The margin covers the routed wires, since no
+# later stage repairs the shift mode's setup.
+unset_case_analysis [get_ports scan_en]
+read_sdc $::env(SHIFT_SDC)
+repair_timing -setup -setup_margin 300 -skip_pin_swap -skip_gate_cloning
+report_checks -from [get_ports scan_en] -path_delay max -format end
+
 # repair setup at SS
+read_sdc $::env(FUNC_SDC)
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 global_connect
 

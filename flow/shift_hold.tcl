@@ -30,10 +30,9 @@ proc enter_shift_mode {} {
 }
 
 # Read the functional constraints back
-# The shift constraints hold scan_en at 1. Under SCAN_EN_FREE the functional ones set no case there, so the case is
-# taken off first. The port budgets read back count from the register nearest the mean arrival on the parasitics now
-# loaded, as sign-off's do; a session that read its constraints before its SPEF sees its port paths move (by 4.4 ps
-# on the Release 1.2 database).
+# The functional constraints hold scan_en at 0 unless SCAN_EN_FREE is set, and the shift ones leave it free. The port
+# budgets read back count from the register nearest the mean arrival on the parasitics now loaded, as sign-off's do; a
+# session that read its constraints before its SPEF sees its port paths move (by 4.4 ps on the Release 1.2 database).
 proc leave_shift_mode {} {
   unset_case_analysis [get_ports scan_en]
   read_constraints func

@@ -79,19 +79,6 @@ foreach clock [all_clocks] {
   }
 }
 
-# Hold scan shift at the registers rather than at the port in the shift model
-# With scan_en held at 1 the timer takes the divider gate's output for a constant, so clk would reach no register
-# behind it. The gate is open in shift, so the registers' scan enables are held instead and the gate is left free;
-# scan_en's own paths stay out, as under the case analysis.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set enables {}
-  foreach register [all_registers -cells] {
-    lappend enables {*}[get_pins -quiet [get_full_name $register]/SE]
-  }
-  set_case_analysis 1 $enables
-  set_false_path -from [get_ports scan_en]
-}
 set_propagated_clock [all_clocks]
 
 # Write the model with the insertion delay inside it

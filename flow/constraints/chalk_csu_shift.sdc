@@ -15,8 +15,8 @@ create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 1 \
 set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# Hold scan shift on, so that every register shifts on every clock edge.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to every scan enable and every clock gate's test enable are timed here.
+# It changes only in shift-rate cycles, also before and after the at-speed capture pulses.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
