@@ -161,6 +161,13 @@ $(SHIFT_HOLD): $(PNR)/reports/6_final_shift_hold_%.txt: $(PNR)/6_final.odb flow/
   flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	MENDED_GATES=1 CORNERS=$* $(OPENROAD) flow/shift_report.tcl 2>&1 | tee $(PNR)/6_shift_hold_$*.log
 
+# Clock figures of the integration notes at SS, one corner a session. Outside the default build.
+.PHONY: clock-figures
+clock-figures: $(PNR)/reports/clock_figures_ss.txt
+$(PNR)/reports/clock_figures_ss.txt: $(PNR)/6_final.odb $(VIEWS)/chalk_csu_ss.spef flow/clock_figures.tcl flow/corners.tcl \
+  $(FUNC_SDC)
+	CORNERS=ss $(OPENROAD) flow/clock_figures.tcl 2>&1 | tee $(PNR)/6_clock_figures_ss.log
+
 # Copy the small text views into views/ for a commit, from a closing run's build
 copy-views: $(VIEW_FILES)
 	mkdir -p views
