@@ -33,7 +33,7 @@
       "+test=backpressure,advance_stall",
       "+test=out_of_order,auto_drop,auto_drop_held,auto_drop_both",
       "+test=flush,origin_switch",
-      "+test=core_reset,config_reset,auto_drop_core_reset,auto_drop_config_reset",
+      "+test=core_reset,config_reset,auto_drop_core_reset,auto_drop_config_reset,config_reset_origin",
       "+test=reset_ready,power_up",
       "+test=registers,control,auto_drop_reset_write",
       "+test=mixed +seed=1",

@@ -76,6 +76,21 @@ class Origin:
         self.z = z & ((1 << Z_BITS) - 1)
 
 
+# clk edges from Rl, the cfg_clk edge that first samples cfg_rst_n low, to the edge that clears the ORIGIN registers
+ORIGIN_CLEAR_EDGE = 2
+
+
+def origin_after_config_reset(origin, edge):
+    """Return the origin of a frame whose first beat is accepted at clk edge Rl + edge.
+
+    The registered config reset clears the ORIGIN registers at the next cfg_clk edge, Rl + 2, so a frame opened at
+    that edge or before still takes the old value. A write accepted at Rl is undone by the reset and never shows.
+    """
+    if edge <= ORIGIN_CLEAR_EDGE:
+        return Origin(origin.x, origin.y, origin.z)
+    return Origin()
+
+
 def grid_position(particle, origin):
     """Return (ix, tx, iy, ty, iz, tz) after origin subtraction."""
     x = (particle.x - origin.x) % (1 << X_BITS)
@@ -134,7 +149,7 @@ class ChargeSpreader:
         self.auto_dropped = 0
         self.last_outcome = None
 
-    # config reset
+    # config reset, which leaves the origin of an open frame alone
     def config_reset(self):
         self.auto_drop = False
 

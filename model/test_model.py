@@ -5,7 +5,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from chalk_csu_model import ChargeSpreader, Origin, Particle, products, weights, to_signed
+from chalk_csu_model import (ChargeSpreader, Origin, Particle, origin_after_config_reset, products, weights,
+                             to_signed)
 
 
 def particle_at(ix, tx, iy, ty, iz, tz, q, last=False):
@@ -232,6 +233,29 @@ def test_control_write_takes_auto_drop_from_bit_1():
     assert model.auto_drop
     model.push(particle_at(5, 0, 5, 0, 8, 0, 16))
     assert model.last_outcome == "dropped" and model.out_of_order == 2 and model.particles == 1
+
+
+def test_origin_clears_two_edges_after_config_reset():
+    written = Origin(0, 0, 0x03000)
+    particle = particle_at(4, 0, 4, 0, 50, 0, 1000, last=True)
+    first_planes = []
+    for edge in range(-1, 5):
+        _, planes = spread([particle], origin_after_config_reset(written, edge))
+        first_planes.append(planes[0].plane)
+    assert first_planes == [46, 46, 46, 46, 49, 49]
+
+    # check tuser at Rl + 2 and Rl + 3
+    _, planes = spread([particle], origin_after_config_reset(written, 2))
+    assert next(planes[0].beats())[2] == 0x02E and next(planes[3].beats())[2] == 0x131
+    _, planes = spread([particle], origin_after_config_reset(written, 3))
+    assert next(planes[0].beats())[2] == 0x031 and next(planes[3].beats())[2] == 0x134
+
+    # keep every register of the old value
+    written = Origin(0x00800, 0x01C00, 0x03000)
+    kept = origin_after_config_reset(written, 2)
+    assert kept is not written and (kept.x, kept.y, kept.z) == (0x00800, 0x01C00, 0x03000)
+    cleared = origin_after_config_reset(written, 3)
+    assert (cleared.x, cleared.y, cleared.z) == (0, 0, 0)
 
 
 if __name__ == "__main__":

@@ -39,7 +39,8 @@ verilator --binary --timing -j "$jobs" --build-jobs "$jobs" -Wno-fatal -Wno-lint
 runs=(
   "+test=workload" "+test=exact16,auto_drop_rate" "+test=wrap,auto_drop_edge,auto_drop_drop_write"
   "+test=advance,sparse" "+test=backpressure,advance_stall" "+test=out_of_order,auto_drop,auto_drop_held,auto_drop_both"
-  "+test=flush,origin_switch" "+test=core_reset,config_reset,auto_drop_core_reset,auto_drop_config_reset"
+  "+test=flush,origin_switch"
+  "+test=core_reset,config_reset,auto_drop_core_reset,auto_drop_config_reset,config_reset_origin"
   "+test=reset_ready,power_up" "+test=registers,control,auto_drop_reset_write" "+test=mixed +seed=1" "+test=mixed +seed=2"
 )
 failed=0

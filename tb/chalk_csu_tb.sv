@@ -64,10 +64,19 @@ module chalk_csu_tb;
   localparam int OUTCOME_SEEN = 2;
   localparam int TIMED_LIMIT = 1024;
 
+  // config reset origin test
+  // Frames open at clk edges Rl - 1 to Rl + 3 around a config reset first sampled at Rl, first alone and then with a
+  // write of ORIGIN_Z taken at Rl, which the reset must undo before it reaches the core.
+  localparam int RESET_ORIGIN_FIRST = -1;
+  localparam int RESET_ORIGIN_LAST = 3;
+  localparam logic [31:0] RESET_EDGE_ORIGIN_Z = 32'h0000_5800;
+  localparam int RESET_ORIGIN_WAIT = 5000;
+
   // segment fields in the counts file
   localparam int SEGMENT_PARTICLE_FIRST = 0;
   localparam int SEGMENT_PARTICLE_COUNT = 1;
   localparam int SEGMENT_FRAME_FIRST = 2;
+  localparam int SEGMENT_FRAME_COUNT = 3;
   localparam int SEGMENT_PLANE_FIRST = 4;
   localparam int SEGMENT_PLANE_COUNT = 5;
   localparam int SEGMENT_WORD_FIRST = 6;
@@ -2676,6 +2685,199 @@ module chalk_csu_tb;
     wait_for_grid(20000);
   endtask
 
+  // name a clk edge relative to Rl
+  function automatic string reset_edge_name(int offset);
+    if (offset == 0) begin
+      return "Rl";
+    end
+    return $sformatf("Rl%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // offer a particle until taken
+  task automatic offer_particle(int index);
+    int waited;
+    next_part = particle_data[index];
+    next_part_valid = 1'b1;
+    waited = 0;
+    do begin
+      step();
+      waited++;
+      if (waited > PARTICLE_WAIT_LIMIT) begin
+        fail($sformatf("particle %0d not taken in %0d cycles", index, PARTICLE_WAIT_LIMIT));
+        break;
+      end
+    end while (!part_accept_now);
+    next_part_valid = 1'b0;
+  endtask
+
+  // pulse the config reset around a first beat
+  // cfg_rst_n falls after edge Rl - 2 and rises after Rl, so Rl alone samples it low. bvalid must stay low from Rl on,
+  // since the registered reset holds it low and then no write is left to answer. bready stays high, so that a
+  // response would also be taken.
+  task automatic origin_reset_pulse(int index, int offset, bit reset_write, output int reset_edge);
+    int accept_edge;
+    string label;
+    while (write_busy || read_busy) begin
+      step();
+    end
+    write_busy = 1'b1;
+    read_busy = 1'b1;
+
+    // align on edge Rl - 2
+    while (cfg_phase !== 1'b1) begin
+      step();
+    end
+    reset_edge = cycle + 2;
+    accept_edge = reset_edge + offset;
+    label = reset_edge_name(offset);
+
+    // assert the reset, with the write if asked
+    next_cfg_rst_n = 1'b0;
+    next_bready = 1'b1;
+    write_status = TRANSACTION_IDLE;
+    if (reset_write) begin
+      next_awvalid = 1'b1;
+      next_awaddr = ORIGIN_Z;
+      next_wvalid = 1'b1;
+      next_wdata = RESET_EDGE_ORIGIN_Z;
+      next_wstrb = 4'hF;
+    end
+
+    while (cycle < reset_edge + 8) begin
+      if (cycle == accept_edge - 1) begin
+        next_part = particle_data[index];
+        next_part_valid = 1'b1;
+      end
+      step();
+
+      // check the first beat's edge
+      if (cycle == accept_edge) begin
+        next_part_valid = 1'b0;
+        if (!part_accept_now) begin
+          fail($sformatf("first beat offered for edge %s not taken, s_part_tready %b", label, s_part_tready));
+        end
+      end
+
+      // release the reset after Rl
+      if (cycle == reset_edge) begin
+        next_cfg_rst_n = 1'b1;
+        next_awvalid = 1'b0;
+        next_wvalid = 1'b0;
+        if (cfg_phase !== 1'b1 || cfg_low_edges != 1) begin
+          fail($sformatf("case error: config reset not first sampled at cycle %0d", reset_edge));
+        end
+        if (reset_write && (write_status != TRANSACTION_LOST || write_accept_cycle != reset_edge)) begin
+          fail($sformatf("ORIGIN_Z write not taken at Rl (cycle %0d): status %0d, taken at cycle %0d", reset_edge,
+                         write_status, write_accept_cycle));
+        end
+      end
+
+      // check for no response
+      if (cycle > reset_edge && s_axil_bvalid !== 1'b0) begin
+        fail($sformatf("bvalid %b before edge %s, after a config reset first sampled at Rl", s_axil_bvalid,
+                       reset_edge_name(cycle - reset_edge)));
+      end
+    end
+    next_bready = 1'b0;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  // watch one frame leave
+  // The grid checker compares every beat with the case. This names the frame when its plane numbers differ.
+  task automatic watch_reset_frame(int first_plane, int frames, string label, output logic [8:0] first_user,
+                                   output logic [8:0] last_user);
+    int start;
+    int last_plane;
+    logic [53:0] origin;
+    bit seen;
+    origin = frame_origin[frames - 1];
+    last_plane = first_plane;
+    while (last_plane + 1 < grid_plane_end && !plane_data[last_plane][8]) begin
+      last_plane++;
+    end
+    first_user = '0;
+    last_user = '0;
+    seen = 1'b0;
+    start = cycle;
+    while (frames_done < frames) begin
+      step();
+      if (m_grid_tvalid === 1'b1 && !seen) begin
+        seen = 1'b1;
+        first_user = m_grid_tuser;
+        if (m_grid_tuser !== plane_data[first_plane]) begin
+          fail($sformatf("%s: first plane %03h, expected %03h from ORIGIN %05h %05h %05h", label, m_grid_tuser,
+                         plane_data[first_plane], origin[16:0], origin[33:17], origin[53:34]));
+        end
+      end
+      if (m_grid_tvalid === 1'b1 && m_grid_tready === 1'b1 && m_grid_tlast === 1'b1) begin
+        last_user = m_grid_tuser;
+      end
+      if (cycle - start > RESET_ORIGIN_WAIT) begin
+        fail($sformatf("%s did not leave in %0d cycles", label, RESET_ORIGIN_WAIT));
+        break;
+      end
+    end
+    if (last_user !== plane_data[last_plane]) begin
+      fail($sformatf("%s: last plane %03h, expected %03h", label, last_user, plane_data[last_plane]));
+    end
+  endtask
+
+  // origin of frames around a config reset
+  task automatic run_config_reset_origin();
+    int index;
+    int frame;
+    int first_plane;
+    int reset_edge;
+    int trials;
+    string label;
+    string write_label;
+    logic [8:0] first_user;
+    logic [8:0] last_user;
+    index = segment_field(0, SEGMENT_PARTICLE_FIRST);
+    frame = segment_field(0, SEGMENT_FRAME_FIRST);
+    trials = RESET_ORIGIN_LAST - RESET_ORIGIN_FIRST + 1;
+    if (segment_field(0, SEGMENT_FRAME_COUNT) != 4 * trials) begin
+      fail($sformatf("case error: %0d frames, expected %0d", segment_field(0, SEGMENT_FRAME_COUNT), 4 * trials));
+      return;
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      write_label = pass == 0 ? "no write at Rl" : "ORIGIN_Z write at Rl";
+      for (int offset = RESET_ORIGIN_FIRST; offset <= RESET_ORIGIN_LAST; offset++) begin
+        label = $sformatf("frame opened at %s, %s", reset_edge_name(offset), write_label);
+
+        // stream a frame on the written origin
+        set_origin(frame_origin[frame]);
+        first_plane = grid_plane;
+        do begin
+          offer_particle(index);
+          index++;
+        end while (!particle_data[index - 1][FLAG_LAST]);
+        frame++;
+        watch_reset_frame(first_plane, frame, "frame on the written origin", first_user, last_user);
+
+        // open a frame around the reset
+        if (!particle_data[index][FLAG_LAST]) begin
+          fail($sformatf("case error: particle %0d does not end its frame", index));
+          return;
+        end
+        first_plane = grid_plane;
+        origin_reset_pulse(index, offset, pass == 1, reset_edge);
+        index++;
+        frame++;
+        watch_reset_frame(first_plane, frame, label, first_user, last_user);
+
+        // read the cleared registers
+        expect_register(ORIGIN_X, 32'h0);
+        expect_register(ORIGIN_Z, 32'h0);
+        $display("config reset first sampled at cycle %0d, %s: planes %03h to %03h left, case ORIGIN_Z %05h",
+                 reset_edge, label, first_user, last_user, frame_origin[frame - 1][53:34]);
+      end
+    end
+    wait_for_grid(RESET_ORIGIN_WAIT);
+  endtask
+
   // case files of one test
   task automatic load_case();
     $readmemh({"tests/cases/", case_name, ".particles.hex"}, particle_data);
@@ -2840,6 +3042,9 @@ module chalk_csu_tb;
       end
       "power_up": begin
         run_power_up();
+      end
+      "config_reset_origin": begin
+        run_config_reset_origin();
       end
       "reset_ready": begin
         run_reset_ready();
