@@ -138,15 +138,22 @@ eat into the budgets. Before the clock tree exists, the same delays count from t
      - 500
      - 500
      - 4
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_out``
      - ``clk``
-     - 500
+     -
      - 500
      - 4
+   * - ``scan_en``, ``scan_in``
+     - ``clk``
+     - shift mode only
+     -
+     -
 
-In the shift mode every port has a budget of 2,000 ps on a 5.0 ns ``clk``, and ``cfg_clk`` follows ``clk``. Both
-SDCs drive every input from a BUFx4_ASAP7_75t_L and count 30 ps of clock uncertainty for setup and 8 ps for hold.
-These budgets are the specification's, and sign-off checks that both SDCs assume at least them.
+The functional mode holds ``scan_en`` at 0 for capture, so ``scan_en`` and ``scan_in`` start no path in it. In the
+shift mode every port has a budget of 2,000 ps on a 5.0 ns ``clk``, ``cfg_clk`` follows ``clk``, and ``scan_en`` is
+free, so every path from it to a scan enable or a clock gate's test enable is timed there, setup and hold, at SS and FF
+(see `Scan`_). Both SDCs drive every input from a BUFx4_ASAP7_75t_L and count 30 ps of clock uncertainty for setup and
+8 ps for hold. These budgets are the specification's, and sign-off checks that both SDCs assume at least them.
 
 Sign-off credits the AXI4-Lite input hold with the clock path that the budget's reference register shares with the
 capturing registers behind the divider's gate (44 ps at SS and 26 ps at FF). The Liberty models cannot carry that
@@ -275,9 +282,15 @@ inverter that repair put on it is odd. ``scripts/check_scan_shift.py`` prints th
 chain.
 
 To shift, hold ``scan_en`` high and run ``clk`` at up to 200 MHz (5.0 ns). ``scan_en`` holds every clock gate and the
-divider's gate open, so every register shifts on ``clk`` and no lockup latch is needed. The shift SDC times this mode
-with ``scan_en`` held at 1 and the budgets given above. Capture runs at speed in the functional mode with ``scan_en``
-low.
+divider's gate open, so every register shifts on ``clk`` and no lockup latch is needed. Capture runs at speed in the
+functional mode with ``scan_en`` low.
+
+``scan_en`` is timed at the shift rate only. The shift SDC leaves it free with its 2,000 ps budget, so a change of
+``scan_en`` must arrive within 2.0 ns of a ``clk`` edge (counted from the mean arrival, as every budget) and is settled
+at the next edge 5.0 ns later. Change ``scan_en`` only in such shift-rate cycles: after the last shift edge, leave at
+least 5.0 ns before the launch edge of an at-speed capture, and after the capture edge at least 5.0 ns before the
+first shift edge. The shift models (``chalk_csu_shift_*.lib``) carry the setup and hold arcs of ``scan_en`` against
+``clk``, and the functional models have none, since ``scan_en`` is held at 0 there.
 
 Spare cells
 -----------

@@ -230,7 +230,9 @@ Scan
 
 Full scan has sixteen balanced chains, stitched by location after placement, with the scan ports declared in the RTL.
 Every ``clock_gate`` and the divider gate take ``scan_en`` on their test enable, so every register shifts on ``clk`` at
-200 MHz without lockup latches. Capture is at speed in ``func``. The SRAMs are not on the chains.
+200 MHz without lockup latches. Capture is at speed in ``func``, which holds ``scan_en`` at 0. ``scan_en`` itself is
+timed in ``shift``, where it is free, against its 2.0 ns budget at 5.0 ns, so it changes only in shift-rate cycles.
+Detailed placement repairs its buffer tree in ``shift`` with 300 ps of margin. The SRAMs are not on the chains.
 
 Size
 ----
