@@ -59,9 +59,11 @@ centre, with repeaters at most 125 um apart. The trunk drives a tap in the middl
 columns of clock gates. ``cfg_clk`` is generated inside the block by the divider's clock gate and rises on every other
 ``clk`` edge, so it needs no port.
 
-The clock figures below were read at SS from the extracted parasitics of the final layout of the run record *Closing
-run*. The latest register is taken midway between its early and late arrival, and the late figure includes the 5%
-derate.
+The clock figures below were read at SS from the extracted parasitics of the final layout of the Release 1.4 build
+(runs/release_1_4.rst) by ``make clock-figures`` (flow/clock_figures.tcl), one corner in the session, with the
+functional constraints. The mean is the one that the port budgets count from, and the sign-off run of the same
+layout gives the same figure. A register's arrival is taken midway between its early and late arrival, and the late
+figures include the 5% derate.
 
 .. list-table::
    :header-rows: 1
@@ -71,24 +73,25 @@ derate.
      - ``cfg_clk``
      - Specification
    * - Mean arrival at the registers
-     - 341.1 ps
-     - 307.5 ps
+     - 323.6 ps
+     - 297.0 ps
      -
    * - Latest register
-     - 370.3 ps
-     - 309.5 ps
+     - 361.8 ps
+     - 300.1 ps
      -
    * - Latest register, late
-     - 398.4 ps
-     - 334.9 ps
+     - 387.5 ps
+     - 325.3 ps
      - 350 ps (``clk``), 420 ps (``cfg_clk``)
-   * - Spread over all sinks, late
-     - 76.6 ps
-     - 7.3 ps
+   * - Spread over all registers, late against early
+     - 160.2 ps
+     - 56.1 ps
      - 80 ps
 
-The project's clock tree check on the same layout reads ``clk`` from 321.8 to 398.4 ps over 16,739 sinks, SRAM clock
-pins included. The records give the tree at SS only.
+The ``clk`` tree of this layout misses the specification. The project's clock tree check reads ``clk`` from 262.7 to
+387.5 ps over 16,739 sinks, SRAM clock pins included, and sign-off finds output buffer registers up to 78.6 ps from
+the mean at SS, against the 50 ps allowed at port registers (see `Open items`_).
 
 The port budgets below count from the mean arrival, so you must clock the chip registers that talk to the block at
 about that time. In your clock tree, give the macro's ``clk`` pin an insertion delay equal to the mean arrival at the
@@ -159,13 +162,9 @@ Sign-off credits the AXI4-Lite input hold with the clock path that the budget's 
 capturing registers behind the divider's gate (44 ps at SS and 26 ps at FF). The Liberty models cannot carry that
 credit, so the ECO puts delay cells right behind each ``s_axil`` input whose hold without the credit is under 6 ps,
 timed one corner a session. With these cells, a chip timed with the models sees the ``s_axil`` input hold met with
-a zero minimum delay. In the Release 1.1 layout, which Release 1.2 keeps, the ECO put nine such cells in. The views
-check, timing the macro in a small top with the committed models and the SDCs' budgets, read the ``s_axil`` input
-hold at +25.7 ps at SS and +6.5 ps at FF with the Release 1.1 views, and at +28.4 ps and +7.6 ps with those of the
-Release 1.2 build (runs/release_1_2.rst). The ``s_axil`` inputs therefore need no minimum input delay with either.
-The views of
-Release 1.0 predate these cells and read 15.3 ps short at SS and 17.2 ps short at FF; with them the ``s_axil``
-inputs need a minimum delay of at least 20 ps.
+a zero minimum delay. In the Release 1.4 layout the ECO put five such cells in, and the views check, timing the
+macro in a small top with the committed models and the SDCs' budgets, read the ``s_axil`` input hold at +31.6 ps at
+SS and +8.0 ps at FF. The ``s_axil`` inputs therefore need no minimum input delay.
 
 Supply
 ------
@@ -218,30 +217,27 @@ longer holds and must be analysed again.
      - 7.56, 93.96, 180.36, 266.76, 353.16
 
 The specification allows a static drop of 3% per rail, 21 mV of the 0.7 V supply, from the supply to every cell. The
-drop inside the block and the drop in your grid up to the bumps add, so your grid may use only what the block leaves.
-The sign-off run of the *Closing run* measured the block's own drop at the power given below.
+drop inside the block and the drop in your grid up to the bumps add, so your grid may use only what the block leaves
+on each rail. The sign-off run of the Release 1.4 build measured the block's own drop at the power given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block drop, *Closing run*
+     - Block drop, Release 1.4 build
      - Left to the chip grid
    * - VDD
-     - 1.64% (11.5 mV)
-     - 1.36% (9.5 mV)
+     - 1.89% (13.3 mV)
+     - 1.11% (7.7 mV)
    * - VSS
-     - 1.61% (11.2 mV)
-     - 1.39% (9.8 mV)
+     - 1.59% (11.1 mV)
+     - 1.41% (9.9 mV)
 
-The same run gives 85.6 mW at TT in the functional mode on the sustained workload. That figure comes from the
+The same run gives 66.7 mW at TT in the functional mode on the sustained workload. That figure comes from the
 activity of the testbench's workload run on the final netlist with extracted parasitics. The run streams one long
 frame at the full particle rate with ``m_grid_tready`` high, and the figure counts 3 mW for each SRAM as the
-specification sets.
-
-From Release 1.3 each SRAM's clock passes through a clock gate enabled by its chip enable, and the Release 1.3 build
-gives 66.6 mW on the same run, with a block drop of 1.48% on VDD and 1.80% on VSS. The saving is what the SRAM model
-charges for an idle clock edge, so expect less from a real memory.
+specification sets. Each SRAM's clock passes through a clock gate enabled by its chip enable, and most of the saving
+against an ungated clock is what the SRAM model charges for an idle clock edge, so expect less from a real memory.
 
 Reset and power-up
 ------------------
@@ -272,8 +268,8 @@ Scan
 Full scan has sixteen chains between ``scan_in[n]`` and ``scan_out[n]``, stitched by location after placement. The
 stitching splits the scan flops into sixteen regions of equal count (four vertical slices of four bands each) and
 runs each chain through its region from the south end, so the chain lengths differ by one flop at most and the
-first chains take the extra flops. The SRAMs are not on the chains. The layout of the *Closing run* has 16,854
-registers, so chains 0 to 5 hold 1,054 flops and chains 6 to 15 hold 1,053. Any change of the
+first chains take the extra flops. The SRAMs are not on the chains. The Release 1.4 layout has 16,855 registers,
+so chains 0 to 6 hold 1,054 flops and chains 7 to 15 hold 1,053. Any change of the
 netlist changes these lengths, and the stitching step writes the order of every chain to
 ``build/pnr/scan_chains.txt``.
 
@@ -383,9 +379,16 @@ flow and several hours. The small text views are committed in ``views/``.
 Open items
 ----------
 
-- Release 1.1 closes what Release 1.0 left open: no data pin is over its slew limit at SS, TT or FF (sign-off's
-  electrical check on the Release 1.1 build), the ``clk`` insertion is 342.3 ps at the latest sink against 350 ps
-  with 71.9 ps of skew (own clock tree check), and hold at FF is +10.0 ps in the block's final report. Release 1.0
-  had 2 slew pins at SS, 398.4 ps of ``clk`` insertion and +1.2 ps of hold at FF. The Release 1.2 build keeps those
-  figures (342.3 ps and 71.9 ps of ``clk``, no slew pin over, +10.0 ps of hold at FF in the final report).
+The Release 1.4 build is not signed off. Each miss below stands in signoff/pending with its figure, and the run
+record runs/release_1_4.rst gives the causes.
+
+- Setup at SS in the functional mode: -45.7 ps from ``m_grid_tready`` to the enable of the output buffer's beat gate,
+  and -31.4 ps on 8 of the ``m_grid_tdata`` outputs. Treat the ``m_grid_tready`` input budget as 474 ps and the
+  ``m_grid_tdata`` output budget as 488 ps with these views until the block is mended.
+- ``scan_en`` in the shift mode: setup -104.3 ps on 297 scan enables and hold -1.8 ps on 3, so ``scan_en`` needs
+  2.11 ns or more after a ``clk`` edge to settle and must not change within 2 ps of one, against the 2.0 ns and 0 of
+  the budget. Capture is not affected, since the functional mode holds ``scan_en`` at 0.
+- The ``clk`` tree: 387.5 ps of insertion at the latest sink (350 ps) and 124.8 ps of skew (80 ps) in the own check,
+  output buffer port registers up to 78.6 ps from the mean at SS (50 ps), and 252.8 ps of clock slew at TT on
+  ``u_grid_out.beat_data[132]_reg`` (60 ps).
 - The SRAM model has a typical view only (see `SRAM model`_).

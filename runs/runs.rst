@@ -361,6 +361,16 @@ routing, and the overflow is from a trial global route where one was made.
      - 16,008
      - 111,295
      - a4ad879, e388a2a
+   * - ``release_1_4.rst``, Release 1.4 build (not signed off)
+     - sign-off
+     - -45.7 (one-corner report at SS)
+     - -0.2
+     - +0.7 FF (one-corner report)
+     - 0
+     - 0
+     - 16,064
+     - 111,927
+     - 65608a8
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners

@@ -9,62 +9,61 @@ automatic mode (Release 1.2), status and counters.
 
 ![Final layout](runs/chalk_csu_final.png)
 
-The picture shows the routed and filled layout of the Release 1.3 build (runs/release_1_3.rst), drawn by
+The picture shows the routed and filled layout of the Release 1.4 build (runs/release_1_4.rst), drawn by
 scripts/layout_picture.py from its final database: the ten SRAMs in grey, the read-staging and write-back register
 columns beside their data pins in orange, other flops in dark blue, other cells and the spare cells in light blue,
 and the pins in red.
 
-**Status: Release 1.3 signed off; one own target missed.** The release build, `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` of a4ad879 from a fresh clone with an empty build folder, stopped after `5_eco.odb`,
-fast-forwarded to e388a2a (the clock sink stage after `5_eco.odb`, no earlier stage changed) and finished with
-`make -o build/pnr/5_eco.odb handoff`, was judged with its own views (d158f95) by `signoff run
-signoff/chalk_csu.toml --release`: `SIGNOFF PASS chalk_csu: 30 passed; not applicable: frozen, antenna, levels,
-faults`, the power goal (66.615 mW, at most 72.0) among the passed checks. A `--record` run on the same build wrote
-runs/signoff.csv first. The own checks passed six of seven: one SRAM read-data net routed 33.01 um, over the 30 um of
-the specification (Open items). A second clean build of the same commits gave equal GDS, netlist and power netlist
-checksums (runs/release_1_3.rst). Release 1.2 rebuilds from its release commit eecb409
-(section Release 1.2).
+**Status: Release 1.4 is not signed off.** Its layout, built by `make handoff THREADS=8` from a fresh clone of
+65608a8 with an empty build folder, and judged by `signoff run signoff/chalk_csu.toml` at 42d2d93 (its views, record
+and pending list, no layout input changed), misses functional setup at SS on the output buffer's beat gate enable
+(-45.7 ps) and on 8 `m_grid_tdata` outputs (-31.4 ps), shift-mode setup and hold from `scan_en` (-104.3 ps and
+-1.8 ps), and the clock limits on output buffer registers (port skew 78.6 ps against 50 ps, clock slew 252.8 ps at
+TT), and the own clock tree check (387.5 ps insertion, 124.8 ps skew). Every miss stands in signoff/pending with its
+figure, and runs/release_1_4.rst gives the causes. The RTL repair of the ORIGIN registers at a config reset and its
+test pass, and the other checks pass on this layout. Release 1.3 (a4ad879 to e388a2a, views d158f95) is the last
+signed-off layout, of the RTL before that repair (section Release 1.3).
 
-| Item | Release 1.1 | Release 1.2 | Release 1.3 | Source in the 1.3 build |
+| Item | Release 1.2 | Release 1.3 | Release 1.4 build | Source in the 1.4 build |
 |---|---|---|---|---|
-| Sign-off verdict (`--release`) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed (no `frozen`) | release run |
-| Power on the workload run, TT | | 85.50 mW | 66.62 mW | sign-off power |
-| `clk` insertion and skew, final database (own check) | 342.3 ps and 71.9 ps | 342.3 ps and 71.9 ps | 343.7 ps and 61.2 ps | own check, clock tree |
-| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +7.652 ps, +9.955 ps | +11.639 ps, +4.844 ps | sign-off slack |
-| Clock slew at TT | 44.1 ps | 44.1 ps | 52.1 ps | sign-off clocks |
-| Static IR drop, VDD / VSS | | 1.84% / 2.01% | 1.48% / 1.80% | sign-off ir |
-| Final standard cells | 109,523 | 109,537 | 111,295 (1,134 spare cells) | stage report 6_final |
-| Longest SRAM read-data net | | 29.12 um | 33.01 um (limit 30 um) | own check, bank register sites |
-| CI (.ci/run on a clean clone) | 1523 s | 1101 s (9233259) | 1122 s (32ecb6c, beside the second build's route) | see Open items |
+| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed | not signed off: slack and clocks fail (pending) | sign-off run |
+| Power on the workload run, TT | 85.50 mW | 66.62 mW | 66.69 mW | sign-off power |
+| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +11.639 ps, +4.844 ps | -104.27 ps (shift, `scan_en`), -1.768 ps (shift, `scan_en`); functional -45.7 ps | sign-off slack |
+| `clk` insertion and skew (own check) | 342.3 ps and 71.9 ps | 343.7 ps and 61.2 ps | 387.5 ps and 124.8 ps | own check, clock tree |
+| Clock slew at TT | | 52.1 ps | 252.8 ps | sign-off clocks |
+| Static IR drop, VDD / VSS | 1.84% / 2.01% | 1.48% / 1.80% | 1.89% / 1.59% | sign-off ir |
+| Final standard cells | 109,537 | 111,295 | 111,927 | stage report 6_final |
+| Longest SRAM read-data net | 29.12 um | 33.01 um | 27.60 um | own check, bank register sites |
 
 ## Targets and results
 
-Figures come from the Release 1.3 build (runs/release_1_3.rst): its `--release` sign-off run, its one-corner final
-flow reports and its own checks.
+Figures come from the Release 1.4 build (runs/release_1_4.rst): its sign-off runs, its one-corner final flow
+reports and its own checks. CI figures come from the CI runs named in Open items.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz | setup slack +11.639 ps at SS (+11.6 ps in the flow's report) | sign-off slack; flow report 6_final_ss |
-| Hold at FF and SS | met | hold slack +4.844 ps over all modes and corners; +17.7 ps at SS and +4.8 ps at FF in func | sign-off slack; flow reports 6_final_ss and 6_final_ff |
-| Power on the workload run | at most 72.0 mW (Release 1.2 less 15.8%) | 66.615 mW at TT | sign-off power and goals |
+| Core clock at SS | 1.0 GHz | **missed**: functional setup -45.7 ps at SS (`m_grid_tready` to the beat gate enable, 2 endpoints) and -31.4 ps on 8 `m_grid_tdata` outputs | sign-off slack; flow report 6_final_ss |
+| Shift at 200 MHz, `scan_en` within its 2.0 ns budget | met | **missed**: setup -104.3 ps on 297 scan enables, hold -1.8 ps on 3 | sign-off slack |
+| Hold at FF and SS | met | functional hold met (+0.7 ps at FF in the flow's report) | sign-off slack; flow report 6_final_ff |
+| Power on the workload run | at most 72.0 mW | 66.69 mW at TT | sign-off power and goals |
 | Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 | sign-off bench |
 | LANES | 4 to 8, nearest the planned size | 4 (synthesis of the Release 1.1 RTL: 93,069 cells at 4, 104,288 at 8) | doc/plan.rst, Size |
-| Cells | 93,069 planned at LANES = 4 (the plan, Size), ceiling 100,000 | 92,618 synthesized; 111,295 standard cells in the final layout | sign-off size; stage report 6_final |
-| Bench runs | all pass | 12 of 12 runs, and 12 of 12 at 8 lanes in CI | sign-off bench; scripts/bench_lanes.sh 8 |
-| Coverage | 90% lines and branches | pass: lines 746 of 746, branches 245 of 245 | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | pass: 30 of 30 caught, control 19 of 20; one survivor, the equivalent `slot_select` inversion (see the plan) | sign-off mutants |
-| Outline | 364.50 x 145.80 um, 5:2 at 54% | 53,144 um2, 54.62% start utilization (54.86% with the spare cells) | sign-off goals; own check, floorplan and chains |
-| Spare cells | about 1% of the cell area, every region | 27 clusters, 1,134 cells, 123.2 um2 (1.0%); every flop within 50 um of a spare flop (farthest 39.4 um) | own check, floorplan and chains |
-| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 16,855 registers, every chain shifts its pattern; 54 spare flops off the chains | own check, scan shift |
-| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites; **missed**: one read net 33.01 um (`u_unit0.sram_rdata[135]`) | own check, bank register sites |
-| Clock insertion | 350 ps (420 ps cfg_clk) | clk 343.7 ps (latest sink), cfg_clk 297.6 ps | own check, clock tree |
-| Clock skew | 80 ps over every sink | clk 61.2 ps over 16,739 sinks, cfg_clk 7.9 ps over 126 | own check, clock tree |
-| Clock slew | 60 ps at TT | 52.1 ps at TT, no clock pin over | sign-off clocks |
-| Data slew | Liberty and SDC limits | no pin over at SS, TT or FF in either mode | sign-off electrical |
-| SLVT share | at most 35% | 1.7% of cells (1,898) | own check, utilization and SLVT share |
-| Static IR drop | 3% per rail | VDD 1.48%, VSS 1.80% | sign-off ir |
-| Hand-off views | match the final database | 11 of 11 committed views equal the rebuilt ones; each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +30.1 ps at SS and +7.8 ps at FF (top) | sign-off rebuilt; own check, hand-off views |
-| Repeatable layout | the same layout on every build | three builds from an empty folder equal byte for byte through the clock tree stage; the second clean build's GDS, netlist and power netlist equal the release build's | runs/release_1_3.rst |
+| Cells | 93,069 planned at LANES = 4, ceiling 100,000 | 92,871 synthesized; 111,927 standard cells in the final layout | sign-off size; stage report 6_final |
+| Bench runs | all pass | 12 of 12 runs at 4 lanes and at 8 lanes, with the config reset origin test in run 8 | sign-off bench; scripts/bench_lanes.sh 8 |
+| Coverage | 90% lines and branches | pass | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | pass; one survivor, the equivalent `slot_select` inversion (see the plan) | sign-off mutants |
+| Outline | 364.50 x 145.80 um, 5:2 at 54% | 53,144 um2, 54.64% start utilization (54.88% with the spare cells) | sign-off goals; own check, floorplan and chains |
+| Spare cells | about 1% of the cell area, every region | 27 clusters, 1,134 cells, 123.2 um2 (1.0%) | own check, floorplan and chains |
+| Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 16,855 registers, every chain shifts its pattern | own check, scan shift |
+| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites; longest read net 27.60 um | own check, bank register sites |
+| Clock insertion | 350 ps (420 ps cfg_clk) | **missed**: clk 387.5 ps (latest sink); cfg_clk 325.3 ps | own check, clock tree |
+| Clock skew | 80 ps over every sink; port registers within 50 ps of the mean | **missed**: clk 124.8 ps over 16,739 sinks; port registers up to 78.6 ps from the mean at SS; cfg_clk 7.5 ps | own check, clock tree; sign-off clocks |
+| Clock slew | 60 ps at TT | **missed**: 252.8 ps at `u_grid_out.beat_data[132]_reg`, 2 pins over | sign-off clocks |
+| Data slew | Liberty and SDC limits | no pin over in either mode | sign-off electrical |
+| SLVT share | at most 35% | 1.9% of cells (2,073) | own check, utilization and SLVT share |
+| Static IR drop | 3% per rail | VDD 1.89%, VSS 1.59% | sign-off ir |
+| Hand-off views | match the final database | committed views of the build (8d1fa76); each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +31.6 ps at SS and +8.0 ps at FF | sign-off rebuilt; own check, hand-off views |
+| Repeatable layout | the same layout on every build | not repeated for this build; Release 1.3's three builds were equal through the tree stage | runs/release_1_3.rst |
 
 ## Test command
 
@@ -92,7 +91,8 @@ result, its time and when it ended, and `ci: N passed, N failed` at the end. A s
 fails CI. `.ci/run` installs what is missing and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make model` (the Murphi models, outside
-CI), `make shift-hold` (shift-mode hold of the final database, one corner a session, outside the default build), and
+CI), `make shift-hold` (shift-mode hold of the final database, one corner a session, outside the default build),
+`make clock-figures` (the clock table of the integration notes, from the final database at SS), and
 `make signoff` (from a clean checkout: the full flow of the current RTL, the hand-off views, then the full sign-off run
 and the project's own checks; it takes about two and a half hours; `SIGNOFF_FLAGS=--release` makes its sign-off run
 judge the release bars).
@@ -146,6 +146,36 @@ bank register check reads.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them
 - `doc/protocol_models.rst`: the two Murphi models
 - `runs/`: the runs table and a record of each run that decided something
+
+## Release 1.4
+
+Release 1.4 mends one RTL fault and times the scan enable, in one new layout of the whole flow.
+
+ORIGIN at a config reset. The config reset is registered once, so it clears the ORIGIN registers at the `cfg_clk`
+edge after the one that first samples `cfg_rst_n` low, two `clk` edges later. The origin outputs used to be masked
+by the registered reset, which hid the value held before the reset from a frame opened in those two core cycles, so
+such a frame took origin 0. `csr_axil` now takes an ORIGIN write only while the unregistered `cfg_rst_n` is high, so a
+write accepted at the edge that first samples the reset never reaches the registers, and the mask is gone. The other
+masks by the registered reset were checked for the same fault: AUTO_DROP is specified to act as 0 from the first
+core cycle of the registered reset, the DROP pulse's mask hides only a write at that edge, and the ready and valid
+masks are specified. The bench test `config_reset_origin` (run 8) opens a frame at every `clk` edge from Rl-1 to Rl+3
+of a config reset, with and without an ORIGIN_Z write accepted at Rl; it fails on the RTL of d0c8fda at 4 and 8 lanes
+(`frame opened at Rl+1, no write at Rl: first plane 031, expected 02e`) and passes on the repaired RTL, where all 12
+runs pass at 4 and 8 lanes. The reference model gives the rule (`origin_after_config_reset`, with a self-test).
+
+Scan enable. The shift constraints leave `scan_en` free, so every path from it to a scan enable and to a clock
+gate's test enable is timed at 5 ns against its 2.0 ns budget, setup and hold, at SS and FF, and the shift models
+carry its arcs. The functional constraints hold it at 0 for capture. Detailed placement repairs the enable's tree in
+the shift mode with 300 ps of margin. On this layout the routed tree took about 3.0 ns, and 297 scan enables miss
+setup by up to 104.3 ps (Open items).
+
+The layout. Placed like Release 1.3, it got a worse clock tree: a register of the output buffer left on an upper
+net of the beat gate's subtree set that gate's latest sink, the balancing took the delay ahead of the gate away, and
+the gate's enable check from `m_grid_tready` and the output buffer's registers missed their limits. The bank register
+read nets meet their 30 um (27.60 um). A tree stage trial that moves such registers before the balancing and keeps
+the east column of gates at ICGx5 balanced the same placement to 322.1 ps and 67.9 ps of skew, with -17.5 ps left on
+the beat gate enable, and stopped on an OpenROAD error in its second balancing; it was not routed
+(runs/release_1_4.rst).
 
 ## Release 1.3
 
@@ -221,25 +251,32 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
 
 ## Open items
 
-- One SRAM read-data net of the release build, `u_unit0.sram_rdata[135]` from `u_unit0.u_sram_odd` to the OA21 gate
-  `_120280_`, routed 33.01 um, over the specification's 30 um; the other 2,559 are at most 27.36 um. The routed
-  repair's pull of such gates (from the list flow/read_net_gates.py makes) put the gate beside its staging register,
-  13 um from the pin by Manhattan distance, and the route still detours to 33.01 um near the north core edge. The
-  cause of the detour was not found, and no fix was tried before the release run.
-- The second clean build routed only after the release build's last detailed route, since two detailed routes need
-  about 44 GB of the machine's 47 GB; its first route was killed by the kernel for memory beside the release build's
-  sign-off runs and was started again from its `4_cts.odb`. It then gave a GDS, netlist and power netlist equal to
-  the release build's (runs/release_1_3.rst), but no sign-off run was made on it.
-- The release build is joined: a4ad879 to `5_eco.odb`, then e388a2a, which only adds the clock sink stage after it,
-  and the views commit d158f95 for the sign-off run. A build of e388a2a alone was not run.
-- The shift mode is not repaired by a stage of its own. With the scan enable free, the functional constraints at one
-  corner time every shift path, and on the Release 1.2 database their hold was equal to the shift mode's at SS and
-  within 0.05 ps at FF at every endpoint, so a miss only the shift mode has is not expected. The flow's two-corner
-  sessions (tree stage, routed repair) set hold from `clk` into `cfg_clk` aside, because there the divided clock's
-  latency mixes the corners, and since the routed-hold stage went with the ECO path no stage times those crossings
-  one corner at a time. `make shift-hold` reports them on the final database, and flow/shift_hold.tcl holds procs
-  that list and mend them, tried on the Release 1.2 database only (seven crossings under 20 ps mended with one
-  HB1xp67 each), not in the build.
+Each miss of the Release 1.4 build stands in signoff/pending with its figure; runs/release_1_4.rst gives the causes.
+
+- Functional setup at SS: -45.7 ps from `m_grid_tready` to the output buffer's beat gate enable (the gate hangs early
+  on the east end of the trunk, its enable logic sits at x = 192 um between the port and the gate, and the balancing
+  removed the delay ahead of the gate because a register with 332 ps of clock slew on an upper net of its subtree
+  was its latest sink), and -31.4 ps on 8 `m_grid_tdata` outputs from output buffer registers that the tree clocks
+  late. The routed repair swaps Vt only and could not mend either.
+- `scan_en` in the shift mode: setup -104.3 ps on 297 scan enables and hold -1.8 ps on 3. The enable's tree is
+  built by `repair_design` for slew and load only, took about 2.6 ns at placement and about 3.0 ns routed; the
+  shift-mode repair at placement stopped at its 300 ps margin on placement estimates, and no stage repairs the
+  enable's hold. A tree built for the enable, and a repair of the shift mode after routing, are not written.
+- Clock limits: port register skew 78.6 ps from the mean at SS (50 ps) and 55.4 ps at TT, clock slew 252.8 ps at TT
+  on `u_grid_out.beat_data[132]_reg` (60 ps), and the own clock tree check at 387.5 ps insertion and 124.8 ps skew
+  (350 ps and 80 ps). The tree stage trial in runs/release_1_4.rst (far registers moved before the balancing, east
+  gates at ICGx5) improved the tree at the stage but stopped with EST-0104 and was not routed.
+- The build was judged at 42d2d93, which adds only the views, the record, the pending list and commits that change
+  no layout input to the build commit 65608a8. A build of 42d2d93 itself, a second clean build and a `--release` run
+  were not made. The make process of the build was stopped once by mistake in the first electrical round after the
+  routed repair and went on from `5_eco_routed.odb`.
+- The bench's AXI4-Lite checks still allow `bvalid` and `rvalid` in the first `cfg_clk` cycle of a config reset,
+  where the interface document has both low while the registered reset is asserted; only the config reset origin
+  test checks `bvalid` strictly, for its own resets.
+- The flow's two-corner sessions (tree stage, routed repair) set hold from `clk` into `cfg_clk` aside, because there
+  the divided clock's latency mixes the corners, and no stage times those crossings one corner at a time.
+  `make shift-hold` reports the shift mode on the final database, and flow/shift_hold.tcl holds procs that list and
+  mend them, tried on the Release 1.2 database only, not in the build. It was not run on the Release 1.4 build.
 - Why the tree builder leaves some registers on upper tree nets, up to 78 um from the net's driver, was not found.
   The clock sink stage moves those more than 50 um out after routing.
 - An SRAM clock gate that no net within reach brings 20 ps ahead of its bank registers hangs on the earliest net and
@@ -249,16 +286,14 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
 - Power candidates examined and not built are listed in the plan (section Power): clock gates for the weight,
   particle input and sequencer pipelines (1.5 to 1.8 mW), a smaller tree and Vt recovery. The saving of the SRAM
   clock gates comes from what the kit's SRAM model charges for an idle clock edge; a real memory would save less.
-- The bench is locked, so the new clock gates have no test of their own beyond the bench, coverage and mutants as
-  they stand. In the release run's draw no mutant fell on an SRAM gate's enable.
+- The SRAM clock gates have no test of their own beyond the bench, coverage and mutants.
 - The cause of the ECO route's DRT-1231 stop (no access point on a pin whose row neighbours were unchanged) was not
   found. The routed repair works round it by moving the named cell one site and routing again, at most three tries.
 - At the ports, a particle dropped by a DROP pulse at once looks the same as one dropped by AUTO_DROP, so the bench
   tells those outcomes of a swept DROP apart only by their order. A set AUTO_DROP one edge after the judging edge
   drops the held particle before any STATUS read can see it.
-- CI time: 1122 s, 7 of 7 steps passed, on a clean clone of 32ecb6c beside the second build's route, and 1443 s on
-  one of 8b3855f beside the release build and a trial's sign-off run; 1101 s on one of 9233259 with nothing else
-  running. The critical path is the flow to the placed database
+- CI time: 1223 s, 7 of 7 steps passed, on a clean clone of 0bd7e15 beside the Release 1.4 build's detailed route.
+  The critical path is the flow to the placed database
   followed by the sign-off run of bench, placement and goals on four jobs. More jobs do not shorten the bench build,
   because one of its C++ files holds the bench's whole test program as a single coroutine, which one compiler process
   builds in about ten minutes.
