@@ -97,5 +97,13 @@ Trials that did not land
   setup repair ended at -17.5 ps on the beat gate enable, and the stage then stopped in the second balancing with
   EST-0104 (inconsistent parasitics state) at cts.tcl line 784. It was not routed.
 
+The sign-off run at 42d2d93 on the same build, with the views committed and the pending list in place, ended::
+
+   OPEN  slack        32 of 36 items passed
+   OPEN  clocks       12 of 16 items passed
+   PASS  rebuilt      11 of 11
+   PASS  record       24 of 24 items passed
+   SIGNOFF OPEN chalk_csu (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, antenna, levels, faults
+
 Not run: a build of 42d2d93 itself, a second clean build, ``--release`` (it would fail on the open rows), and the
 shift-mode hold report (``make shift-hold``).

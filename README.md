@@ -20,13 +20,15 @@ and pending list, no layout input changed), misses functional setup at SS on the
 (-45.7 ps) and on 8 `m_grid_tdata` outputs (-31.4 ps), shift-mode setup and hold from `scan_en` (-104.3 ps and
 -1.8 ps), and the clock limits on output buffer registers (port skew 78.6 ps against 50 ps, clock slew 252.8 ps at
 TT), and the own clock tree check (387.5 ps insertion, 124.8 ps skew). Every miss stands in signoff/pending with its
-figure, and runs/release_1_4.rst gives the causes. The RTL repair of the ORIGIN registers at a config reset and its
+figure, and runs/release_1_4.rst gives the causes. That run ended `SIGNOFF OPEN chalk_csu (not signed off): 28
+passed; open: slack, clocks; not applicable: frozen, antenna, levels, faults`, with rebuilt 11 of 11 and record 24 of
+24. The RTL repair of the ORIGIN registers at a config reset and its
 test pass, and the other checks pass on this layout. Release 1.3 (a4ad879 to e388a2a, views d158f95) is the last
 signed-off layout, of the RTL before that repair (section Release 1.3).
 
 | Item | Release 1.2 | Release 1.3 | Release 1.4 build | Source in the 1.4 build |
 |---|---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed | not signed off: slack and clocks fail (pending) | sign-off run |
+| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF OPEN`, 28 passed, slack and clocks open (pending) | sign-off run at 42d2d93 |
 | Power on the workload run, TT | 85.50 mW | 66.62 mW | 66.69 mW | sign-off power |
 | Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +11.639 ps, +4.844 ps | -104.27 ps (shift, `scan_en`), -1.768 ps (shift, `scan_en`); functional -45.7 ps | sign-off slack |
 | `clk` insertion and skew (own check) | 342.3 ps and 71.9 ps | 343.7 ps and 61.2 ps | 387.5 ps and 124.8 ps | own check, clock tree |
@@ -292,7 +294,8 @@ Each miss of the Release 1.4 build stands in signoff/pending with its figure; ru
 - At the ports, a particle dropped by a DROP pulse at once looks the same as one dropped by AUTO_DROP, so the bench
   tells those outcomes of a swept DROP apart only by their order. A set AUTO_DROP one edge after the judging edge
   drops the held particle before any STATUS read can see it.
-- CI time: 1223 s, 7 of 7 steps passed, on a clean clone of 0bd7e15 beside the Release 1.4 build's detailed route.
+- CI time: 1242 s, 7 of 7 steps passed, on a clean clone of 2840bbb beside the Release 1.4 sign-off run, and 1223 s
+  on one of 0bd7e15 beside the build's detailed route.
   The critical path is the flow to the placed database
   followed by the sign-off run of bench, placement and goals on four jobs. More jobs do not shorten the bench build,
   because one of its C++ files holds the bench's whole test program as a single coroutine, which one compiler process
