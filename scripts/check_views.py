@@ -23,8 +23,8 @@
 # with the waveform of its edges, and the two are kept apart. Derates are left out, since the models carry them.
 #
 # The shift models are read and checked but their slacks are not compared by default (--compare func,shift adds
-# them): under scan_en = 1 the block's own timing takes the divider gate's output for a constant, so its shift report
-# times cfg_clk from the gate without the insertion before it, while the models time those registers from clk.
+# them). They were left out while the shift constraints held scan_en at 1, under which the block's own timing took
+# the divider gate's output for a constant; the comparison has not been run since those constraints leave it free.
 #
 # Anything it can't read or run fails the check: a missing file, a line of the SDC or a report it does not know, a
 # group missing from a report, a session that stops.
