@@ -38,3 +38,47 @@ proc slow_arrival {pin} {
   return [dict get $times clk [lindex $::corners 0]]
 }
 
+
+# Registers far out on the tree's upper nets, each with the nearest leaf buffer's net below the same net
+# The tree builder can leave a register on a net of the tree's upper levels, at the end of a long wire beside the
+# leaf buffers of that net, where the wire alone gives its clock pin 70 to 330 ps of slew at SS (limit 60 ps at TT).
+# Each register more than reach um from its net's driver is listed with the net of the nearest leaf buffer, whose own
+# sinks arrive within a few ps of it.
+proc far_clock_sinks {block reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moves {}
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set leaves {}
+    set registers {}
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] ne "INPUT"} continue
+      set inst [$pin getInst]
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+      } elseif {[[$pin getMTerm] getSigType] eq "CLOCK" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend registers $pin
+      }
+    }
+    if {![llength $leaves] || ![llength $registers]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach pin $registers {
+      lassign [$pin getAvgXY] found x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance <= $reach} continue
+      set best ""
+      set best_distance 0
+      foreach leaf $leaves {
+        lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+        set gap [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+        if {$best eq "" || $gap < $best_distance} {
+          set best $leaf
+          set best_distance $gap
+        }
+      }
+      lappend moves [list $pin $net [[$best findITerm Y] getNet] $distance $best_distance]
+    }
+  }
+  return $moves
+}

@@ -602,6 +602,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree_stage 4_cts_tree
 
+# Move registers far out on upper tree nets to the nearest leaf net before the balancing
+# Such a register arrives late behind its slow clock pin and becomes its group's latest sink, so the balancing took
+# the delay away from ahead of the output buffer's gate and left the gate's enable check at -73 ps at SS.
+set far_sinks [far_clock_sinks $block 50.0]
+foreach move $far_sinks {
+  lassign $move pin old new distance gap
+  puts [format "cts: %s/CLK %.1f um from the driver of %s, to %s %.1f um away" [[$pin getInst] getName] $distance \
+    [$old getName] [$new getName] $gap]
+  $pin disconnect
+  $pin connect $new
+}
+puts "cts: [llength $far_sinks] registers moved from upper tree nets to leaf nets"
+estimate_parasitics -placement
+report_clock_tree_stage 4_cts_sinks
+
 # Hang each SRAM on the tree about 20 ps ahead of its bank registers
 # Each SRAM's clock gate moves beside its clock pin and is fed from the nearby ungated tree net whose arrival fits
 # best, and delay buffers close what is left once the groups are balanced. The SRAMs are hung first, because their gates slow the
