@@ -11,10 +11,13 @@ read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}]
 
-# buffer the ports and repair slew, load and fanout
-# The functional constraints hold scan_en at 0, which leaves its 16,000 loads
-# unrepaired, so the case is lifted for this step only.
+# buffer the ports, build the scan enable's tree and repair slew, load and fanout
+# buffer_ports skips scan_en, which the functional constraints hold at 0. Its 16,900 loads get a tree of their own by
+# location (scan_enable_tree.tcl): up to 24 loads within 30 um a leaf, four children a buffer above. The case is
+# lifted for the repair only, which mends what the tree leaves.
 buffer_ports
+source flow/scan_enable_tree.tcl
+scan_tree::build scan_en 24 30.0 BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
