@@ -3,16 +3,19 @@
 SHIFT_SDC ?= flow/constraints/chalk_csu_shift.sdc
 PYTHON_EXE ?= python3
 VIEWS := $(PNR)/views
-BACKEND_TCL := flow/corners.tcl flow/report.tcl flow/clock_cells.tcl
+BACKEND_TCL := flow/corners.tcl flow/report.tcl flow/clock_cells.tcl flow/clock_balance.tcl
 export SHIFT_SDC
 
 .PHONY: cts route eco finish gds views handoff copy-views signoff
 
 # Clock tree, useful skew at the SRAMs, and repair at SS and FF
 # SCAN_EN_FREE lets the repair see the shift paths, so hold is mended there too.
+# The balancing after the setup repair runs in a session of its own.
 cts: $(PNR)/4_cts.odb
-$(PNR)/4_cts.odb: $(PNR)/3_place.odb flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC)
+$(PNR)/4_cts_repaired.odb: $(PNR)/3_place.odb flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC)
 	SCAN_EN_FREE=1 $(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR)/4_cts.log
+$(PNR)/4_cts.odb: $(PNR)/4_cts_repaired.odb flow/cts_balance.tcl $(BACKEND_TCL) $(FUNC_SDC)
+	SCAN_EN_FREE=1 $(OPENROAD) flow/cts_balance.tcl 2>&1 | tee $(PNR)/4_cts_balance.log
 
 # Global and detailed routing with fill
 route: $(PNR)/5_route.odb

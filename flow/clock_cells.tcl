@@ -43,8 +43,8 @@ proc slow_arrival {pin} {
 # The tree builder can leave a register on a net of the tree's upper levels, at the end of a long wire beside the
 # leaf buffers of that net, where the wire alone gives its clock pin 70 to 330 ps of slew at SS (limit 60 ps at TT).
 # Each register more than reach um from its net's driver is listed with the net of the nearest leaf buffer, whose own
-# sinks arrive within a few ps of it.
-proc far_clock_sinks {block reach} {
+# sinks arrive within a few ps of it. With max_gap, only a leaf buffer within max_gap um of the register counts.
+proc far_clock_sinks {block reach {max_gap ""}} {
   set dbu [$block getDbUnitsPerMicron]
   set moves {}
   foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
@@ -77,6 +77,7 @@ proc far_clock_sinks {block reach} {
           set best_distance $gap
         }
       }
+      if {$max_gap ne "" && $best_distance > $max_gap} continue
       lappend moves [list $pin $net [[$best findITerm Y] getNet] $distance $best_distance]
     }
   }

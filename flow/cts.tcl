@@ -3,6 +3,7 @@
 source flow/corners.tcl
 source flow/report.tcl
 source flow/clock_cells.tcl
+source flow/clock_balance.tcl
 set pnr $::env(BUILD)/pnr
 open_block $pnr/3_place.odb
 set_repair_cells
@@ -34,167 +35,6 @@ proc add_clock_buffer {name master x y input} {
 proc instance_x {inst} {
   set box [$inst getBBox]
   return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-}
-
-# Find the tap or gate above a register clock pin
-proc clock_group {pin} {
-  set net [$pin getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set name [$inst getName]
-    if {[string match ICG* [[$inst getMaster] getName]] || [string match clock_tap* $name]} {
-      return $name
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
-# Collect the arrivals below every tap and gate at the slow corner
-# With both corners in one session the divided clock's early arrival takes the fast corner's latency up to the
-# divider, which read its latency 55 ps low. Its registers are therefore measured on the late arrival less the 5%
-# late derate, which the session reads as sign-off does.
-proc group_arrivals {} {
-  set slow [lindex $::corners 0]
-  set groups {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin times} $pins {
-      if {$clock eq "clk"} {
-        set time [dict get $times $slow]
-      } else {
-        set time [expr {[late_insertion [list $pin] $clock $slow] / 1.05}]
-      }
-      dict lappend groups [clock_group [sta::sta_to_db_pin $pin]] $time
-    }
-  }
-  return [dict remove $groups ""]
-}
-
-# Input pin of a tap or a gate
-proc group_input {group} {
-  set inst [$::block findInst $group]
-  return [$inst findITerm [expr {[string match clock_tap* $group] ? "A" : "CLK"}]]
-}
-
-# Take every balancing cell out of the tree
-proc strip_balance_cells {} {
-  set names [lsearch -all -inline -glob [lmap inst [$::block getInsts] {$inst getName}] clock_balance*]
-  foreach name $names {
-    set cell [$::block findInst $name]
-    set input [[$cell findITerm A] getNet]
-    set output [[$cell findITerm Y] getNet]
-    foreach pin [$output getITerms] {
-      if {[$pin getIoType] eq "INPUT"} {
-        $pin disconnect
-        $pin connect $input
-      }
-    }
-    [$cell findITerm A] disconnect
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-  }
-  return [llength $names]
-}
-
-# Bring every tap and gate up to a common mean arrival, without passing the latest sink
-# Each pass starts from a tree without balancing cells, so that delay put ahead of a group in an earlier pass never
-# stays on the group that sets the target. A group's delay is the smaller of what brings its mean up to the latest
-# mean and what brings its latest sink up to the latest sink of the tree. A delay cell's delay changes with its load
-# by up to 20 ps, so a group that ends past that sink has its cell stepped down afterwards.
-proc balance_groups {} {
-  puts "cts: [strip_balance_cells] balancing cells taken out"
-  estimate_parasitics -placement
-  set arrivals [group_arrivals]
-  set means [dict map {group times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
-  set target_mean [tcl::mathfunc::max {*}[dict values $means]]
-  set target_late [tcl::mathfunc::max {*}[concat {*}[dict values $arrivals]]]
-  puts [format "cts: balancing to a mean of %.1f ps and a latest sink of %.1f ps" [expr {$target_mean * 1e12}] \
-    [expr {$target_late * 1e12}]]
-  for {set round 0} {$round < 8} {incr round} {
-    set moved 0
-    dict for {group times} $arrivals {
-      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      set gap [expr {min($target_mean - $mean, $target_late - [tcl::mathfunc::max {*}$times])}]
-      if {$gap < 10e-12} continue
-      set cell [expr {$gap > 75e-12 ? "HB4xp67_ASAP7_75t_SL" : $gap > 30e-12 ? "HB1xp67_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
-      set name clock_balance[incr ::balance_count]
-      insert_buffer -buffer_cell $cell -load_pins [sta_pin [group_input $group]] \
-        -buffer_name $name -net_name ${name}_net
-      puts [format "cts: %s is %.1f ps early, %s added" $group [expr {$gap * 1e12}] $cell]
-      incr moved
-    }
-    if {$moved == 0} break
-    estimate_parasitics -placement
-    set arrivals [group_arrivals]
-  }
-  trim_balance
-}
-
-# Shorten the delay ahead of every balanced group whose latest sink has drifted past the unbalanced groups
-# Sizing, hold cells and legalization after the balancing move the delay cells by up to 12 ps, and a balanced group
-# then sets the insertion. The cell right ahead of such a group steps down one size at a time.
-proc trim_balance {} {
-  set smaller {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
-  for {set round 0} {$round < 6} {incr round} {
-    set latest 0.0
-    set balanced {}
-    dict for {group times} [group_arrivals] {
-      set input [group_input $group]
-      set driver [[[$input getNet] getFirstOutput] getInst]
-      if {[string match clock_balance* [$driver getName]]} {
-        dict set balanced $group [list $driver [tcl::mathfunc::max {*}$times]]
-      } else {
-        set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
-      }
-    }
-    set trimmed 0
-    dict for {group entry} $balanced {
-      lassign $entry cell high
-      if {$high < $latest + 2e-12} continue
-      set master [regsub {_ASAP7_75t_SL$} [[$cell getMaster] getName] ""]
-      if {$master eq "BUFx2"} {
-        remove_delay_ahead [group_input $group]
-      } else {
-        set index [lsearch $smaller $master]
-        if {$index < 0} continue
-        $cell swapMaster [$::db findMaster [lindex $smaller [expr {$index + 1}]]_ASAP7_75t_SL]
-      }
-      puts [format "cts: %s ends %.1f ps after the unbalanced groups, its delay shortened" $group \
-        [expr {($high - $latest) * 1e12}]]
-      incr trimmed
-    }
-    if {$trimmed == 0} break
-    estimate_parasitics -placement
-  }
-}
-
-# Bring each SRAM's clock to the lead ahead of its bank registers
-# Delay cells go in front of the SRAM's own clock gate, which alone drives the 25 fF clock pin, and come out again
-# where an SRAM has fallen behind.
-proc adjust_srams {} {
-  for {set round 0} {$round < 6} {incr round} {
-    set moved 0
-    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-    foreach entry $::sram_feeds {
-      lassign $entry sram target pin_x pin_y net buffer
-      set target [expr {[dict get [bank_register_latency $sram $latencies] $::slow] - $::lead}]
-      set gap [expr {$target - [slow_arrival [get_pins [$sram getName]/clk]]}]
-      set input [clock_input [$::block findInst $buffer]]
-      if {$gap < -10e-12 && [remove_delay_ahead $input]} {
-        incr moved
-      } elseif {$gap >= 10e-12} {
-        set cell [expr {$gap > 25e-12 ? "HB1xp67_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
-        set name clock_sram_delay[incr ::delay_count]
-        insert_buffer -buffer_cell $cell -load_pins [sta_pin $input] -buffer_name $name -net_name ${name}_net
-        incr moved
-      }
-    }
-    if {$moved == 0} break
-    estimate_parasitics -placement
-  }
 }
 
 # Box around a net's pins, taken before any SRAM hangs on it
@@ -519,8 +359,9 @@ foreach inside {1 0} {
 # Run a second trunk line to the largest column of gates in the band east of the centre
 # The output buffer's gates there set the insertion. A repeater beside the centre buffer and an east end at the
 # column carry nothing else, and the gates hang on the east end without a driver of their own, so that they miss
-# both the centre's star and a driver stage. They are upsized to the largest gate, which took 7 ps off their
-# subtrees. The output buffer's other gates in the band between the centre and the east end hang straight on the
+# both the centre's star and a driver stage. They become ICGx5, whose enable setup at SS is about 31 ps shorter
+# than the largest gate's: the beat gate's enable comes from m_grid_tready late in the cycle, and the largest gate
+# took only 7 ps off the subtrees. The output buffer's other gates in the band between the centre and the east end hang straight on the
 # line on its way, and those further out get a driver on the centre buffer.
 set east_column {}
 foreach pins $gate_columns {
@@ -539,7 +380,7 @@ if {[llength $east_column] == 0} {
 set express [add_clock_buffer clock_trunk_express $trunk_buffer $centre_x $band $trunk_end]
 set east [add_clock_buffer clock_trunk_east $trunk_buffer $east_x $band $express]
 foreach pin $east_column {
-  [$pin getInst] swapMaster [$db findMaster ICGx8DC_ASAP7_75t_SL]
+  [$pin getInst] swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
 }
 puts [format "cts: trunk east end at x %.1f um drives %d gates" $east_x [llength $east_column]]
 
@@ -602,10 +443,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree_stage 4_cts_tree
 
-# Move registers far out on upper tree nets to the nearest leaf net before the balancing
-# Such a register arrives late behind its slow clock pin and becomes its group's latest sink, so the balancing took
-# the delay away from ahead of the output buffer's gate and left the gate's enable check at -73 ps at SS.
-set far_sinks [far_clock_sinks $block 50.0]
+# Move the registers on upper tree nets to the nearest leaf net before the balancing
+# The tree builder leaves some registers on the nets of a subtree's upper levels, among its leaf buffers. Far out,
+# such a register arrives late behind a slow clock pin and becomes its group's latest sink, so the balancing keeps
+# delay from ahead of the group's gate; near the driver it arrives a stage early. Under the output buffer's beat
+# gate both kinds spread its registers from 239 to 326 ps at SS, which left the gate's enable check from
+# m_grid_tready short and a port register 80 ps ahead of the mean. Every register on such a net moves to the net of
+# the nearest leaf buffer within 20 um of it, so that all sit one leaf stage down.
+set far_sinks [far_clock_sinks $block 0.0 20.0]
 foreach move $far_sinks {
   lassign $move pin old new distance gap
   puts [format "cts: %s/CLK %.1f um from the driver of %s, to %s %.1f um away" [[$pin getInst] getName] $distance \
@@ -779,42 +624,8 @@ foreach entry [lsort -real -index 0 $failing] {
 puts "cts: $swapped cells on paths within the margin moved to SLVT"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
-# Balance the tree again and touch up the SRAMs, since sizing and legalization moved the subtrees apart
-balance_groups
-adjust_srams
-detailed_placement
-
-# Repair slew, capacitance and fanout on the data nets
-# Once routed, the worst data nets showed 20 to 80% more slew than their placement estimate, so this repair keeps
-# a 20% margin. The clock nets keep the tree's own repair.
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-
-# Repair hold at SS and FF
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
-
-# Mend any design rule that the hold buffers broke
-estimate_parasitics -placement
-repair_design
-detailed_placement
-
-# Take back the delay that drifted onto balanced groups
-estimate_parasitics -placement
-trim_balance
-detailed_placement
-check_placement
-estimate_parasitics -placement
-report_stage 4_cts
-report_clock_tree_stage 4_cts
-
-# Count the slew, capacitance and fanout misses left
-set electrical [reports_folder]/4_cts_electrical.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
-set handle [open $electrical]
-puts "cts: [regexp -all {VIOLATED} [read $handle]] slew, capacitance and fanout misses left"
-close $handle
-
-write_db $pnr/4_cts.odb
+# Save the repaired tree; the balancing goes on in a session of its own (cts_balance.tcl)
+# In the same session, the balancing after this repair stopped twice with EST-0104 (inconsistent parasitics state)
+# in the estimate after its trim, on two placements of the same netlist, and ran through on a third. A session that
+# starts from the saved database carries none of the repair's state.
+write_db $pnr/4_cts_repaired.odb
