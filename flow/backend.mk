@@ -3,7 +3,7 @@
 SHIFT_SDC ?= flow/constraints/chalk_csu_shift.sdc
 PYTHON_EXE ?= python3
 VIEWS := $(PNR)/views
-BACKEND_TCL := flow/corners.tcl flow/report.tcl flow/clock_cells.tcl flow/clock_balance.tcl
+BACKEND_TCL := flow/corners.tcl flow/report.tcl flow/clock_cells.tcl flow/clock_balance.tcl flow/enable_clone.tcl
 export SHIFT_SDC
 
 .PHONY: cts route eco finish gds views handoff copy-views signoff

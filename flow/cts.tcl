@@ -560,7 +560,13 @@ set delay_count 0
 adjust_srams
 report_clock_tree_stage 4_cts_sram
 
-# Legalize the tree
+# Copy late enable logic beside the clock gates that stand far from it (enable_clone.tcl)
+# On the Release 1.4 placement the beat gate's enable from m_grid_tready went from -14.3 to +63.0 ps at SS, once
+# the tree was repaired, by four cells copied beside the gate.
+source flow/enable_clone.tcl
+enable_clone::run {m_grid_tready s_part_tvalid} 4 30.0
+
+# Legalize the tree and the copies
 detailed_placement
 
 # Re-read the SDC with port budgets at the mean clock arrival
