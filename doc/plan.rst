@@ -232,7 +232,8 @@ Full scan has sixteen balanced chains, stitched by location after placement, wit
 Every ``clock_gate`` and the divider gate take ``scan_en`` on their test enable, so every register shifts on ``clk`` at
 200 MHz without lockup latches. Capture is at speed in ``func``, which holds ``scan_en`` at 0. ``scan_en`` itself is
 timed in ``shift``, where it is free, against its 2.0 ns budget at 5.0 ns, so it changes only in shift-rate cycles.
-Detailed placement repairs its buffer tree in ``shift`` with 300 ps of margin. The SRAMs are not on the chains.
+Detailed placement builds its buffer tree by location, a BUFx6f over at most 24 scan enables within 30 um and a
+BUFx12f over every four children, six stages in all, and then repairs it in ``shift`` with 300 ps of margin. The SRAMs are not on the chains.
 
 Size
 ----
@@ -620,7 +621,8 @@ them, and every other group is delayed to match. The levels are:
      - The tree builder's levels below each tap and gate. Its leaf clusters aim at 16 sinks within 30 um, and a
        few come out wider (the latest sink's leaf spans 43 um). Where a
        gate's first level only splits its net, and the gate can drive the second level (six buffers at most), the
-       first level is taken out
+       first level is taken out. A register that the tree builder leaves on an upper net among leaf buffers moves to
+       the nearest leaf buffer's net within 20 um before the balancing
    * - SRAM feeds
      - ICGx8DC, HB1xp67, BUFx2
      - Each SRAM's own clock gate, moved beside its clock pin and hung on the nearby ungated net that reaches it
@@ -632,11 +634,17 @@ them, and every other group is delayed to match. The levels are:
      - HB4xp67 to HB1xp67, BUFx2
      - Delay cells ahead of the taps and gates, described below
 
-The entry gates and the SRAM gates are ICGx8DC, the other gates ICGx5, the divider's gate among them. The trunk and the express line run
+The SRAM gates are ICGx8DC, the other gates ICGx5, the divider's gate and the east end's gates among them, since the
+east end's ICGx5 checks its enable about 31 ps later at SS than an ICGx8DC would. The trunk and the express line run
 east and west on M6, between M6 straps that take 0.67 um of every 10.8 um, and cross the vertical M5 and M7 straps.
 The leaves are kept small because the router keeps only non-leaf
 clock nets on M5 to M7 and routes the leaves as signals on M2 to M4, where their wire has about twice the resistance
 that the clock estimate assumes.
+
+A gate checks its enable at its own clock pin, about 140 ps ahead of its registers for the east end's gates. Where a
+gate stands more than 30 um from the cell that drives its enable, and the enable depends on ``m_grid_tready`` or
+``s_part_tvalid`` within four logic cells, the tree stage copies those cells beside the gate and lets the copy drive
+the enable, before the tree is legalized. The output buffer's beat gate gets four such cells.
 
 Balancing
 ^^^^^^^^^
@@ -645,9 +653,11 @@ Each tap and gate heads a group. The balancing takes every delay cell out, measu
 cells ahead of each group until its mean arrival reaches the latest mean or its latest sink reaches the latest sink of
 the tree, whichever comes first. The group that holds the latest sink gets no delay, so the balancing adds no
 insertion. A delay cell's delay changes with its load by up to 20 ps, so a group that then ends more than 2 ps past the
-latest unbalanced sink has the cell ahead of it stepped down one size, and a BUFx2 is taken out. The SRAMs are hung
+latest unbalanced sink has the cell ahead of it stepped down one size, and a BUFx2 is taken out; where every group
+has a delay cell, nothing is stepped down. The SRAMs are hung
 on the tree before the balancing, because their gates slow the gate drivers that they share by up to 30 ps. The
-balancing runs again after the setup repair, and the step-down runs once more at the end of the tree stage, because
+balancing runs again after the setup repair, in a session of its own on the saved database, and the step-down runs
+once more at the end of the tree stage, because
 sizing, hold cells and legalization move the delay cells by up to 12 ps. That last step-down moves a group earlier by
 up to one cell size after the tree stage's hold repair, and delay cells scale differently from buffers between SS and
 FF, so hold is repaired again at SS and FF in the ECO on the extracted parasitics, with a 12 ps margin. The hold repairs
