@@ -73,25 +73,27 @@ figures include the 5% derate.
      - ``cfg_clk``
      - Specification
    * - Mean arrival at the registers
-     - 323.6 ps
-     - 297.0 ps
+     - 300.6 ps
+     - 283.2 ps
      -
    * - Latest register
-     - 361.8 ps
-     - 300.1 ps
+     - 334.2 ps
+     - 285.9 ps
      -
    * - Latest register, late
-     - 387.5 ps
-     - 325.3 ps
+     - 359.2 ps
+     - 310.4 ps
      - 350 ps (``clk``), 420 ps (``cfg_clk``)
    * - Spread over all registers, late against early
-     - 160.2 ps
-     - 56.1 ps
+     - 114.1 ps
+     - 53.5 ps
      - 80 ps
 
-The ``clk`` tree of this layout misses the specification. The project's clock tree check reads ``clk`` from 262.7 to
-387.5 ps over 16,739 sinks, SRAM clock pins included, and sign-off finds output buffer registers up to 78.6 ps from
-the mean at SS, against the 50 ps allowed at port registers (see `Open items`_).
+The ``clk`` tree of this layout misses the specification's insertion. The project's clock tree check reads ``clk``
+from 285.5 to 359.2 ps over 16,739 sinks, SRAM clock pins included: 73.7 ps of skew against the 80 ps allowed, and
+359.2 ps at the latest sink against 350 ps (see `Open items`_). Sign-off finds every port register within 50 ps of
+the mean. The spread in the table above sets the latest late arrival against the earliest early one, with the 5%
+derates, and is not the figure that the specification bounds.
 
 The port budgets below count from the mean arrival, so you must clock the chip registers that talk to the block at
 about that time. In your clock tree, give the macro's ``clk`` pin an insertion delay equal to the mean arrival at the
@@ -162,9 +164,9 @@ Sign-off credits the AXI4-Lite input hold with the clock path that the budget's 
 capturing registers behind the divider's gate (44 ps at SS and 26 ps at FF). The Liberty models cannot carry that
 credit, so the ECO puts delay cells right behind each ``s_axil`` input whose hold without the credit is under 6 ps,
 timed one corner a session. With these cells, a chip timed with the models sees the ``s_axil`` input hold met with
-a zero minimum delay. In the Release 1.4 layout the ECO put five such cells in, and the views check, timing the
-macro in a small top with the committed models and the SDCs' budgets, read the ``s_axil`` input hold at +31.6 ps at
-SS and +8.0 ps at FF. The ``s_axil`` inputs therefore need no minimum input delay.
+a zero minimum delay. In the Release 1.4 layout the ECO put three such cells in, and the views check, timing the
+macro in a small top with the committed models and the SDCs' budgets, read the ``s_axil`` input hold at +31.1 ps at
+SS and +8.7 ps at FF. The ``s_axil`` inputs therefore need no minimum input delay.
 
 Supply
 ------
@@ -227,13 +229,13 @@ on each rail. The sign-off run of the Release 1.4 build measured the block's own
      - Block drop, Release 1.4 build
      - Left to the chip grid
    * - VDD
-     - 1.89% (13.3 mV)
-     - 1.11% (7.7 mV)
+     - 1.65% (11.5 mV)
+     - 1.35% (9.5 mV)
    * - VSS
-     - 1.59% (11.1 mV)
-     - 1.41% (9.9 mV)
+     - 1.87% (13.1 mV)
+     - 1.13% (7.9 mV)
 
-The same run gives 66.7 mW at TT in the functional mode on the sustained workload. That figure comes from the
+The same run gives 66.6 mW at TT in the functional mode on the sustained workload. That figure comes from the
 activity of the testbench's workload run on the final netlist with extracted parasitics. The run streams one long
 frame at the full particle rate with ``m_grid_tready`` high, and the figure counts 3 mW for each SRAM as the
 specification sets. Each SRAM's clock passes through a clock gate enabled by its chip enable, and most of the saving
@@ -281,8 +283,8 @@ To shift, hold ``scan_en`` high and run ``clk`` at up to 200 MHz (5.0 ns). ``sca
 divider's gate open, so every register shifts on ``clk`` and no lockup latch is needed. Capture runs at speed in the
 functional mode with ``scan_en`` low.
 
-``scan_en`` is timed at the shift rate only. The shift SDC leaves it free with its 2,000 ps budget, so a change of
-``scan_en`` must arrive within 2.0 ns of a ``clk`` edge (counted from the mean arrival, as every budget) and is settled
+``scan_en`` is timed at the shift rate only. It drives a buffer tree of its own, six stages deep (see the plan). The
+shift SDC leaves it free with its 2,000 ps budget, so a change of ``scan_en`` must arrive within 2.0 ns of a ``clk`` edge (counted from the mean arrival, as every budget) and is settled
 at the next edge 5.0 ns later. Change ``scan_en`` only in such shift-rate cycles: after the last shift edge, leave at
 least 5.0 ns before the launch edge of an at-speed capture, and after the capture edge at least 5.0 ns before the
 first shift edge. The shift models (``chalk_csu_shift_*.lib``) carry the setup and hold arcs of ``scan_en`` against
@@ -382,13 +384,9 @@ Open items
 The Release 1.4 build is not signed off. Each miss below stands in signoff/pending with its figure, and the run
 record runs/release_1_4.rst gives the causes.
 
-- Setup at SS in the functional mode: -45.7 ps from ``m_grid_tready`` to the enable of the output buffer's beat gate,
-  and -31.4 ps on 8 of the ``m_grid_tdata`` outputs. Treat the ``m_grid_tready`` input budget as 474 ps and the
-  ``m_grid_tdata`` output budget as 488 ps with these views until the block is mended.
-- ``scan_en`` in the shift mode: setup -104.3 ps on 297 scan enables and hold -1.8 ps on 3, so ``scan_en`` needs
-  2.11 ns or more after a ``clk`` edge to settle and must not change within 2 ps of one, against the 2.0 ns and 0 of
-  the budget. Capture is not affected, since the functional mode holds ``scan_en`` at 0.
-- The ``clk`` tree: 387.5 ps of insertion at the latest sink (350 ps) and 124.8 ps of skew (80 ps) in the own check,
-  output buffer port registers up to 78.6 ps from the mean at SS (50 ps), and 252.8 ps of clock slew at TT on
-  ``u_grid_out.beat_data[132]_reg`` (60 ps).
+- Hold at FF: -0.7 ps on one scan path inside the output buffer (``u_grid_out.gen_entry[7].stored[342]_reg`` to
+  ``u_grid_out.gen_entry[8].stored[334]_reg/SI``), in the functional and the shift mode. No port is involved.
+- The ``clk`` tree: 359.2 ps of insertion at the latest sink against 350 ps in the own check (skew 73.7 ps, within
+  its 80 ps), and 86.3 ps of clock slew at TT on ``u_grid_out.gather[479]_reg`` and two more pins against 60 ps.
+  Balance your tree to the mean arrival in the clock table above.
 - The SRAM model has a typical view only (see `SRAM model`_).

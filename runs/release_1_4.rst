@@ -2,12 +2,15 @@ Release 1.4 build
 =================
 
 Release 1.4 lays out the ORIGIN repair at a config reset (an ORIGIN write taken only while the unregistered
-``cfg_rst_n`` is high, and no mask on the origin outputs) and times ``scan_en`` in the shift mode. The build is not
-signed off: sign-off and the own clock tree check failed on the clock tree that this layout got, and on the
-``scan_en`` tree. Every miss stands in signoff/pending with its figure.
+``cfg_rst_n`` is high, and no mask on the origin outputs) and times ``scan_en`` in the shift mode. It was built
+twice. The first build (65608a8) missed functional setup, the ``scan_en`` timing and the clock limits on the tree it
+got. The second build (8a5e571) adds a ``scan_en`` tree built by location, a tree stage that moves registers off
+upper tree nets and copies late enable logic beside its gates, and a fix of the balancing's trim; it meets every
+setup and output budget and the ``scan_en`` timing, and misses hold at FF by 0.7 ps on one scan path, the clock slew
+limit on three pins and the own clock tree check's insertion. Every miss stands in signoff/pending with its figure.
 
-The build
----------
+First build (65608a8)
+---------------------
 
 A fresh clone of 65608a8 with an empty build folder ran ``make handoff THREADS=8`` from 16:57 UTC on 2026-12-23.
 The make process was stopped once by mistake during the first electrical round of ``5_eco.odb`` and was started again
@@ -64,8 +67,8 @@ seven: reset values, scan shift (16 chains of 1,053 or 1,054), utilization (54.6
 hand-off views. The clock tree check failed: ``clk`` from 262.7 to 387.5 ps over 16,739 sinks (limits 350 ps and
 80 ps of skew).
 
-Causes
-------
+Causes in the first build
+-------------------------
 
 The beat gate. The output buffer's beat gate hangs on the east end of the trunk, so its clock pin sees the clock at
 about 160 ps at SS, while the registers that set the budgets' reference arrive at 323.6 ps on average. Its enable
@@ -81,8 +84,8 @@ about 2.6 ns, and the shift-mode repair stopped once the 300 ps margin was met o
 tree took about 3.0 ns, so 297 scan enables miss the 5 ns shift period from the 2 ns budget by up to 104 ps. No stage
 repairs hold from ``scan_en``, and three paths miss by up to 1.8 ps at SS.
 
-Trials that did not land
-------------------------
+Trials on the first build
+-------------------------
 
 - Moving registers more than 50 um out on upper nets to a leaf net before the balancing (the clock sink stage's
   search, run in the tree stage) found only four output buffer entry registers on the tree of this placement, not
@@ -107,3 +110,76 @@ The sign-off run at 42d2d93 on the same build, with the views committed and the 
 
 Not run: a build of 42d2d93 itself, a second clean build, ``--release`` (it would fail on the open rows), and the
 shift-mode hold report (``make shift-hold``).
+
+Second build (8a5e571)
+----------------------
+
+What changed against 65608a8, each judged on the first build's databases before the build (4 threads, placement
+estimates):
+
+- Placement builds ``scan_en`` a buffer tree by location before the repair (flow/scan_enable_tree.tcl, b8ac485):
+  1,409 buffers, six stages. After the tree stage, shift setup from ``scan_en`` read +2,236 ps and hold +317 ps at SS.
+- The tree stage moves every register on an upper tree net among leaf buffers to the nearest leaf net within 20 um
+  (b82b525; four registers, ``beat_data[132]`` and ``beat_data[234]`` among them), the east column of gates becomes
+  ICGx5, the trim after the balancing no longer steps every group down when every group has a delay cell (in the
+  first build all 64 groups were trimmed after each balancing), and the balancing after the setup repair runs in a
+  session of its own on the saved database. In one session it had stopped with EST-0104 on two placements of the
+  tried configurations and not on a third; the cause was not found. The tree stage's skew went from 113.7 ps (first
+  build) to 42.6 ps at the balancing.
+- Late enable logic is copied beside clock gates that stand more than 30 um from it (flow/enable_clone.tcl,
+  8a5e571). With the tree balanced to 42.6 ps, the beat gate's enable still missed by 14.3 ps after the tree stage's
+  repair, because ``m_grid_tready`` ran 170 um west to the enable logic and 88 um back east to the gate; copying its
+  four cells beside the gate took it to +63.0 ps in the trial.
+
+The build was a fresh clone of b82b525 with an empty build folder, ``make handoff THREADS=8`` from 22:44 UTC on
+2026-12-23. It was stopped during the tree stage's second session, the clone was brought to 8a5e571 (which changes
+only the tree stage's scripts and the back-end makefile's list of them), the tree stage's files were removed, and
+``make handoff THREADS=8`` went on from ``3_place.odb`` at 23:07. It ended at 01:30 on 2026-12-24. The views were
+committed in 4fed675.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at SS / FF (ps)
+     - Note
+   * - ``3_place`` (functional, ideal clocks)
+     - +1.3
+     -
+     - ``scan_en`` tree of 1,409 buffers; the shift-mode repair found no setup miss; 98,388 placed cells
+   * - ``4_cts``
+     - +2.4
+     - +10.5 / -0.4
+     - tree stage report: insertion 320.3 ps, skew 43.5 ps; 4 registers moved, 8 cells copied (beat and select
+       gates)
+   * - ``5_global_route``
+     - -37.8
+     - -1.7 / -113.6
+     - worst ``scan_out[12]``; clock insertion 349.7 ps, skew 60.7 ps on global-route estimates
+   * - ``5_eco`` before / after the repair
+     - -5.5 / +11.2
+     - +2.7 / -10.2, then +19.4 / +12.0
+     - 3 AXI4-Lite input delay cells
+   * - ``6_final`` (flow reports, one corner a session)
+     - +1.8
+     - +16.9 / -0.7
+     - 112,248 cells, SLVT 1.8%; the clock sink stage moved 4 registers; FF hold miss on
+       ``gen_entry[8].stored[334]_reg/SI``
+
+SIGNOFF_RESULTS_HERE
+
+Causes of the misses in the second build
+----------------------------------------
+
+- Hold at FF, -0.7 ps: the scan path from ``u_grid_out.gen_entry[7].stored[342]_reg`` to
+  ``u_grid_out.gen_entry[8].stored[334]_reg/SI``. The capturing register is one of the four entry registers that the
+  clock sink stage moved after routing, from an upper net more than 50 um out to a leaf net 25 to 38 um away (the
+  tree stage leaves such a register where no leaf lies within 20 um). That stage reroutes the changed clock nets and
+  repairs no hold, and the capture clock arrives 34 ps after the launch clock at FF.
+- Clock slew at TT, 86.3 ps, and the insertion of the own clock tree check, 359.2 ps at the latest sink: both on
+  ``u_grid_out.gather[479]_reg``, which the tree builder put on a leaf net 41.4 um from its leaf buffer, while the
+  other 15 sinks of that leaf lie within 24 um. Neither the tree stage's move (upper nets only) nor the clock sink
+  stage (upper nets, 50 um) looks at leaf nets.
+- Not tried in this session: moving registers far out on leaf nets as well, and a hold repair after the clock sink
+  stage.
