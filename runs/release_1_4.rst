@@ -135,7 +135,9 @@ The build was a fresh clone of b82b525 with an empty build folder, ``make handof
 2026-12-23. It was stopped during the tree stage's second session, the clone was brought to 8a5e571 (which changes
 only the tree stage's scripts and the back-end makefile's list of them), the tree stage's files were removed, and
 ``make handoff THREADS=8`` went on from ``3_place.odb`` at 23:07. It ended at 01:30 on 2026-12-24. The views were
-committed in 4fed675.
+committed in 4fed675. Its ``3_5_stitched.odb`` equals the first build's byte for byte (md5), and its ``3_place.odb``
+equals the one that a separate session on four threads made from the first build's stitched database while the
+scripts were tried (the stage runs on one thread).
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +169,26 @@ committed in 4fed675.
      - 112,248 cells, SLVT 1.8%; the clock sink stage moved 4 registers; FF hold miss on
        ``gen_entry[8].stored[334]_reg/SI``
 
-SIGNOFF_RESULTS_HERE
+Sign-off (``--record`` run on the build with its views committed, before the pending list was brought up to date)
+ended ``SIGNOFF FAIL chalk_csu (not signed off): 27 passed; failed: slack, clocks``: slack failed on hold at FF
+(-0.682 ps, func and shift) and on the old pending rows that nothing failed under any more, clocks on the clock slew
+at TT (86.283 ps at ``u_grid_out.gather[479]_reg``, 3 of 16,855 pins) and on the old port skew rows. Port register
+skew read 24.8 ps at SS, 22.0 ps at TT and 30.8 ps at FF (limit 50 ps), setup at SS +1.831 ps, power 66.60 mW, IR
+drop VDD 1.6471% and VSS 1.8677%. The own checks passed six of seven: the clock tree check read ``clk`` from 285.5 to
+359.2 ps over 16,739 sinks (73.7 ps of skew; limits 350 ps and 80 ps) and failed on the insertion. ``make shift-hold``
+read the shift mode's worst hold at +16.9 ps at SS and -0.7 ps at FF (the same scan path), and ``make
+clock-figures`` gave the clock table of the integration notes.
+
+The sign-off run at 6c1e6ca on the same build, with the record, the pending list and the documents committed,
+ended::
+
+   OPEN  slack        34 of 36 items passed
+   OPEN  clocks       14 of 16 items passed
+   PASS  rebuilt      11 of 11
+   PASS  record       24 of 24 items passed
+   SIGNOFF OPEN chalk_csu (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, antenna, levels, faults
+
+CI on a clean clone of 6c1e6ca passed 7 of 7 steps in 1179 s.
 
 Causes of the misses in the second build
 ----------------------------------------

@@ -371,6 +371,16 @@ routing, and the overflow is from a trial global route where one was made.
      - 16,064
      - 111,927
      - 65608a8
+   * - ``release_1_4.rst``, Release 1.4 second build (not signed off)
+     - sign-off
+     - +1.8 (one-corner report at SS)
+     - 0.0
+     - -0.7 FF (one-corner report)
+     - 0
+     - 0
+     - 16,012
+     - 112,248
+     - b82b525, 8a5e571
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners

@@ -9,63 +9,66 @@ automatic mode (Release 1.2), status and counters.
 
 ![Final layout](runs/chalk_csu_final.png)
 
-The picture shows the routed and filled layout of the Release 1.4 build (runs/release_1_4.rst), drawn by
+The picture shows the routed and filled layout of the second Release 1.4 build (runs/release_1_4.rst), drawn by
 scripts/layout_picture.py from its final database: the ten SRAMs in grey, the read-staging and write-back register
 columns beside their data pins in orange, other flops in dark blue, other cells and the spare cells in light blue,
 and the pins in red.
 
-**Status: Release 1.4 is not signed off.** Its layout, built by `make handoff THREADS=8` from a fresh clone of
-65608a8 with an empty build folder, and judged by `signoff run signoff/chalk_csu.toml` at 42d2d93 (its views, record
-and pending list, no layout input changed), misses functional setup at SS on the output buffer's beat gate enable
-(-45.7 ps) and on 8 `m_grid_tdata` outputs (-31.4 ps), shift-mode setup and hold from `scan_en` (-104.3 ps and
--1.8 ps), and the clock limits on output buffer registers (port skew 78.6 ps against 50 ps, clock slew 252.8 ps at
-TT), and the own clock tree check (387.5 ps insertion, 124.8 ps skew). Every miss stands in signoff/pending with its
-figure, and runs/release_1_4.rst gives the causes. That run ended `SIGNOFF OPEN chalk_csu (not signed off): 28
-passed; open: slack, clocks; not applicable: frozen, antenna, levels, faults`, with rebuilt 11 of 11 and record 24 of
-24. The RTL repair of the ORIGIN registers at a config reset and its
-test pass, and the other checks pass on this layout. Release 1.3 (a4ad879 to e388a2a, views d158f95) is the last
-signed-off layout, of the RTL before that repair (section Release 1.3).
+**Status: Release 1.4 is not signed off.** Its second build, `make handoff THREADS=8` from a fresh clone with an
+empty build folder (started at b82b525 and taken on from the placed database at 8a5e571, which changes only the
+tree stage's scripts; runs/release_1_4.rst), was judged by `signoff run signoff/chalk_csu.toml` at 6c1e6ca (its
+views, record, pending list and documents, no layout input changed): `SIGNOFF OPEN chalk_csu (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, antenna, levels,
+faults`, with rebuilt 11 of 11 and record 24 of 24. It meets every setup and output
+budget at SS, the `scan_en` timing in the shift mode, the port register skew, power and IR drop, and misses hold at
+FF by 0.7 ps on one scan path inside the output buffer, the clock slew limit at TT on three pins (86.3 ps against 60
+ps) and the own clock tree check's insertion (359.2 ps against 350 ps; skew 73.7 ps within 80 ps). Every miss stands
+in signoff/pending with its figure, and runs/release_1_4.rst gives the causes. The RTL repair of the ORIGIN registers
+at a config reset and its test pass. Release 1.3 (a4ad879 to e388a2a, views d158f95) is the last signed-off layout,
+of the RTL before that repair (section Release 1.3).
 
-| Item | Release 1.2 | Release 1.3 | Release 1.4 build | Source in the 1.4 build |
+| Item | Release 1.2 | Release 1.3 | Release 1.4, second build | Source in the second 1.4 build |
 |---|---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF OPEN`, 28 passed, slack and clocks open (pending) | sign-off run at 42d2d93 |
-| Power on the workload run, TT | 85.50 mW | 66.62 mW | 66.69 mW | sign-off power |
-| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +11.639 ps, +4.844 ps | -104.27 ps (shift, `scan_en`), -1.768 ps (shift, `scan_en`); functional -45.7 ps | sign-off slack |
-| `clk` insertion and skew (own check) | 342.3 ps and 71.9 ps | 343.7 ps and 61.2 ps | 387.5 ps and 124.8 ps | own check, clock tree |
-| Clock slew at TT | | 52.1 ps | 252.8 ps | sign-off clocks |
-| Static IR drop, VDD / VSS | 1.84% / 2.01% | 1.48% / 1.80% | 1.89% / 1.59% | sign-off ir |
-| Final standard cells | 109,537 | 111,295 | 111,927 | stage report 6_final |
-| Longest SRAM read-data net | 29.12 um | 33.01 um | 27.60 um | own check, bank register sites |
+| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF OPEN`, 28 passed, slack and clocks open (pending) | sign-off run at 6c1e6ca |
+| Power on the workload run, TT | 85.50 mW | 66.62 mW | 66.60 mW | sign-off power |
+| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +11.639 ps, +4.844 ps | +1.831 ps, -0.682 ps (FF, one scan path) | sign-off slack |
+| `clk` insertion and skew (own check) | 342.3 ps and 71.9 ps | 343.7 ps and 61.2 ps | 359.2 ps and 73.7 ps | own check, clock tree |
+| Clock slew at TT | | 52.1 ps | 86.3 ps | sign-off clocks |
+| Static IR drop, VDD / VSS | 1.84% / 2.01% | 1.48% / 1.80% | 1.65% / 1.87% | sign-off ir |
+| Final standard cells | 109,537 | 111,295 | 112,248 | stage report 6_final |
+| Longest SRAM read-data net | 29.12 um | 33.01 um | 27.19 um | own check, bank register sites |
+
+The first Release 1.4 build (65608a8, judged at 42d2d93) missed functional setup by 45.7 ps, `scan_en` setup by
+104.3 ps and the port skew; its figures and causes stay in runs/release_1_4.rst.
 
 ## Targets and results
 
-Figures come from the Release 1.4 build (runs/release_1_4.rst): its sign-off runs, its one-corner final flow
+Figures come from the second Release 1.4 build (runs/release_1_4.rst): its sign-off runs, its one-corner final flow
 reports and its own checks. CI figures come from the CI runs named in Open items.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz | **missed**: functional setup -45.7 ps at SS (`m_grid_tready` to the beat gate enable, 2 endpoints) and -31.4 ps on 8 `m_grid_tdata` outputs | sign-off slack; flow report 6_final_ss |
-| Shift at 200 MHz, `scan_en` within its 2.0 ns budget | met | **missed**: setup -104.3 ps on 297 scan enables, hold -1.8 ps on 3 | sign-off slack |
-| Hold at FF and SS | met | functional hold met (+0.7 ps at FF in the flow's report) | sign-off slack; flow report 6_final_ff |
-| Power on the workload run | at most 72.0 mW | 66.69 mW at TT | sign-off power and goals |
+| Core clock at SS | 1.0 GHz | met: setup +1.8 ps at SS (sign-off and the one-corner flow report), every port budget met | sign-off slack; flow report 6_final_ss |
+| Shift at 200 MHz, `scan_en` within its 2.0 ns budget | met | met: shift setup and hold at SS met; `make shift-hold` reads +16.9 ps hold at SS and -0.7 ps at FF (the scan path below) | sign-off slack; reports 6_final_shift_hold_ss/ff |
+| Hold at FF and SS | met | **missed** by 0.7 ps at FF on one scan path (`gen_entry[7].stored[342]_reg` to `gen_entry[8].stored[334]_reg/SI`), functional and shift; SS met | sign-off slack |
+| Power on the workload run | at most 72.0 mW | 66.60 mW at TT | sign-off power and goals |
 | Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 | sign-off bench |
 | LANES | 4 to 8, nearest the planned size | 4 (synthesis of the Release 1.1 RTL: 93,069 cells at 4, 104,288 at 8) | doc/plan.rst, Size |
-| Cells | 93,069 planned at LANES = 4, ceiling 100,000 | 92,871 synthesized; 111,927 standard cells in the final layout | sign-off size; stage report 6_final |
+| Cells | 93,069 planned at LANES = 4, ceiling 100,000 | 92,871 synthesized; 112,248 standard cells in the final layout | sign-off size; stage report 6_final |
 | Bench runs | all pass | 12 of 12 runs at 4 lanes and at 8 lanes, with the config reset origin test in run 8 | sign-off bench; scripts/bench_lanes.sh 8 |
 | Coverage | 90% lines and branches | pass | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | pass; one survivor, the equivalent `slot_select` inversion (see the plan) | sign-off mutants |
 | Outline | 364.50 x 145.80 um, 5:2 at 54% | 53,144 um2, 54.64% start utilization (54.88% with the spare cells) | sign-off goals; own check, floorplan and chains |
 | Spare cells | about 1% of the cell area, every region | 27 clusters, 1,134 cells, 123.2 um2 (1.0%) | own check, floorplan and chains |
 | Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 16,855 registers, every chain shifts its pattern | own check, scan shift |
-| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites; longest read net 27.60 um | own check, bank register sites |
-| Clock insertion | 350 ps (420 ps cfg_clk) | **missed**: clk 387.5 ps (latest sink); cfg_clk 325.3 ps | own check, clock tree |
-| Clock skew | 80 ps over every sink; port registers within 50 ps of the mean | **missed**: clk 124.8 ps over 16,739 sinks; port registers up to 78.6 ps from the mean at SS; cfg_clk 7.5 ps | own check, clock tree; sign-off clocks |
-| Clock slew | 60 ps at TT | **missed**: 252.8 ps at `u_grid_out.beat_data[132]_reg`, 2 pins over | sign-off clocks |
+| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites; longest read net 27.19 um | own check, bank register sites |
+| Clock insertion | 350 ps (420 ps cfg_clk) | **missed**: clk 359.2 ps (latest sink, `u_grid_out.gather[479]_reg`); cfg_clk 310.4 ps | own check, clock tree |
+| Clock skew | 80 ps over every sink; port registers within 50 ps of the mean | met: clk 73.7 ps over 16,739 sinks; port registers within 24.8 ps of the mean at SS, 30.8 ps at FF; cfg_clk 6.0 ps | own check, clock tree; sign-off clocks |
+| Clock slew | 60 ps at TT | **missed**: 86.3 ps at `u_grid_out.gather[479]_reg`, 3 pins over | sign-off clocks |
 | Data slew | Liberty and SDC limits | no pin over in either mode | sign-off electrical |
-| SLVT share | at most 35% | 1.9% of cells (2,073) | own check, utilization and SLVT share |
-| Static IR drop | 3% per rail | VDD 1.89%, VSS 1.59% | sign-off ir |
-| Hand-off views | match the final database | committed views of the build (8d1fa76); each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +31.6 ps at SS and +8.0 ps at FF | sign-off rebuilt; own check, hand-off views |
-| Repeatable layout | the same layout on every build | not repeated for this build; Release 1.3's three builds were equal through the tree stage | runs/release_1_3.rst |
+| SLVT share | at most 35% | 1.8% of cells (1,992) | own check, utilization and SLVT share |
+| Static IR drop | 3% per rail | VDD 1.65%, VSS 1.87% | sign-off ir |
+| Hand-off views | match the final database | committed views of the build (4fed675); each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +31.1 ps at SS and +8.7 ps at FF | sign-off rebuilt; own check, hand-off views |
+| Repeatable layout | the same layout on every build | the second build's `3_5_stitched.odb` equals the first build's byte for byte, and its `3_place.odb` equals the one that a separate session made from the first build's stitched database; later stages were not repeated | md5 of the databases (runs/release_1_4.rst) |
 
 ## Test command
 
@@ -171,13 +174,16 @@ carry its arcs. The functional constraints hold it at 0 for capture. Detailed pl
 the shift mode with 300 ps of margin. On this layout the routed tree took about 3.0 ns, and 297 scan enables miss
 setup by up to 104.3 ps (Open items).
 
-The layout. Placed like Release 1.3, it got a worse clock tree: a register of the output buffer left on an upper
-net of the beat gate's subtree set that gate's latest sink, the balancing took the delay ahead of the gate away, and
-the gate's enable check from `m_grid_tready` and the output buffer's registers missed their limits. The bank register
-read nets meet their 30 um (27.60 um). A tree stage trial that moves such registers before the balancing and keeps
-the east column of gates at ICGx5 balanced the same placement to 322.1 ps and 67.9 ps of skew, with -17.5 ps left on
-the beat gate enable, and stopped on an OpenROAD error in its second balancing; it was not routed
-(runs/release_1_4.rst).
+The layout. The first build, placed like Release 1.3, got a worse clock tree: registers of the output buffer left
+on upper nets of the beat gate's subtree spread its registers, the balancing left no delay ahead of the gate, and the
+gate's enable check from `m_grid_tready`, the output buffer's outputs, port skew and clock slew missed; the
+`scan_en` tree built by `repair_design` took about 3.0 ns routed. The second build changes the back end only:
+placement builds `scan_en` a buffer tree by location (six stages; shift setup and hold from `scan_en` now met), the
+tree stage moves every register on an upper tree net among leaf buffers to the nearest leaf within 20 um, gives the
+east column of gates ICGx5, no longer trims every group when every group has a delay cell, runs the balancing after
+its setup repair in a session of its own, and copies the late enable logic of gates that stand far from it beside
+the gate (the beat and select gates, four cells each). Its tree stage balanced to 43.5 ps of skew, and the final
+layout meets every setup and output budget. The bank register read nets meet their 30 um (27.19 um).
 
 ## Release 1.3
 
@@ -253,34 +259,36 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
 
 ## Open items
 
-Each miss of the Release 1.4 build stands in signoff/pending with its figure; runs/release_1_4.rst gives the causes.
+Each miss of the second Release 1.4 build stands in signoff/pending with its figure; runs/release_1_4.rst gives
+the causes.
 
-- Functional setup at SS: -45.7 ps from `m_grid_tready` to the output buffer's beat gate enable (the gate hangs early
-  on the east end of the trunk, its enable logic sits at x = 192 um between the port and the gate, and the balancing
-  removed the delay ahead of the gate because a register with 332 ps of clock slew on an upper net of its subtree
-  was its latest sink), and -31.4 ps on 8 `m_grid_tdata` outputs from output buffer registers that the tree clocks
-  late. The routed repair swaps Vt only and could not mend either.
-- `scan_en` in the shift mode: setup -104.3 ps on 297 scan enables and hold -1.8 ps on 3. The enable's tree is
-  built by `repair_design` for slew and load only, took about 2.6 ns at placement and about 3.0 ns routed; the
-  shift-mode repair at placement stopped at its 300 ps margin on placement estimates, and no stage repairs the
-  enable's hold. A tree built for the enable, and a repair of the shift mode after routing, are not written.
-- Clock limits: port register skew 78.6 ps from the mean at SS (50 ps) and 55.4 ps at TT, clock slew 252.8 ps at TT
-  on `u_grid_out.beat_data[132]_reg` (60 ps), and the own clock tree check at 387.5 ps insertion and 124.8 ps skew
-  (350 ps and 80 ps). The tree stage trial in runs/release_1_4.rst (far registers moved before the balancing, east
-  gates at ICGx5) improved the tree at the stage but stopped with EST-0104 and was not routed.
-- The build was judged at 42d2d93, which adds only the views, the record, the pending list and commits that change
-  no layout input to the build commit 65608a8. A build of 42d2d93 itself, a second clean build and a `--release` run
-  were not made. The make process of the build was stopped once by mistake in the first electrical round after the
-  routed repair and went on from `5_eco_routed.odb`.
+- Hold at FF: -0.7 ps on the scan path from `u_grid_out.gen_entry[7].stored[342]_reg` to
+  `u_grid_out.gen_entry[8].stored[334]_reg/SI`, in the functional and the shift mode. The capturing register is one of
+  the four that the clock sink stage moved to another leaf after routing, and that stage repairs no hold.
+- Clock slew at TT: 86.3 ps on `u_grid_out.gather[479]_reg` and two more pins (60 ps), and the own clock tree check's
+  insertion, 359.2 ps at the same register (350 ps). The tree builder left it on a leaf net 41.4 um from its leaf
+  buffer; neither the tree stage's move nor the clock sink stage looks at leaf nets. Not tried: moving far registers
+  on leaf nets too, and a hold repair after the clock sink stage.
+- The build was judged at 6c1e6ca, which adds the views, the record, the pending list and documents to 8a5e571.
+  The build started from b82b525 and went on from the placed database at 8a5e571 (only the tree stage's scripts
+  differ). A build of 6c1e6ca itself from a clean checkout, a second clean build and a `--release` run (it would
+  fail on the open rows) were not made.
+- In one session, the tree stage's balancing after its setup repair stopped twice with OpenROAD's EST-0104
+  (inconsistent parasitics state) on trial placements and ran through on a third; its cause was not found. The
+  balancing now runs in a session of its own, which ran through in the three runs made since.
+- The enable copies are placed where the gate stands and rely on legalization; their number (eight cells on this
+  layout) is printed by the tree stage and not bounded.
 - The bench's AXI4-Lite checks still allow `bvalid` and `rvalid` in the first `cfg_clk` cycle of a config reset,
   where the interface document has both low while the registered reset is asserted; only the config reset origin
   test checks `bvalid` strictly, for its own resets.
 - The flow's two-corner sessions (tree stage, routed repair) set hold from `clk` into `cfg_clk` aside, because there
   the divided clock's latency mixes the corners, and no stage times those crossings one corner at a time.
   `make shift-hold` reports the shift mode on the final database, and flow/shift_hold.tcl holds procs that list and
-  mend them, tried on the Release 1.2 database only, not in the build. It was not run on the Release 1.4 build.
-- Why the tree builder leaves some registers on upper tree nets, up to 78 um from the net's driver, was not found.
-  The clock sink stage moves those more than 50 um out after routing.
+  mend them, tried on the Release 1.2 database only, not in the build. On the second Release 1.4 build it reads
+  +16.9 ps at SS and -0.7 ps at FF (the scan path above).
+- Why the tree builder leaves some registers on upper tree nets, up to 78 um from the net's driver, and some 40 um or
+  more from their leaf buffer, was not found. The tree stage moves those on upper nets with a leaf within 20 um, and
+  the clock sink stage those more than 50 um out on upper nets after routing.
 - An SRAM clock gate that no net within reach brings 20 ps ahead of its bank registers hangs on the earliest net and
   trails its lead; the SRAM inputs' hold repair covers the difference.
 - The detailed placement stage runs on one thread. The cause of the mirroring step's other choice on equal input was
@@ -294,8 +302,8 @@ Each miss of the Release 1.4 build stands in signoff/pending with its figure; ru
 - At the ports, a particle dropped by a DROP pulse at once looks the same as one dropped by AUTO_DROP, so the bench
   tells those outcomes of a swept DROP apart only by their order. A set AUTO_DROP one edge after the judging edge
   drops the held particle before any STATUS read can see it.
-- CI time: 1242 s, 7 of 7 steps passed, on a clean clone of 2840bbb beside the Release 1.4 sign-off run, and 1223 s
-  on one of 0bd7e15 beside the build's detailed route.
+- CI time: 1179 s, 7 of 7 steps passed, on a clean clone of 6c1e6ca beside the final sign-off run of the second
+  Release 1.4 build, and 1144 s on one of 8a5e571 beside that build's tree stage.
   The critical path is the flow to the placed database
   followed by the sign-off run of bench, placement and goals on four jobs. More jobs do not shorten the bench build,
   because one of its C++ files holds the bench's whole test program as a single coroutine, which one compiler process
