@@ -170,9 +170,10 @@ runs pass at 4 and 8 lanes. The reference model gives the rule (`origin_after_co
 
 Scan enable. The shift constraints leave `scan_en` free, so every path from it to a scan enable and to a clock
 gate's test enable is timed at 5 ns against its 2.0 ns budget, setup and hold, at SS and FF, and the shift models
-carry its arcs. The functional constraints hold it at 0 for capture. Detailed placement repairs the enable's tree in
-the shift mode with 300 ps of margin. On this layout the routed tree took about 3.0 ns, and 297 scan enables miss
-setup by up to 104.3 ps (Open items).
+carry its arcs. The functional constraints hold it at 0 for capture. Detailed placement builds the enable a buffer
+tree of its own by location (flow/scan_enable_tree.tcl: at most 24 scan enables within 30 um a leaf, four children a
+buffer above, six stages) and then repairs it in the shift mode with 300 ps of margin. On the second build's layout
+sign-off meets setup and hold from `scan_en` at SS and FF.
 
 The layout. The first build, placed like Release 1.3, got a worse clock tree: registers of the output buffer left
 on upper nets of the beat gate's subtree spread its registers, the balancing left no delay ahead of the gate, and the
