@@ -173,7 +173,8 @@ gate's test enable is timed at 5 ns against its 2.0 ns budget, setup and hold, a
 carry its arcs. The functional constraints hold it at 0 for capture. Detailed placement builds the enable a buffer
 tree of its own by location (flow/scan_enable_tree.tcl: at most 24 scan enables within 30 um a leaf, four children a
 buffer above, six stages) and then repairs it in the shift mode with 300 ps of margin. On the second build's layout
-sign-off meets setup and hold from `scan_en` at SS and FF.
+sign-off meets the shift mode's setup at SS, and `make shift-hold` lists no scan enable among the shift-mode
+endpoints under 12 ps of hold at SS or FF.
 
 The layout. The first build, placed like Release 1.3, got a worse clock tree: registers of the output buffer left
 on upper nets of the beat gate's subtree spread its registers, the balancing left no delay ahead of the gate, and the
