@@ -324,7 +324,7 @@ The Chalk-CSU plan lists the kit in its section Spare cells.
 
 A cell is named ``spare_<region>_<cluster>_<kind>_<n>``, such as ``spare_unit2_1_sdfh_0``, so you find a cluster's
 cells by its prefix. ``build/pnr/spare_cells.csv`` lists every spare with its master, site, orientation and region.
-Every flop of the block lies within 50 um of a spare flop, measured as |dx| + |dy|. The spares are fixed and
+Every flop of the block lies within 50 um of a spare flop, measured as ``|dx| + |dy|``. The spares are fixed and
 dont_touch, and so are their tie nets. Every input is tied low through a TIELOx1 of the cluster, and every output is
 open. A spare inverter or NAND whose inputs stay tied gives you a constant 1.
 

@@ -554,7 +554,7 @@ The clusters follow the data flow through every region of the floorplan:
      - ``spare_east_0`` to ``_2``, south to north
      - Middle of the strip, at 1/6, 1/2 and 5/6 of the core height
 
-Every flop of the block must lie within 50 um of a spare flop, measured as |dx| + |dy| between cell centres. On the
+Every flop of the block must lie within 50 um of a spare flop, measured as ``|dx| + |dy|`` between cell centres. On the
 placed database of the current RTL the farthest flops are 39.4 um away, the two read-staging registers of bit 0 in unit
 0, at the south and north core edges. ``flow/spare_cells.py`` places the clusters after the bank registers and before
 global placement. It finds the banks, the strips, the band and the register columns in the database, and puts each cell
