@@ -72,8 +72,9 @@ proc open_block {odb} {
 }
 
 # Read the constraints of a mode, func by default or shift
-# With SCAN_EN_FREE the shift paths are timed in the functional mode for hold repair. The scan enable itself is held
-# by case analysis in every sign-off mode, so its own paths are left out here rather than repaired as 1 ns paths.
+# With SCAN_EN_FREE the shift paths are timed in the functional mode for hold repair. The functional mode holds the
+# scan enable at 0 and the shift mode times its paths at 5 ns, so they are left out here rather than repaired as 1 ns
+# paths.
 # Read over the functional constraints, the shift ones replace every clock, case and port delay, but the session's
 # own exceptions stay.
 proc read_constraints {{mode func}} {

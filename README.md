@@ -23,12 +23,13 @@ budget at SS, the `scan_en` timing in the shift mode, the port register skew, po
 FF by 0.7 ps on one scan path inside the output buffer, the clock slew limit at TT on three pins (86.3 ps against 60
 ps) and the own clock tree check's insertion (359.2 ps against 350 ps; skew 73.7 ps within 80 ps). Every miss stands
 in signoff/pending with its figure, and runs/release_1_4.rst gives the causes. The RTL repair of the ORIGIN registers
-at a config reset and its test pass. Release 1.3 (a4ad879 to e388a2a, views d158f95) is the last signed-off layout,
-of the RTL before that repair (section Release 1.3).
+at a config reset and its test pass. Release 1.2 (eecb409) is the last signed-off layout. Release 1.3 (a4ad879 to
+e388a2a, views d158f95) ended `SIGNOFF PASS` but missed the 30 um read-data net limit (33.01 um), so it was not signed
+off (section Release 1.3).
 
 | Item | Release 1.2 | Release 1.3 | Release 1.4, second build | Source in the second 1.4 build |
 |---|---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF OPEN`, 28 passed, slack and clocks open (pending) | sign-off run at 6c1e6ca |
+| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed; not signed off (read-data net 33.01 um) | `SIGNOFF OPEN`, 28 passed, slack and clocks open (pending) | sign-off run at 6c1e6ca |
 | Power on the workload run, TT | 85.50 mW | 66.62 mW | 66.60 mW | sign-off power |
 | Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +11.639 ps, +4.844 ps | +1.831 ps, -0.682 ps (FF, one scan path) | sign-off slack |
 | `clk` insertion and skew (own check) | 342.3 ps and 71.9 ps | 343.7 ps and 61.2 ps | 359.2 ps and 73.7 ps | own check, clock tree |
