@@ -86,10 +86,15 @@ $(PNR)/5_eco.odb: $(PNR)/5_eco_routed.odb flow/eco_electrical.tcl flow/electrica
   $(SHIFT_SDC)
 	$(call electrical_rounds,5_eco_routed,5_eco,5_eco_round)
 
-# Move registers left far out on upper tree nets to a leaf net, and route the change
-# When no register is listed, 5_eco goes on unchanged and the route and the electrical rounds are skipped.
-$(PNR)/5_sinks_placed.odb: $(PNR)/5_eco.odb flow/clock_sinks.tcl $(BACKEND_TCL)
-	$(OPENROAD) flow/clock_sinks.tcl 2>&1 | tee $(PNR)/5_sinks.log
+# Move registers left far out on upper tree nets, or over the slew bound at TT, to a nearer leaf net, and route the
+# change
+# The slew check reads the routed parasitics, extracted in a session of their own. When no register is listed, 5_eco
+# goes on unchanged and the route and the electrical rounds are skipped.
+$(PNR)/5_sinks_before.spef: $(PNR)/5_eco.odb flow/clock_sinks.tcl $(BACKEND_TCL) flow/electrical.tcl
+	MODE=extract $(OPENROAD) flow/clock_sinks.tcl 2>&1 | tee $(PNR)/5_sinks_extract.log
+$(PNR)/5_sinks_placed.odb: $(PNR)/5_eco.odb $(PNR)/5_sinks_before.spef flow/clock_sinks.tcl $(BACKEND_TCL) \
+  flow/electrical.tcl $(FUNC_SDC)
+	CORNERS=tt $(OPENROAD) flow/clock_sinks.tcl 2>&1 | tee $(PNR)/5_sinks.log
 
 .PHONY: sinks-route sinks-electrical
 sinks-route:

@@ -83,3 +83,51 @@ proc far_clock_sinks {block reach {max_gap ""}} {
   }
   return $moves
 }
+
+# Registers whose clock pin is over a slew bound, each with a nearer leaf buffer of its own branch
+# The tree builder can leave a register at the end of a long branch of a leaf net, 30 to 45 um from its leaf buffer
+# while the other sinks sit within 25 um of it, and that branch alone took one leaf net's pins to 86 ps of slew at
+# TT (limit 60 ps). Each listed pin on a leaf net is paired with the nearest other leaf buffer below the same upper
+# net, whose sinks arrive within a few ps of its own; a pin on an upper net, with the nearest leaf buffer on that net.
+# A pin with no leaf buffer nearer than its own driver is left where it is and reported.
+proc slow_clock_sinks {block pins} {
+  # pins: timing pins
+  set dbu [$block getDbUnitsPerMicron]
+  set moves {}
+  foreach timing_pin $pins {
+    set name [get_full_name $timing_pin]
+    set pin [sta::sta_to_db_pin $timing_pin]
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      puts "slow_clock_sinks: $name is not driven by a tree buffer, left as it is"
+      continue
+    }
+    set branch $net
+    if {[string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      set branch [[[$driver getInst] findITerm A] getNet]
+    }
+    lassign [$pin getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    set best ""
+    set best_gap 0
+    foreach load [$branch getITerms] {
+      set leaf [$load getInst]
+      if {[$load getIoType] ne "INPUT" || ![string match clkbuf_leaf_* [$leaf getName]]} continue
+      if {$leaf eq [$driver getInst]} continue
+      lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+      set gap [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $leaf
+        set best_gap $gap
+      }
+    }
+    if {$best eq "" || $best_gap >= $distance} {
+      puts [format "slow_clock_sinks: %s %.1f um from its driver, no nearer leaf buffer, left as it is" $name $distance]
+      continue
+    }
+    lappend moves [list $pin $net [[$best findITerm Y] getNet] $distance $best_gap]
+  }
+  return $moves
+}

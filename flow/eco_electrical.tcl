@@ -8,6 +8,10 @@ set ::clock_tree_built 1
 set round $::env(ROUND)
 set rounds $::env(ROUNDS)
 
+# Hold floor in ps, and the setup slack in ps that an endpoint needs to take a delay cell (HB1xp67 at SS with its wire)
+set hold_floor 3.0
+set hold_setup_floor 60.0
+
 # Stage names: the Release 1.1 ECO by default, or the functional ECO's
 set routed 5_eco_routed
 set output 5_eco
@@ -40,6 +44,25 @@ foreach corner $corners {
 # functional ones set, and the port delays and exceptions that stay behind change no slew or load. The parasitics
 # are read again because a load set after them is timed wrongly until then.
 set violators [electrical_violators ${tag}${round}_func]
+
+# List the register-to-register hold endpoints under the floor in the functional mode
+# Moves and repairs after the ECO stage's hold repair can take hold away, as the clock sink stage did once (-0.7 ps at
+# FF on a scan input). The scan inputs' paths are timed here as in sign-off's functional mode, and the shift mode's
+# register paths hold the same. This session mixes the corners in the divided clock's arrivals, so the crossings
+# between clk and cfg_clk are left out, as in the ECO stage; the one-corner reports of the final database time them.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set holds {}
+foreach item [hold_endpoints $hold_floor] {
+  lassign $item name slack setup
+  if {$setup < $hold_setup_floor} {
+    puts [format "electrical: hold at %s left at %.2f ps, setup slack %.1f ps under %.1f ps" $name $slack $setup \
+      $hold_setup_floor]
+    continue
+  }
+  lappend holds $item
+}
+puts "electrical: round $round, [llength $holds] register endpoints under $hold_floor ps of hold at $corners"
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $corners {
@@ -50,12 +73,13 @@ print_violators $violators
 puts "electrical: round $round, [llength $violators] pins over a limit at $corners in both modes"
 
 # Keep the database when nothing is left
-if {![llength $violators]} {
+if {![llength $violators] && ![llength $holds]} {
   write_db $pnr/$output.odb
   exit
 }
 if {$round >= $rounds} {
-  error "electrical: [llength $violators] pins still over a limit after $rounds rounds"
+  error "electrical: [llength $violators] pins still over a limit and [llength $holds] hold endpoints under\
+    $hold_floor ps after $rounds rounds"
 }
 
 # Keep the routing layers and derates of the route stage
@@ -72,6 +96,9 @@ set_repair_cells
 set_dont_use {HB*}
 set changed [repair_electrical $violators 10 BUFx4_ASAP7_75t_L]
 puts "electrical: round $round, [llength $changed] cells sized or added"
+set delays [repair_hold_endpoints $holds hold_delay_${tag}$round]
+lappend changed {*}$delays
+puts "electrical: round $round, [llength $delays] delay cells for hold"
 
 # Legalize the changed cells only
 legalize_changed $changed $changed

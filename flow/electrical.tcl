@@ -210,3 +210,38 @@ proc legalize_changed {changed padded} {
   }
   puts "legalize: [llength $changed] changed cells, [llength $padded] of them padded by one site on each side"
 }
+
+# Register-to-register endpoints with hold slack under floor ps at a loaded corner, as {pin slack setup} in ps
+# Port paths are left out: the port budgets and the ECO stage's AXI4-Lite input delays look after those, and this
+# session's port delays are not the sign-off ones. The setup slack is the endpoint's worst over the loaded corners.
+proc hold_endpoints {floor} {
+  set ends [find_timing_paths -path_delay min -from [all_registers] -to [all_registers] -slack_max $floor \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  # Read the path ends before any other query, which frees them
+  set found {}
+  foreach end $ends {
+    lappend found [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
+  }
+  set result {}
+  foreach item $found {
+    lassign $item name slack
+    lappend result [list $name $slack [get_property [get_pins $name] slack_max]]
+  }
+  return $result
+}
+
+# Put a delay cell ahead of each listed endpoint
+# Each entry is {pin slack setup} as hold_endpoints gives it; the caller keeps only endpoints with room for the cell.
+# Returns the new cells.
+proc repair_hold_endpoints {endpoints prefix} {
+  set added {}
+  foreach item $endpoints {
+    lassign $item name slack setup
+    set cell ${prefix}_[expr {[llength $added] + 1}]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $name] -buffer_name $cell \
+      -net_name ${cell}_net
+    lappend added [[ord::get_db_block] findInst $cell]
+    puts [format "electrical: %s ahead of %s, hold slack %.2f ps, setup slack %.1f ps" $cell $name $slack $setup]
+  }
+  return $added
+}
