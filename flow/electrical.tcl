@@ -237,11 +237,12 @@ proc repair_hold_endpoints {endpoints prefix} {
   set added {}
   foreach item $endpoints {
     lassign $item name slack setup
-    set cell ${prefix}_[expr {[llength $added] + 1}]
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $name] -buffer_name $cell \
-      -net_name ${cell}_net
-    lappend added [[ord::get_db_block] findInst $cell]
-    puts [format "electrical: %s ahead of %s, hold slack %.2f ps, setup slack %.1f ps" $cell $name $slack $setup]
+    # insert_buffer appends a number to the names that it is given.
+    set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $name] \
+      -buffer_name $prefix -net_name ${prefix}_net]]
+    lappend added $cell
+    puts [format "electrical: %s ahead of %s, hold slack %.2f ps, setup slack %.1f ps" [$cell getName] $name $slack \
+      $setup]
   }
   return $added
 }
