@@ -664,6 +664,14 @@ FF, so hold is repaired again at SS and FF in the ECO on the extracted parasitic
 run with the scan enable free, so the shift paths between groups, which cross up to 100 ps of delay cells, are
 repaired too.
 
+After the ECO, the clock sink stage moves registers by metal alone: each register more than 50 um from the driver of
+an upper tree net goes to the nearest leaf buffer's net, and each register whose clock pin is over 55 ps of slew at
+TT on the extracted parasitics goes to the nearest leaf buffer of its own branch, where that buffer is nearer than
+its own. A move shifts the arrivals of the nets that it changes by a few ps, so every electrical round after a route
+also times the register-to-register hold in the functional mode at SS, TT and FF on its extraction and puts an
+HB1xp67 ahead of each endpoint under 3 ps whose setup slack is 60 ps or more; the next round checks the routed
+result.
+
 Budget
 ^^^^^^
 
