@@ -59,8 +59,8 @@ centre, with repeaters at most 125 um apart. The trunk drives a tap in the middl
 columns of clock gates. ``cfg_clk`` is generated inside the block by the divider's clock gate and rises on every other
 ``clk`` edge, so it needs no port.
 
-The clock figures below were read at SS from the extracted parasitics of the final layout of the Release 1.4 build
-(runs/release_1_4.rst) by ``make clock-figures`` (flow/clock_figures.tcl), one corner in the session, with the
+The clock figures below were read at SS from the extracted parasitics of the final layout of the third Release 1.4
+build (runs/release_1_4.rst) by ``make clock-figures`` (flow/clock_figures.tcl), one corner in the session, with the
 functional constraints. The mean is the one that the port budgets count from, and the sign-off run of the same
 layout gives the same figure. A register's arrival is taken midway between its early and late arrival, and the late
 figures include the 5% derate.
@@ -77,21 +77,21 @@ figures include the 5% derate.
      - 283.2 ps
      -
    * - Latest register
-     - 334.2 ps
+     - 329.6 ps
      - 285.9 ps
      -
    * - Latest register, late
-     - 359.2 ps
+     - 353.7 ps
      - 310.4 ps
      - 350 ps (``clk``), 420 ps (``cfg_clk``)
    * - Spread over all registers, late against early
-     - 114.1 ps
+     - 108.5 ps
      - 53.5 ps
      - 80 ps
 
 The ``clk`` tree of this layout misses the specification's insertion. The project's clock tree check reads ``clk``
-from 285.5 to 359.2 ps over 16,739 sinks, SRAM clock pins included: 73.7 ps of skew against the 80 ps allowed, and
-359.2 ps at the latest sink against 350 ps (see `Open items`_). Sign-off finds every port register within 50 ps of
+from 285.4 to 353.7 ps over 16,739 sinks, SRAM clock pins included: 68.3 ps of skew against the 80 ps allowed, and
+353.7 ps at the latest sink against 350 ps (see `Open items`_). Sign-off finds every port register within 50 ps of
 the mean. The spread in the table above sets the latest late arrival against the earliest early one, with the 5%
 derates, and is not the figure that the specification bounds.
 
@@ -220,13 +220,13 @@ longer holds and must be analysed again.
 
 The specification allows a static drop of 3% per rail, 21 mV of the 0.7 V supply, from the supply to every cell. The
 drop inside the block and the drop in your grid up to the bumps add, so your grid may use only what the block leaves
-on each rail. The sign-off run of the Release 1.4 build measured the block's own drop at the power given below.
+on each rail. The sign-off run of the third Release 1.4 build measured the block's own drop at the power given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block drop, Release 1.4 build
+     - Block drop, third Release 1.4 build
      - Left to the chip grid
    * - VDD
      - 1.65% (11.5 mV)
@@ -381,12 +381,10 @@ flow and several hours. The small text views are committed in ``views/``.
 Open items
 ----------
 
-The Release 1.4 build is not signed off. Each miss below stands in signoff/pending with its figure, and the run
-record runs/release_1_4.rst gives the causes.
+The Release 1.4 build is not signed off. Its third build passes every sign-off check, and one own target is missed;
+it stands in signoff/pending with its figure, and the run record runs/release_1_4.rst gives the cause.
 
-- Hold at FF: -0.7 ps on one scan path inside the output buffer (``u_grid_out.gen_entry[7].stored[342]_reg`` to
-  ``u_grid_out.gen_entry[8].stored[334]_reg/SI``), in the functional and the shift mode. No port is involved.
-- The ``clk`` tree: 359.2 ps of insertion at the latest sink against 350 ps in the own check (skew 73.7 ps, within
-  its 80 ps), and 86.3 ps of clock slew at TT on ``u_grid_out.gather[479]_reg`` and two more pins against 60 ps.
-  Balance your tree to the mean arrival in the clock table above.
+- The ``clk`` tree: 353.7 ps of insertion at the latest sinks, unit 1's odd-bank read-staging registers, against
+  350 ps in the own check (skew 68.3 ps, within its 80 ps). Balance your tree to the mean arrival in the clock table
+  above.
 - The SRAM model has a typical view only (see `SRAM model`_).

@@ -619,7 +619,7 @@ them, and every other group is delayed to match. The levels are:
    * - Built levels
      - BUFx4 to BUFx16f, leaves BUFx12f
      - The tree builder's levels below each tap and gate. Its leaf clusters aim at 16 sinks within 30 um, and a
-       few come out wider (the latest sink's leaf spans 43 um). Where a
+       few come out wider (one register of the second and third builds hung 43.7 um from its leaf buffer). Where a
        gate's first level only splits its net, and the gate can drive the second level (six buffers at most), the
        first level is taken out. A register that the tree builder leaves on an upper net among leaf buffers moves to
        the nearest leaf buffer's net within 20 um before the balancing

@@ -3,11 +3,14 @@ Release 1.4 build
 
 Release 1.4 lays out the ORIGIN repair at a config reset (an ORIGIN write taken only while the unregistered
 ``cfg_rst_n`` is high, and no mask on the origin outputs) and times ``scan_en`` in the shift mode. It was built
-twice. The first build (65608a8) missed functional setup, the ``scan_en`` timing and the clock limits on the tree it
-got. The second build (8a5e571) adds a ``scan_en`` tree built by location, a tree stage that moves registers off
-upper tree nets and copies late enable logic beside its gates, and a fix of the balancing's trim; it meets every
+three times. The first build (65608a8) missed functional setup, the ``scan_en`` timing and the clock limits on the
+tree it got. The second build (8a5e571) adds a ``scan_en`` tree built by location, a tree stage that moves registers
+off upper tree nets and copies late enable logic beside its gates, and a fix of the balancing's trim; it meets every
 setup and output budget and the ``scan_en`` timing, and misses hold at FF by 0.7 ps on one scan path, the clock slew
-limit on three pins and the own clock tree check's insertion. Every miss stands in signoff/pending with its figure.
+limit on three pins and the own clock tree check's insertion. The third build (dfe4a02) changes the stages after
+the routed ECO only: the clock sink stage also moves registers over 55 ps of clock slew at TT, and every electrical
+round puts a delay cell ahead of each register endpoint under 3 ps of hold. It passes every sign-off check; the own
+clock tree check still misses its insertion (353.7 ps against 350 ps), which stands in signoff/pending.
 
 First build (65608a8)
 ---------------------
@@ -204,3 +207,78 @@ Causes of the misses in the second build
   stage (upper nets, 50 um) looks at leaf nets.
 - Not tried in this session: moving registers far out on leaf nets as well, and a hold repair after the clock sink
   stage.
+
+Third build (dfe4a02)
+---------------------
+
+What changed against 8a5e571, in the stages after the routed ECO only:
+
+- The clock sink stage (flow/clock_sinks.tcl, 1d9440f) extracts ``5_eco.odb`` in a session of its own, lists the
+  register clock pins over 55 ps of slew at TT (sign-off's limit is 60 ps), and moves each to the nearest leaf buffer
+  of its own branch where that buffer is nearer than its own driver. The move of registers more than 50 um out on
+  upper tree nets stays.
+- Every electrical round (flow/eco_electrical.tcl) also times register-to-register hold in the functional mode at
+  SS, TT and FF on its extraction, and puts an HB1xp67_ASAP7_75t_L ahead of each endpoint under 3 ps of hold whose
+  setup slack is 60 ps or more (1d9440f; dfe4a02 takes the new cell from ``insert_buffer``'s result, since that
+  command appends a number to the name it is given). The next round checks the routed result.
+
+The build ran in a copy of the second build's folder, whose databases up to ``5_eco_routed.odb`` were made by the
+same scripts on eight threads, with ``make handoff THREADS=8`` from the electrical rounds of ``5_eco`` on. Those
+rounds found no pin over a limit and no hold endpoint under 3 ps, so ``5_eco.odb`` is the second build's. The clock
+sink stage moved seven registers: the four entry registers more than 50 um out on upper nets, as in the second build,
+and ``u_grid_out.gather[479]_reg`` (86.3 ps at TT), ``gather[200]`` and ``gather[499]`` (79.2 ps), from a leaf net
+whose buffer stood 32 to 41 um away to the leaf 9.5 to 23.7 um away. The first electrical round after its route found
+17 register endpoints under 3 ps of hold, all scan inputs in the output buffer (-0.68 to +2.86 ps), and put a
+delay cell ahead of each; its first try stopped on the naming fault that dfe4a02 mends, and ran again from
+``5_sinks_routed.odb``. The second round found no endpoint and no pin. The views were committed in fe5230d, and the
+``--record`` run judged the build at that commit.
+
+A clean build of 1d9440f (a fresh clone with an empty folder, ``make handoff THREADS=8``, brought to dfe4a02 during
+the tree stage, before any stage that reads the changed file) made ``3_5_stitched.odb``, ``3_place.odb``,
+``4_cts_repaired.odb``, ``4_cts.odb``, ``5_route.odb`` and ``5_eco_placed.odb`` equal byte for byte (md5) to the
+second build's. Its make process was stopped once by mistake during the tree stage's balancing session, which ran
+on and wrote ``4_cts.odb``, and make went on from there. It was stopped in the routed ECO's route to free the
+machine, so its later stages were not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at SS / FF (ps)
+     - Note
+   * - ``5_eco``
+     - as the second build
+     - as the second build
+     - electrical rounds: no pin over a limit, no register endpoint under 3 ps of hold
+   * - ``5_sinks``
+     -
+     -
+     - 7 registers moved (4 far on upper nets, 3 over 55 ps of clock slew at TT); 17 hold delay cells in the first
+       electrical round, none in the second
+   * - ``6_final`` (flow reports, one corner a session)
+     - +2.4
+     - +16.9 / +3.0
+     - 112,265 cells, cell area 16,013 um2, SLVT 1.8%; clock insertion at SS 329.6 ps, late 353.7 ps, no clock pin
+       over 60 ps at SS
+
+Sign-off (``--record`` run at fe5230d) ended ``SIGNOFF FAIL chalk_csu (not signed off): 27 passed; failed: slack,
+clocks``, and both failed only on their four pending rows, under which nothing failed any more. Setup at SS
++2.433 ps, hold +3.039 ps (FF, functional and shift), clock slew at TT 40.3 ps at ``u_unit3.data_read[0]_reg`` with
+no pin over 60 ps, port register skew 24.9 ps at SS, 22.1 ps at TT and 30.8 ps at FF (limit 50 ps), power
+66.60 mW, IR drop VDD 1.6454% (11.5 mV) and VSS 1.8666% (13.1 mV). The rows were removed in 871d639, which also
+carries the record.
+
+The own checks on the build passed six of seven: reset values, scan shift, utilization and SLVT share (1.8%), bank
+register sites (5,120 of 5,120; longest read net 27.19 um), floorplan, pins and chains, and hand-off views. The
+clock tree check read ``clk`` from 285.4 to 353.7 ps over 16,739 sinks (68.3 ps of skew; limits 350 ps and 80 ps)
+and failed on the insertion; ``cfg_clk`` read 304.4 to 310.4 ps. ``make clock-figures`` gave ``clk`` a mean arrival
+of 300.6 ps, a latest register of 329.6 ps and 353.7 ps late, a late-against-early spread of 108.5 ps, and ``cfg_clk``
+283.2, 285.9 and 310.4 ps and 53.5 ps. ``make shift-hold`` read the shift mode's worst hold at +16.9 ps at SS and
++3.0 ps at FF, with no scan enable among the 213 endpoints under 12 ps at FF.
+
+Cause of the insertion miss. The latest sinks are the 256 read-staging registers of unit 1's odd bank, behind the
+gate ``u_unit1.u_stage_odd_gate`` and three delay cells of the balancing (HB1xp67, HB1xp67, BUFx2), at 353.5 to
+353.7 ps late. The balancing brings every group up to the tree's latest sink on placement estimates, where the
+latest sinks (``u_unit4.sum_product``) read 345.8 ps late and many groups end within 2 ps of them, and routing then
+adds up to 8 ps. Moving the outlying registers did not change this group.

@@ -9,52 +9,52 @@ automatic mode (Release 1.2), status and counters.
 
 ![Final layout](runs/chalk_csu_final.png)
 
-The picture shows the routed and filled layout of the second Release 1.4 build (runs/release_1_4.rst), drawn by
+The picture shows the routed and filled layout of the third Release 1.4 build (runs/release_1_4.rst), drawn by
 scripts/layout_picture.py from its final database: the ten SRAMs in grey, the read-staging and write-back register
 columns beside their data pins in orange, other flops in dark blue, other cells and the spare cells in light blue,
 and the pins in red.
 
-**Status: Release 1.4 is not signed off.** Its second build, `make handoff THREADS=8` from a fresh clone with an
-empty build folder (started at b82b525 and taken on from the placed database at 8a5e571, which changes only the
-tree stage's scripts; runs/release_1_4.rst), was judged by `signoff run signoff/chalk_csu.toml` at 6c1e6ca (its
-views, record, pending list and documents, no layout input changed): `SIGNOFF OPEN chalk_csu (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, antenna, levels,
-faults`, with rebuilt 11 of 11 and record 24 of 24. It meets every setup and output
-budget at SS, the `scan_en` timing in the shift mode, the port register skew, power and IR drop, and misses hold at
-FF by 0.7 ps on one scan path inside the output buffer, the clock slew limit at TT on three pins (86.3 ps against 60
-ps) and the own clock tree check's insertion (359.2 ps against 350 ps; skew 73.7 ps within 80 ps). Every miss stands
-in signoff/pending with its figure, and runs/release_1_4.rst gives the causes. The RTL repair of the ORIGIN registers
-at a config reset and its test pass. Release 1.2 (eecb409) is the last signed-off layout. Release 1.3 (a4ad879 to
-e388a2a, views d158f95) ended `SIGNOFF PASS` but missed the 30 um read-data net limit (33.01 um), so it was not signed
-off (section Release 1.3).
+**Status: Release 1.4 is not signed off.** Its third build (the second build's databases through the routed ECO, made
+by the same scripts on eight threads, and `make handoff THREADS=8` at dfe4a02 from the ECO's electrical rounds on;
+runs/release_1_4.rst) passes every sign-off check: the `signoff run signoff/chalk_csu.toml --record` run at fe5230d
+(its views committed) failed only on the four pending rows of the second build, under which nothing failed any more,
+and those rows were removed in 871d639. The project's own clock tree check misses its insertion, 353.7 ps against
+350 ps (skew 68.3 ps within 80 ps), and stands in signoff/pending; the other six own checks pass. A `--release` run of
+871d639 from a clean checkout (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`) was started at 06:21 UTC on
+2026-12-24; its result is not part of this commit. Release 1.2 (eecb409) is the last signed-off layout. Release 1.3
+(a4ad879 to e388a2a, views d158f95) ended `SIGNOFF PASS` but missed the 30 um read-data net limit (33.01 um), so it
+was not signed off (section Release 1.3). The RTL repair of the ORIGIN registers at a config reset and its test pass.
 
-| Item | Release 1.2 | Release 1.3 | Release 1.4, second build | Source in the second 1.4 build |
+| Item | Release 1.2 | Release 1.3 | Release 1.4, third build | Source in the third 1.4 build |
 |---|---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed; not signed off (read-data net 33.01 um) | `SIGNOFF OPEN`, 28 passed, slack and clocks open (pending) | sign-off run at 6c1e6ca |
+| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed; not signed off (read-data net 33.01 um) | every check passed; slack and clocks failed only on stale pending rows, since removed | `--record` run at fe5230d |
 | Power on the workload run, TT | 85.50 mW | 66.62 mW | 66.60 mW | sign-off power |
-| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +11.639 ps, +4.844 ps | +1.831 ps, -0.682 ps (FF, one scan path) | sign-off slack |
-| `clk` insertion and skew (own check) | 342.3 ps and 71.9 ps | 343.7 ps and 61.2 ps | 359.2 ps and 73.7 ps | own check, clock tree |
-| Clock slew at TT | | 52.1 ps | 86.3 ps | sign-off clocks |
+| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +11.639 ps, +4.844 ps | +2.433 ps, +3.039 ps (FF) | sign-off slack |
+| `clk` insertion and skew (own check) | 342.3 ps and 71.9 ps | 343.7 ps and 61.2 ps | 353.7 ps and 68.3 ps | own check, clock tree |
+| Clock slew at TT | | 52.1 ps | 40.3 ps | sign-off clocks |
 | Static IR drop, VDD / VSS | 1.84% / 2.01% | 1.48% / 1.80% | 1.65% / 1.87% | sign-off ir |
-| Final standard cells | 109,537 | 111,295 | 112,248 | stage report 6_final |
+| Final standard cells | 109,537 | 111,295 | 112,265 | stage report 6_final |
 | Longest SRAM read-data net | 29.12 um | 33.01 um | 27.19 um | own check, bank register sites |
 
 The first Release 1.4 build (65608a8, judged at 42d2d93) missed functional setup by 45.7 ps, `scan_en` setup by
-104.3 ps and the port skew; its figures and causes stay in runs/release_1_4.rst.
+104.3 ps and the port skew. The second (8a5e571, judged at 6c1e6ca) ended `SIGNOFF OPEN` with hold at FF -0.7 ps on
+one scan path and 86.3 ps of clock slew at TT on three registers. Their figures and causes stay in
+runs/release_1_4.rst.
 
 ## Targets and results
 
-Figures come from the second Release 1.4 build (runs/release_1_4.rst): its sign-off runs, its one-corner final flow
-reports and its own checks. CI figures come from the CI runs named in Open items.
+Figures come from the third Release 1.4 build (runs/release_1_4.rst): its `--record` sign-off run, its one-corner
+final flow reports and its own checks. CI figures come from the CI runs named in Open items.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz | met: setup +1.8 ps at SS (sign-off and the one-corner flow report), every port budget met | sign-off slack; flow report 6_final_ss |
-| Shift at 200 MHz, `scan_en` within its 2.0 ns budget | met | met: shift setup and hold at SS met; `make shift-hold` reads +16.9 ps hold at SS and -0.7 ps at FF (the scan path below) | sign-off slack; reports 6_final_shift_hold_ss/ff |
-| Hold at FF and SS | met | **missed** by 0.7 ps at FF on one scan path (`gen_entry[7].stored[342]_reg` to `gen_entry[8].stored[334]_reg/SI`), functional and shift; SS met | sign-off slack |
+| Core clock at SS | 1.0 GHz | met: setup +2.4 ps at SS (sign-off and the one-corner flow report), every port budget met | sign-off slack; flow report 6_final_ss |
+| Shift at 200 MHz, `scan_en` within its 2.0 ns budget | met | met: shift setup and hold met at every corner; `make shift-hold` reads +16.9 ps of hold at SS and +3.0 ps at FF, no scan enable under 12 ps | sign-off slack; reports 6_final_shift_hold_ss/ff |
+| Hold at FF and SS | met | met: +3.0 ps at FF and +16.9 ps at SS, functional and shift | sign-off slack |
 | Power on the workload run | at most 72.0 mW | 66.60 mW at TT | sign-off power and goals |
 | Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 | sign-off bench |
 | LANES | 4 to 8, nearest the planned size | 4 (synthesis of the Release 1.1 RTL: 93,069 cells at 4, 104,288 at 8) | doc/plan.rst, Size |
-| Cells | 93,069 planned at LANES = 4, ceiling 100,000 | 92,871 synthesized; 112,248 standard cells in the final layout | sign-off size; stage report 6_final |
+| Cells | 93,069 planned at LANES = 4, ceiling 100,000 | 92,871 synthesized; 112,265 standard cells in the final layout | sign-off size; stage report 6_final |
 | Bench runs | all pass | 12 of 12 runs at 4 lanes and at 8 lanes, with the config reset origin test in run 8 | sign-off bench; scripts/bench_lanes.sh 8 |
 | Coverage | 90% lines and branches | pass | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | pass; one survivor, the equivalent `slot_select` inversion (see the plan) | sign-off mutants |
@@ -62,14 +62,14 @@ reports and its own checks. CI figures come from the CI runs named in Open items
 | Spare cells | about 1% of the cell area, every region | 27 clusters, 1,134 cells, 123.2 um2 (1.0%) | own check, floorplan and chains |
 | Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 16,855 registers, every chain shifts its pattern | own check, scan shift |
 | Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites; longest read net 27.19 um | own check, bank register sites |
-| Clock insertion | 350 ps (420 ps cfg_clk) | **missed**: clk 359.2 ps (latest sink, `u_grid_out.gather[479]_reg`); cfg_clk 310.4 ps | own check, clock tree |
-| Clock skew | 80 ps over every sink; port registers within 50 ps of the mean | met: clk 73.7 ps over 16,739 sinks; port registers within 24.8 ps of the mean at SS, 30.8 ps at FF; cfg_clk 6.0 ps | own check, clock tree; sign-off clocks |
-| Clock slew | 60 ps at TT | **missed**: 86.3 ps at `u_grid_out.gather[479]_reg`, 3 pins over | sign-off clocks |
+| Clock insertion | 350 ps (420 ps cfg_clk) | **missed**: clk 353.7 ps (latest sinks, unit 1's odd-bank read-staging registers, `u_unit1.rd_stage_odd[189]_reg`); cfg_clk 310.4 ps | own check, clock tree |
+| Clock skew | 80 ps over every sink; port registers within 50 ps of the mean | met: clk 68.3 ps over 16,739 sinks; port registers within 24.9 ps of the mean at SS, 30.8 ps at FF; cfg_clk 6.0 ps | own check, clock tree; sign-off clocks |
+| Clock slew | 60 ps at TT | met: 40.3 ps at `u_unit3.data_read[0]_reg`, no pin over | sign-off clocks |
 | Data slew | Liberty and SDC limits | no pin over in either mode | sign-off electrical |
 | SLVT share | at most 35% | 1.8% of cells (1,992) | own check, utilization and SLVT share |
 | Static IR drop | 3% per rail | VDD 1.65%, VSS 1.87% | sign-off ir |
-| Hand-off views | match the final database | committed views of the build (4fed675); each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +31.1 ps at SS and +8.7 ps at FF | sign-off rebuilt; own check, hand-off views |
-| Repeatable layout | the same layout on every build | the second build's `3_5_stitched.odb` equals the first build's byte for byte, and its `3_place.odb` equals the one that a separate session made from the first build's stitched database; later stages were not repeated | md5 of the databases (runs/release_1_4.rst) |
+| Hand-off views | match the final database | committed views of the build (fe5230d); each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +31.1 ps at SS and +8.7 ps at FF | sign-off rebuilt; own check, hand-off views |
+| Repeatable layout | the same layout on every build | a clean build of 1d9440f (brought to dfe4a02 in the tree stage) made `3_5_stitched.odb`, `3_place.odb`, both tree stage databases, `5_route.odb` and `5_eco_placed.odb` equal byte for byte to the second build's, from which the third build went on; it was stopped in the routed ECO's route, so later stages were not repeated | md5 of the databases (runs/release_1_4.rst) |
 
 ## Test command
 
@@ -173,9 +173,9 @@ Scan enable. The shift constraints leave `scan_en` free, so every path from it t
 gate's test enable is timed at 5 ns against its 2.0 ns budget, setup and hold, at SS and FF, and the shift models
 carry its arcs. The functional constraints hold it at 0 for capture. Detailed placement builds the enable a buffer
 tree of its own by location (flow/scan_enable_tree.tcl: at most 24 scan enables within 30 um a leaf, four children a
-buffer above, six stages) and then repairs it in the shift mode with 300 ps of margin. On the second build's layout
-sign-off meets the shift mode's setup at SS, and `make shift-hold` lists no scan enable among the shift-mode
-endpoints under 12 ps of hold at SS or FF.
+buffer above, six stages) and then repairs it in the shift mode with 300 ps of margin. On the third build's layout
+sign-off meets the shift mode's setup and hold at every corner, and `make shift-hold` lists no scan enable among the
+shift-mode endpoints under 12 ps of hold at SS or FF.
 
 The layout. The first build, placed like Release 1.3, got a worse clock tree: registers of the output buffer left
 on upper nets of the beat gate's subtree spread its registers, the balancing left no delay ahead of the gate, and the
@@ -186,7 +186,16 @@ tree stage moves every register on an upper tree net among leaf buffers to the n
 east column of gates ICGx5, no longer trims every group when every group has a delay cell, runs the balancing after
 its setup repair in a session of its own, and copies the late enable logic of gates that stand far from it beside
 the gate (the beat and select gates, four cells each). Its tree stage balanced to 43.5 ps of skew, and the final
-layout meets every setup and output budget. The bank register read nets meet their 30 um (27.19 um).
+layout meets every setup and output budget. The bank register read nets meet their 30 um (27.19 um). It missed hold
+at FF by 0.7 ps on a scan input whose register the clock sink stage had moved after routing, and the clock slew at
+TT on three registers that the tree builder had left 32 to 41 um from their leaf buffer. The third build changes
+the stages after the routed ECO only: the clock sink stage also moves each register whose clock pin is over 55 ps
+of slew at TT on the extracted parasitics to the nearest leaf buffer of its own branch (three registers moved), and
+every electrical round puts a delay cell ahead of each register endpoint under 3 ps of hold in the functional mode at
+SS, TT or FF whose setup slack is 60 ps or more (17 scan inputs in the first round after the sink stage, none in the
+next). Sign-off then passes every check; the own clock tree check reads 353.7 ps of insertion at unit 1's odd-bank
+read-staging registers, which the balancing brought up to the tree's latest sink on placement estimates (345.8 ps
+late) before routing added 8 ps.
 
 ## Release 1.3
 
@@ -262,20 +271,19 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
 
 ## Open items
 
-Each miss of the second Release 1.4 build stands in signoff/pending with its figure; runs/release_1_4.rst gives
-the causes.
+The one miss of the third Release 1.4 build stands in signoff/pending with its figure; runs/release_1_4.rst gives
+the cause.
 
-- Hold at FF: -0.7 ps on the scan path from `u_grid_out.gen_entry[7].stored[342]_reg` to
-  `u_grid_out.gen_entry[8].stored[334]_reg/SI`, in the functional and the shift mode. The capturing register is one of
-  the four that the clock sink stage moved to another leaf after routing, and that stage repairs no hold.
-- Clock slew at TT: 86.3 ps on `u_grid_out.gather[479]_reg` and two more pins (60 ps), and the own clock tree check's
-  insertion, 359.2 ps at the same register (350 ps). The tree builder left it on a leaf net 41.4 um from its leaf
-  buffer; neither the tree stage's move nor the clock sink stage looks at leaf nets. Not tried: moving far registers
-  on leaf nets too, and a hold repair after the clock sink stage.
-- The build was judged at 6c1e6ca, which adds the views, the record, the pending list and documents to 8a5e571.
-  The build started from b82b525 and went on from the placed database at 8a5e571 (only the tree stage's scripts
-  differ). A build of 6c1e6ca itself from a clean checkout, a second clean build and a `--release` run (it would
-  fail on the open rows) were not made.
+- Clock insertion (own check): 353.7 ps at the latest sinks, unit 1's odd-bank read-staging registers behind
+  `u_unit1.u_stage_odd_gate` and three balancing delay cells, against 350 ps; skew 68.3 ps is within its 80 ps. The
+  balancing brings every group up to the tree's latest sink on placement estimates (345.8 ps late, with many groups
+  within 2 ps of it), and routing adds up to 8 ps. Three Release 1.4 builds missed it (387.5, 359.2 and 353.7 ps);
+  Release 1.3 met it with 343.7 ps.
+- The `--release` run of 871d639 from a clean checkout was started at 06:21 UTC on 2026-12-24 and its result is not
+  part of this commit. The third build itself went on from the second build's databases up to the routed ECO; the
+  clean build of 1d9440f that matched those databases was stopped in the routed ECO's route.
+- The electrical rounds time hold in the functional mode only. The shift mode's own paths from `scan_en` are port
+  paths, which `make shift-hold` reports on the final database and no stage after placement repairs.
 - In one session, the tree stage's balancing after its setup repair stopped twice with OpenROAD's EST-0104
   (inconsistent parasitics state) on trial placements and ran through on a third; its cause was not found. The
   balancing now runs in a session of its own, which ran through in the three runs made since.
@@ -284,14 +292,15 @@ the causes.
 - The bench's AXI4-Lite checks still allow `bvalid` and `rvalid` in the first `cfg_clk` cycle of a config reset,
   where the interface document has both low while the registered reset is asserted; only the config reset origin
   test checks `bvalid` strictly, for its own resets.
-- The flow's two-corner sessions (tree stage, routed repair) set hold from `clk` into `cfg_clk` aside, because there
-  the divided clock's latency mixes the corners, and no stage times those crossings one corner at a time.
-  `make shift-hold` reports the shift mode on the final database, and flow/shift_hold.tcl holds procs that list and
-  mend them, tried on the Release 1.2 database only, not in the build. On the second Release 1.4 build it reads
-  +16.9 ps at SS and -0.7 ps at FF (the scan path above).
+- The flow's multi-corner sessions (tree stage, routed repair, electrical rounds) set hold from `clk` into `cfg_clk`
+  aside, because there the divided clock's latency mixes the corners, and no stage times those crossings one corner
+  at a time. `make shift-hold` reports the shift mode on the final database, and flow/shift_hold.tcl holds procs that
+  list and mend them, tried on the Release 1.2 database only, not in the build. On the third Release 1.4 build it
+  reads +16.9 ps at SS and +3.0 ps at FF; sign-off times those crossings at each corner and passes.
 - Why the tree builder leaves some registers on upper tree nets, up to 78 um from the net's driver, and some 40 um or
   more from their leaf buffer, was not found. The tree stage moves those on upper nets with a leaf within 20 um, and
-  the clock sink stage those more than 50 um out on upper nets after routing.
+  the clock sink stage those more than 50 um out on upper nets, and those over 55 ps of clock slew at TT, after
+  routing.
 - An SRAM clock gate that no net within reach brings 20 ps ahead of its bank registers hangs on the earliest net and
   trails its lead; the SRAM inputs' hold repair covers the difference.
 - The detailed placement stage runs on one thread. The cause of the mirroring step's other choice on equal input was
