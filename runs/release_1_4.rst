@@ -269,6 +269,15 @@ no pin over 60 ps, port register skew 24.9 ps at SS, 22.1 ps at TT and 30.8 ps a
 66.60 mW, IR drop VDD 1.6454% (11.5 mV) and VSS 1.8666% (13.1 mV). The rows were removed in 871d639, which also
 carries the record.
 
+The sign-off run at 7c3e395 on the same build, with the record, the pending list and the documents committed,
+ended::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  rebuilt      11 of 11 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS chalk_csu: 30 passed; not applicable: frozen, antenna, levels, faults
+
 The own checks on the build passed six of seven: reset values, scan shift, utilization and SLVT share (1.8%), bank
 register sites (5,120 of 5,120; longest read net 27.19 um), floorplan, pins and chains, and hand-off views. The
 clock tree check read ``clk`` from 285.4 to 353.7 ps over 16,739 sinks (68.3 ps of skew; limits 350 ps and 80 ps)

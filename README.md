@@ -18,8 +18,11 @@ and the pins in red.
 by the same scripts on eight threads, and `make handoff THREADS=8` at dfe4a02 from the ECO's electrical rounds on;
 runs/release_1_4.rst) passes every sign-off check: the `signoff run signoff/chalk_csu.toml --record` run at fe5230d
 (its views committed) failed only on the four pending rows of the second build, under which nothing failed any more,
-and those rows were removed in 871d639. The project's own clock tree check misses its insertion, 353.7 ps against
-350 ps (skew 68.3 ps within 80 ps), and stands in signoff/pending; the other six own checks pass. A `--release` run of
+and those rows were removed in 871d639. The sign-off run at 7c3e395 on the same build (its views, record, pending
+list and documents; no layout input changed since dfe4a02) ended `SIGNOFF PASS chalk_csu: 30 passed; not
+applicable: frozen, antenna, levels, faults`, with rebuilt 11 of 11 and record 24 of 24. The project's own clock tree
+check misses its insertion, 353.7 ps against 350 ps (skew 68.3 ps within 80 ps), and stands in signoff/pending; the
+other six own checks pass, so the block is not signed off. A `--release` run of
 871d639 from a clean checkout (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`) was started at 06:21 UTC on
 2026-12-24; its result is not part of this commit. Release 1.2 (eecb409) is the last signed-off layout. Release 1.3
 (a4ad879 to e388a2a, views d158f95) ended `SIGNOFF PASS` but missed the 30 um read-data net limit (33.01 um), so it
@@ -27,7 +30,7 @@ was not signed off (section Release 1.3). The RTL repair of the ORIGIN registers
 
 | Item | Release 1.2 | Release 1.3 | Release 1.4, third build | Source in the third 1.4 build |
 |---|---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed; not signed off (read-data net 33.01 um) | every check passed; slack and clocks failed only on stale pending rows, since removed | `--record` run at fe5230d |
+| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed; not signed off (read-data net 33.01 um) | `SIGNOFF PASS`, 30 checks passed; not signed off (own clock insertion 353.7 ps) | sign-off run at 7c3e395 |
 | Power on the workload run, TT | 85.50 mW | 66.62 mW | 66.60 mW | sign-off power |
 | Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +11.639 ps, +4.844 ps | +2.433 ps, +3.039 ps (FF) | sign-off slack |
 | `clk` insertion and skew (own check) | 342.3 ps and 71.9 ps | 343.7 ps and 61.2 ps | 353.7 ps and 68.3 ps | own check, clock tree |
@@ -43,7 +46,7 @@ runs/release_1_4.rst.
 
 ## Targets and results
 
-Figures come from the third Release 1.4 build (runs/release_1_4.rst): its `--record` sign-off run, its one-corner
+Figures come from the third Release 1.4 build (runs/release_1_4.rst): its two sign-off runs, its one-corner
 final flow reports and its own checks. CI figures come from the CI runs named in Open items.
 
 | Target | Specification | Result | Source |
