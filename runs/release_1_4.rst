@@ -291,3 +291,20 @@ gate ``u_unit1.u_stage_odd_gate`` and three delay cells of the balancing (HB1xp6
 353.7 ps late. The balancing brings every group up to the tree's latest sink on placement estimates, where the
 latest sinks (``u_unit4.sum_product``) read 345.8 ps late and many groups end within 2 ps of them, and routing then
 adds up to 8 ps. Moving the outlying registers did not change this group.
+
+Trial after the third build: taking balancing cells out after routing
+---------------------------------------------------------------------
+
+A trial clock sink stage (not in the flow) also took out the delay cell right ahead of each clock group whose
+latest sink, moved registers aside, read over 346 ps late at SS on the extracted parasitics, where that cell's delay
+kept the group within 30 ps under the bound and the slack through the group's registers exceeded the delay by 30 ps.
+It ran in a copy of the third build's folder from ``5_eco.odb``, on four threads. Seven groups lost a cell of 19.9 to
+28.5 ps: the read-staging groups of unit 1 odd, unit 2 even and unit 3 even and odd, the write-back groups of unit 3
+even and unit 4 even, and unit 4's sum-product group. The first electrical round then put delay cells ahead of 39
+register endpoints under 3 ps of hold, and the second found none.
+
+On its final database the own clock tree check passed (``clk`` 285.4 to 344.3 ps, 58.9 ps of skew), but the
+one-corner report at SS read -0.9 ps of setup on the ``m_grid_*`` outputs, which had +2.4 ps in the third build: the
+port budgets count from the mean register arrival, which the seven earlier groups moved about 3 ps earlier. A cell
+taken out moves the groups by its whole delay; stepping the cell down one size, only as far as the bound needs, would
+move the mean less. Sign-off was not run on the trial.

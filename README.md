@@ -281,7 +281,9 @@ the cause.
   `u_unit1.u_stage_odd_gate` and three balancing delay cells, against 350 ps; skew 68.3 ps is within its 80 ps. The
   balancing brings every group up to the tree's latest sink on placement estimates (345.8 ps late, with many groups
   within 2 ps of it), and routing adds up to 8 ps. Three Release 1.4 builds missed it (387.5, 359.2 and 353.7 ps);
-  Release 1.3 met it with 343.7 ps.
+  Release 1.3 met it with 343.7 ps. A trial that took the delay cell out ahead of the seven groups over 346 ps after
+  routing met it (344.3 ps) but moved the mean arrival, from which the port budgets count, about 3 ps earlier, so the
+  `m_grid_*` outputs missed setup by 0.9 ps (runs/release_1_4.rst); it is not in the flow.
 - The `--release` run of 871d639 from a clean checkout was started at 06:21 UTC on 2026-12-24 and its result is not
   part of this commit. The third build itself went on from the second build's databases up to the routed ECO; the
   clean build of 1d9440f that matched those databases was stopped in the routed ECO's route.
