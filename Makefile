@@ -56,8 +56,11 @@ $(PNR)/3_4_reset.odb: $(PNR)/3_3_global.odb flow/reset_clone.py
 $(PNR)/3_5_stitched.odb: $(PNR)/3_4_reset.odb flow/scan_stitch.py
 	$(ODB_PYTHON) flow/scan_stitch.py $< $@ $(PNR)/scan_chains.txt 2>&1 | tee $(PNR)/3_5_stitched.log
 place: $(PNR)/3_place.odb
-$(PNR)/3_place.odb: $(PNR)/3_5_stitched.odb flow/detail_place.tcl flow/scan_enable_tree.tcl $(FUNC_SDC) flow/constraints/chalk_csu_shift.sdc
-	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(PNR)/3_place.log
+$(PNR)/3_6_legal.odb: $(PNR)/3_5_stitched.odb flow/detail_place.tcl flow/scan_enable_tree.tcl $(FUNC_SDC) flow/constraints/chalk_csu_shift.sdc
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(PNR)/3_6_legal.log
+# flop mirroring in a session of its own, which repeats on equal input
+$(PNR)/3_place.odb: $(PNR)/3_6_legal.odb flow/mirror_place.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/mirror_place.tcl 2>&1 | tee $(PNR)/3_place.log
 
 # floorplan and scan targets on the placed block
 check-floorplan: $(PNR)/3_place.odb

@@ -1,8 +1,8 @@
-# Chalk-CSU detailed placement
+# Chalk-CSU detailed placement: port buffers, the scan enable tree, repair and legalization
 
 # run the stage on one thread
-# optimize_mirroring flips another flop now and then on equal input when the repair before it ran on eight threads,
-# though the legalized database is the same; on one thread the stage repeats (about 10 s longer).
+# The legalized database repeats on equal input. The flop mirroring runs after it in a session of its own
+# (flow/mirror_place.tcl), because in this session it flipped other flops now and then, on eight threads and on one.
 set_thread_count 1
 
 read_db $::env(BUILD)/pnr/3_5_stitched.odb
@@ -38,23 +38,5 @@ global_connect
 
 # legalize
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-
-# report
-set placed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![$master isEndCap] && ![string match TAPCELL* [$master getName]]} {
-    incr placed
-  }
-}
-puts "placed cells: $placed, without taps and SRAMs"
-report_design_area
-report_worst_slack -max
-report_tns
-set report $::env(BUILD)/pnr/3_place.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
-puts "worst paths in $report"
-
-write_db $::env(BUILD)/pnr/3_place.odb
+write_db $::env(BUILD)/pnr/3_6_legal.odb

@@ -71,3 +71,37 @@ dump d174e648 and a database byte for byte equal to the record's ``3_place.odb``
 The tree stage, ``flow/cts.tcl`` at eight threads, was then run twice on one ``3_place.odb`` of the Release 1.3 RTL
 (the trial build of the SRAM clock gates): the two ``4_cts.odb`` files are equal byte for byte, and so are their dumps
 and stage reports. The builds from an empty folder are in the Release 1.3 record.
+
+Release 1.4: the one-thread stage split again
+---------------------------------------------
+
+On 2026-12-24 the stage gave three different ``3_place.odb`` files from one ``3_5_stitched.odb`` (equal by md5 in
+every build of the Release 1.4 RTL since b8ac485), with the whole stage on one thread as above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 44
+
+   * - Run
+     - Runs
+     - Result
+   * - Second Release 1.4 build (8a5e571) and a clean build of 1d9440f, through make
+     - 2
+     - "Mirrored 32009 instances", both ``3_place.odb`` equal (md5 4d260bab)
+   * - Clean build of 871d639 for a release run, through make
+     - 1
+     - 32008 instances, md5 398915af
+   * - ``flow/detail_place.tcl`` of 871d639 by hand on the second build's stitched database, two of them with
+       address randomization off (``setarch -R``)
+     - 4
+     - 32008 instances, all four equal (md5 dd06950e), each apart from 398915af in the orientation of two flops of the
+       output buffer at the same sites
+
+The dumps of the three results differ only in flop orientations. The legalized database is not written by that
+stage, so where the split starts was not seen directly, but the earlier runs above found it in the mirroring step.
+
+Fix: ``flow/detail_place.tcl`` now ends with the legalized database, ``3_6_legal.odb``, and
+``flow/mirror_place.tcl`` reads it in a session of its own, runs ``optimize_mirroring`` and writes ``3_place.odb``
+with the stage's report. Four runs by hand of both sessions on the second build's stitched database, side by side on
+a loaded machine, gave the same ``3_6_legal.odb`` and the same ``3_place.odb`` (md5 398915af, the release run's).
+No build has been made with the split yet.
