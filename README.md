@@ -24,7 +24,8 @@ applicable: frozen, antenna, levels, faults`, with rebuilt 11 of 11 and record 2
 check misses its insertion, 353.7 ps against 350 ps (skew 68.3 ps within 80 ps), and stands in signoff/pending; the
 other six own checks pass, so the block is not signed off. A `--release` run of
 871d639 from a clean checkout (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`) was started at 06:21 UTC on
-2026-12-24; its result is not part of this commit. Release 1.2 (eecb409) is the last signed-off layout. Release 1.3
+2026-12-24; its placement stage gave another layout than the third build's (see Open items), and its result is not
+part of this commit. Release 1.2 (eecb409) is the last signed-off layout. Release 1.3
 (a4ad879 to e388a2a, views d158f95) ended `SIGNOFF PASS` but missed the 30 um read-data net limit (33.01 um), so it
 was not signed off (section Release 1.3). The RTL repair of the ORIGIN registers at a config reset and its test pass.
 
@@ -72,7 +73,7 @@ final flow reports and its own checks. CI figures come from the CI runs named in
 | SLVT share | at most 35% | 1.8% of cells (1,992) | own check, utilization and SLVT share |
 | Static IR drop | 3% per rail | VDD 1.65%, VSS 1.87% | sign-off ir |
 | Hand-off views | match the final database | committed views of the build (fe5230d); each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +31.1 ps at SS and +8.7 ps at FF | sign-off rebuilt; own check, hand-off views |
-| Repeatable layout | the same layout on every build | a clean build of 1d9440f (brought to dfe4a02 in the tree stage) made `3_5_stitched.odb`, `3_place.odb`, both tree stage databases, `5_route.odb` and `5_eco_placed.odb` equal byte for byte to the second build's, from which the third build went on; it was stopped in the routed ECO's route, so later stages were not repeated | md5 of the databases (runs/release_1_4.rst) |
+| Repeatable layout | the same layout on every build | **missed**: a clean build of 1d9440f made every database through `5_eco_placed.odb` equal byte for byte to the second build's, from which the third build went on, but the release build of 871d639 mirrored one flop fewer in the placement stage; the mirroring now runs in a session of its own (b12d266), which repeated in four runs by hand and has not been through a full build | md5 of the databases (runs/release_1_4.rst, runs/repeat_placement.rst) |
 
 ## Test command
 
@@ -284,9 +285,13 @@ the cause.
   Release 1.3 met it with 343.7 ps. A trial that took the delay cell out ahead of the seven groups over 346 ps after
   routing met it (344.3 ps) but moved the mean arrival, from which the port budgets count, about 3 ps earlier, so the
   `m_grid_*` outputs missed setup by 0.9 ps (runs/release_1_4.rst); it is not in the flow.
-- The `--release` run of 871d639 from a clean checkout was started at 06:21 UTC on 2026-12-24 and its result is not
-  part of this commit. The third build itself went on from the second build's databases up to the routed ECO; the
-  clean build of 1d9440f that matched those databases was stopped in the routed ECO's route.
+- The placement stage did not repeat: from one stitched database it mirrored 32,009 flops in the second build and in a
+  clean build of 1d9440f, but 32,008 in the release build of 871d639 and in four runs by hand, though the stage runs
+  on one thread (runs/repeat_placement.rst). The `--release` run of 871d639, started at 06:21 UTC on 2026-12-24, builds
+  that other layout, so it cannot match the third build's record; its result is not part of this commit. Since
+  b12d266 the mirroring runs in a session of its own on the legalized database, which gave the release build's
+  `3_place.odb` in four runs out of four; no full build has been made with it, so the committed views and record
+  (fe5230d, 871d639) are the third build's, not a build of the current flow.
 - The electrical rounds time hold in the functional mode only. The shift mode's own paths from `scan_en` are port
   paths, which `make shift-hold` reports on the final database and no stage after placement repairs.
 - In one session, the tree stage's balancing after its setup repair stopped twice with OpenROAD's EST-0104
