@@ -229,7 +229,8 @@ off the chains until an ECO uses one. The plan (section Spare cells) and the int
 say how an ECO hangs a spare flop on a leaf of its tree and joins it to a chain.
 
 A flow that repeats. The branch between builds was decided in the detailed placement stage: OpenROAD's mirroring
-step chose another flop on equal input after the multi-threaded repair before it. That stage now runs on one thread.
+step chose another flop on equal input after the multi-threaded repair before it. That stage now runs on one thread,
+and since b12d266 the mirroring runs in a session of its own, because on one thread it still split once in Release 1.4.
 runs/repeat_placement.rst gives the runs on equal input, and runs/release_1_3.rst the three builds from an empty
 folder that are equal byte for byte through the clock tree stage.
 
