@@ -325,8 +325,8 @@ the cause.
 - At the ports, a particle dropped by a DROP pulse at once looks the same as one dropped by AUTO_DROP, so the bench
   tells those outcomes of a swept DROP apart only by their order. A set AUTO_DROP one edge after the judging edge
   drops the held particle before any STATUS read can see it.
-- CI time: 1039 s, 7 of 7 steps passed, on a clean clone of da5f6dc beside a detailed route on four threads, and
-  1179 s on one of 6c1e6ca beside the final sign-off run of the second Release 1.4 build.
+- CI time: 1070 s, 7 of 7 steps passed, on a clean clone of ea95f39 (with the mirroring's own session) beside the
+  release build's routed ECO, and 1039 s on one of da5f6dc beside a detailed route on four threads.
   The critical path is the flow to the placed database
   followed by the sign-off run of bench, placement and goals on four jobs. More jobs do not shorten the bench build,
   because one of its C++ files holds the bench's whole test program as a single coroutine, which one compiler process
