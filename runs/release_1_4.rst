@@ -308,3 +308,16 @@ one-corner report at SS read -0.9 ps of setup on the ``m_grid_*`` outputs, which
 port budgets count from the mean register arrival, which the seven earlier groups moved about 3 ps earlier. A cell
 taken out moves the groups by its whole delay; stepping the cell down one size, only as far as the bound needs, would
 move the mean less. Sign-off was not run on the trial.
+
+Release run of 871d639
+----------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran in a fresh clone of 871d639 from 06:21 UTC on 2026-12-24. Its
+``3_5_stitched.odb`` equals the second build's, but its placement stage mirrored 32,008 flops against 32,009
+(runs/repeat_placement.rst), so every later database differs and the run could not match the third build's record.
+Its sign-off step was stopped when it began; the make then ran the own checks. Its one-corner flow reports read setup
++2.3 ps at SS, hold +17.6 ps at SS and +3.0 ps at FF, 112,253 cells; the clock sink stage moved the same seven
+registers, and the first electrical round after it put delay cells ahead of 8 register endpoints. The own checks
+passed six of seven; the clock tree check read ``clk`` from 283.9 to 352.8 ps (68.9 ps of skew) with the latest sink
+``u_unit4.sum_product[28]_reg``. A ``--record`` run on this build was started at 10:29 and had not ended when this
+was written.

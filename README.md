@@ -24,8 +24,8 @@ applicable: frozen, antenna, levels, faults`, with rebuilt 11 of 11 and record 2
 check misses its insertion, 353.7 ps against 350 ps (skew 68.3 ps within 80 ps), and stands in signoff/pending; the
 other six own checks pass, so the block is not signed off. A `--release` run of
 871d639 from a clean checkout (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`) was started at 06:21 UTC on
-2026-12-24; its placement stage gave another layout than the third build's (see Open items), and its result is not
-part of this commit. Release 1.2 (eecb409) is the last signed-off layout. Release 1.3
+2026-12-24; its placement stage gave another layout than the third build's, and its sign-off step was stopped (see
+Open items). Release 1.2 (eecb409) is the last signed-off layout. Release 1.3
 (a4ad879 to e388a2a, views d158f95) ended `SIGNOFF PASS` but missed the 30 um read-data net limit (33.01 um), so it
 was not signed off (section Release 1.3). The RTL repair of the ORIGIN registers at a config reset and its test pass.
 
@@ -288,8 +288,11 @@ the cause.
   `m_grid_*` outputs missed setup by 0.9 ps (runs/release_1_4.rst); it is not in the flow.
 - The placement stage did not repeat: from one stitched database it mirrored 32,009 flops in the second build and in a
   clean build of 1d9440f, but 32,008 in the release build of 871d639 and in four runs by hand, though the stage runs
-  on one thread (runs/repeat_placement.rst). The `--release` run of 871d639, started at 06:21 UTC on 2026-12-24, builds
-  that other layout, so it cannot match the third build's record; its result is not part of this commit. Since
+  on one thread (runs/repeat_placement.rst). The `--release` run of 871d639, started at 06:21 UTC on 2026-12-24, built
+  that other layout, so it could not match the third build's record; its sign-off step was stopped when it began,
+  and no sign-off verdict of that layout is recorded. Its flow reports read setup +2.3 ps at SS and hold +3.0 ps at
+  FF (112,253 cells), and its own checks passed six of seven, the clock tree check reading 352.8 ps of insertion at
+  `u_unit4.sum_product[28]_reg` (skew 68.9 ps). Since
   b12d266 the mirroring runs in a session of its own on the legalized database, which gave the release build's
   `3_place.odb` in four runs out of four; no full build has been made with it, so the committed views and record
   (fe5230d, 871d639) are the third build's, not a build of the current flow.
