@@ -59,7 +59,7 @@ centre, with repeaters at most 125 um apart. The trunk drives a tap in the middl
 columns of clock gates. ``cfg_clk`` is generated inside the block by the divider's clock gate and rises on every other
 ``clk`` edge, so it needs no port.
 
-The clock figures below were read at SS from the extracted parasitics of the final layout of the third Release 1.4
+The clock figures below were read at SS from the extracted parasitics of the final layout of the fourth Release 1.4
 build (runs/release_1_4.rst) by ``make clock-figures`` (flow/clock_figures.tcl), one corner in the session, with the
 functional constraints. The mean is the one that the port budgets count from, and the sign-off run of the same
 layout gives the same figure. A register's arrival is taken midway between its early and late arrival, and the late
@@ -73,25 +73,25 @@ figures include the 5% derate.
      - ``cfg_clk``
      - Specification
    * - Mean arrival at the registers
-     - 300.6 ps
-     - 283.2 ps
+     - 301.1 ps
+     - 281.1 ps
      -
    * - Latest register
-     - 329.6 ps
-     - 285.9 ps
+     - 326.8 ps
+     - 283.8 ps
      -
    * - Latest register, late
-     - 353.7 ps
-     - 310.4 ps
+     - 352.8 ps
+     - 308.1 ps
      - 350 ps (``clk``), 420 ps (``cfg_clk``)
    * - Spread over all registers, late against early
-     - 108.5 ps
-     - 53.5 ps
+     - 109.0 ps
+     - 53.2 ps
      - 80 ps
 
 The ``clk`` tree of this layout misses the specification's insertion. The project's clock tree check reads ``clk``
-from 285.4 to 353.7 ps over 16,739 sinks, SRAM clock pins included: 68.3 ps of skew against the 80 ps allowed, and
-353.7 ps at the latest sink against 350 ps (see `Open items`_). Sign-off finds every port register within 50 ps of
+from 283.9 to 352.8 ps over 16,739 sinks, SRAM clock pins included: 68.9 ps of skew against the 80 ps allowed, and
+352.8 ps at the latest sink against 350 ps (see `Open items`_). Sign-off finds every port register within 50 ps of
 the mean. The spread in the table above sets the latest late arrival against the earliest early one, with the 5%
 derates, and is not the figure that the specification bounds.
 
@@ -164,9 +164,9 @@ Sign-off credits the AXI4-Lite input hold with the clock path that the budget's 
 capturing registers behind the divider's gate (44 ps at SS and 26 ps at FF). The Liberty models cannot carry that
 credit, so the ECO puts delay cells right behind each ``s_axil`` input whose hold without the credit is under 6 ps,
 timed one corner a session. With these cells, a chip timed with the models sees the ``s_axil`` input hold met with
-a zero minimum delay. In the Release 1.4 layout the ECO put three such cells in, and the views check, timing the
-macro in a small top with the committed models and the SDCs' budgets, read the ``s_axil`` input hold at +31.1 ps at
-SS and +8.7 ps at FF. The ``s_axil`` inputs therefore need no minimum input delay.
+a zero minimum delay. In the fourth Release 1.4 build the ECO put three such cells in, and the views check, timing the
+macro in a small top with the models and the SDCs' budgets of that build, read the ``s_axil`` input hold at +31.9 ps
+at SS and +8.9 ps at FF. The ``s_axil`` inputs therefore need no minimum input delay.
 
 Supply
 ------
@@ -220,20 +220,20 @@ longer holds and must be analysed again.
 
 The specification allows a static drop of 3% per rail, 21 mV of the 0.7 V supply, from the supply to every cell. The
 drop inside the block and the drop in your grid up to the bumps add, so your grid may use only what the block leaves
-on each rail. The sign-off run of the third Release 1.4 build measured the block's own drop at the power given below.
+on each rail. The sign-off run of the fourth Release 1.4 build measured the block's own drop at the power given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block drop, third Release 1.4 build
+     - Block drop, fourth Release 1.4 build
      - Left to the chip grid
    * - VDD
-     - 1.65% (11.5 mV)
+     - 1.64% (11.5 mV)
      - 1.35% (9.5 mV)
    * - VSS
-     - 1.87% (13.1 mV)
-     - 1.13% (7.9 mV)
+     - 1.89% (13.2 mV)
+     - 1.11% (7.8 mV)
 
 The same run gives 66.6 mW at TT in the functional mode on the sustained workload. That figure comes from the
 activity of the testbench's workload run on the final netlist with extracted parasitics. The run streams one long
@@ -381,10 +381,10 @@ flow and several hours. The small text views are committed in ``views/``.
 Open items
 ----------
 
-The Release 1.4 build is not signed off. Its third build passes every sign-off check, and one own target is missed;
+The Release 1.4 build is not signed off. Its fourth build passes every sign-off check, and one own target is missed;
 it stands in signoff/pending with its figure, and the run record runs/release_1_4.rst gives the cause.
 
-- The ``clk`` tree: 353.7 ps of insertion at the latest sinks, unit 1's odd-bank read-staging registers, against
-  350 ps in the own check (skew 68.3 ps, within its 80 ps). Balance your tree to the mean arrival in the clock table
+- The ``clk`` tree: 352.8 ps of insertion at the latest sink, ``u_unit4.sum_product[28]_reg``, against
+  350 ps in the own check (skew 68.9 ps, within its 80 ps). Balance your tree to the mean arrival in the clock table
   above.
 - The SRAM model has a typical view only (see `SRAM model`_).

@@ -319,5 +319,31 @@ Its sign-off step was stopped when it began; the make then ran the own checks. I
 +2.3 ps at SS, hold +17.6 ps at SS and +3.0 ps at FF, 112,253 cells; the clock sink stage moved the same seven
 registers, and the first electrical round after it put delay cells ahead of 8 register endpoints. The own checks
 passed six of seven; the clock tree check read ``clk`` from 283.9 to 352.8 ps (68.9 ps of skew) with the latest sink
-``u_unit4.sum_product[28]_reg``. A ``--record`` run on this build was started at 10:29 and had not ended when this
-was written.
+``u_unit4.sum_product[28]_reg``. A ``--record`` run on this build was started at 10:29 and was ended by the stop
+of that session.
+
+Fourth build: the release build of 871d639, judged
+--------------------------------------------------
+
+The build of the release run above is the fourth build. On 2026-12-24 its clone was moved to b13615e, whose flow
+differs from 871d639 only in the split of the placement stage (b12d266), the build's views were committed in its
+clone, and ``signoff run signoff/chalk_csu.toml --record`` ran on it from 11:02 to about 11:35 UTC. It ended
+``SIGNOFF PASS chalk_csu: 29 passed; not applicable: frozen, antenna, levels, faults, record``: setup +2.257 ps at SS,
+hold +3.044 ps (FF), 66.593 mW at TT, IR drop VDD 1.6427% (11.5 mV) and VSS 1.885% (13.2 mV), clock slew at TT
+40.248 ps at ``u_unit3.data_read[0]_reg``, ``clk`` port skew 27.0 ps at SS, 24.4 ps at TT and 32.9 ps at FF,
+``cfg_clk`` 2.7 to 2.9 ps, mean ``clk`` arrival 301.1 ps at SS. Its views, record and the layout picture of its final
+database are committed in 6c6c095, with the pending row of the clock tree check at 352.8 ps.
+
+``make clock-figures`` and ``make shift-hold`` on its final database, run by hand with the recipes' commands on two
+threads each, gave: ``clk`` mean arrival 301.1 ps, latest register 326.8 ps, 352.8 ps late, spread 109.0 ps
+(16,729 registers); ``cfg_clk`` 281.1, 283.8, 308.1 and 53.2 ps (126 registers); shift-mode worst hold +17.6 ps
+at SS (no endpoint under 12 ps) and +3.0 ps at FF (191 endpoints under 12 ps: scan inputs, data inputs and SRAM
+write-data pins, no scan enable). Its own checks (from its ``make signoff``): six of seven passed; longest SRAM
+read-data net 27.70 um, SLVT 1.8% (1,989 of 112,253 cells), spare flops within 39.4 um of every flop, and the views
+check read the ``s_axil`` input hold at the small top at +31.9 ps at SS and +8.9 ps at FF.
+
+Release run of 6c6c095
+----------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` was started in a fresh clone of 6c6c095 at 13:57 UTC on
+2026-12-24, the first full build with the mirroring in its own session. It had not ended when this was written.

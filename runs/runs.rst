@@ -391,6 +391,16 @@ routing, and the overflow is from a trial global route where one was made.
      - 16,013
      - 112,265
      - 8a5e571, dfe4a02
+   * - ``release_1_4.rst``, Release 1.4 fourth build (not signed off: own clock insertion)
+     - sign-off
+     - +2.3 (one-corner report at SS)
+     - 0.0
+     - +3.0 FF (one-corner report)
+     - 0
+     - 0
+     - 16,014
+     - 112,253
+     - 871d639
 
 The clock tree rows time every clock propagated, with both corners loaded in one session. Their worst
 figures are the config feed-through and ``clk`` to ``cfg_clk`` paths, which that session times with mixed corners

@@ -9,71 +9,72 @@ automatic mode (Release 1.2), status and counters.
 
 ![Final layout](runs/chalk_csu_final.png)
 
-The picture shows the routed and filled layout of the third Release 1.4 build (runs/release_1_4.rst), drawn by
+The picture shows the routed and filled layout of the fourth Release 1.4 build (runs/release_1_4.rst), drawn by
 scripts/layout_picture.py from its final database: the ten SRAMs in grey, the read-staging and write-back register
 columns beside their data pins in orange, other flops in dark blue, other cells and the spare cells in light blue,
 and the pins in red.
 
-**Status: Release 1.4 is not signed off.** Its third build (the second build's databases through the routed ECO, made
-by the same scripts on eight threads, and `make handoff THREADS=8` at dfe4a02 from the ECO's electrical rounds on;
-runs/release_1_4.rst) passes every sign-off check: the `signoff run signoff/chalk_csu.toml --record` run at fe5230d
-(its views committed) failed only on the four pending rows of the second build, under which nothing failed any more,
-and those rows were removed in 871d639. The sign-off run at 7c3e395 on the same build (its views, record, pending
-list and documents; no layout input changed since dfe4a02) ended `SIGNOFF PASS chalk_csu: 30 passed; not
-applicable: frozen, antenna, levels, faults`, with rebuilt 11 of 11 and record 24 of 24. The project's own clock tree
-check misses its insertion, 353.7 ps against 350 ps (skew 68.3 ps within 80 ps), and stands in signoff/pending; the
-other six own checks pass, so the block is not signed off. A `--release` run of
-871d639 from a clean checkout (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`) was started at 06:21 UTC on
-2026-12-24; its placement stage gave another layout than the third build's, and its sign-off step was stopped (see
-Open items). Release 1.2 (eecb409) is the last signed-off layout. Release 1.3
-(a4ad879 to e388a2a, views d158f95) ended `SIGNOFF PASS` but missed the 30 um read-data net limit (33.01 um), so it
-was not signed off (section Release 1.3). The RTL repair of the ORIGIN registers at a config reset and its test pass.
+**Status: Release 1.4 is not signed off.** Its fourth build is the layout that `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` built in a clean checkout of 871d639 (its own sign-off step was stopped when it began); the
+mirroring's own session of the current flow (b12d266) gave that build's placed database in four runs by hand. The
+`signoff run signoff/chalk_csu.toml --record` run on it, from b13615e with its views, ended `SIGNOFF PASS chalk_csu:
+29 passed; not applicable: frozen, antenna, levels, faults, record`; its views, record and picture are committed in
+6c6c095. The project's own clock tree check misses its insertion, 352.8 ps against 350 ps (skew 68.9 ps within
+80 ps), and stands in signoff/pending; the other six own checks pass, so the block is not signed off. A `--release`
+run of 6c6c095 from a clean checkout (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`) was started at 13:57 UTC on
+2026-12-24 and had not ended when this README was written (see Open items). Release 1.2 (eecb409) is the last
+signed-off layout. Release 1.3 (a4ad879 to e388a2a, views d158f95) ended `SIGNOFF PASS` but missed the 30 um
+read-data net limit (33.01 um), so it was not signed off (section Release 1.3). The RTL repair of the ORIGIN
+registers at a config reset and its test pass.
 
-| Item | Release 1.2 | Release 1.3 | Release 1.4, third build | Source in the third 1.4 build |
+| Item | Release 1.2 | Release 1.3 | Release 1.4, fourth build | Source in the fourth 1.4 build |
 |---|---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed; not signed off (read-data net 33.01 um) | `SIGNOFF PASS`, 30 checks passed; not signed off (own clock insertion 353.7 ps) | sign-off run at 7c3e395 |
-| Power on the workload run, TT | 85.50 mW | 66.62 mW | 66.60 mW | sign-off power |
-| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +11.639 ps, +4.844 ps | +2.433 ps, +3.039 ps (FF) | sign-off slack |
-| `clk` insertion and skew (own check) | 342.3 ps and 71.9 ps | 343.7 ps and 61.2 ps | 353.7 ps and 68.3 ps | own check, clock tree |
-| Clock slew at TT | | 52.1 ps | 40.3 ps | sign-off clocks |
-| Static IR drop, VDD / VSS | 1.84% / 2.01% | 1.48% / 1.80% | 1.65% / 1.87% | sign-off ir |
-| Final standard cells | 109,537 | 111,295 | 112,265 | stage report 6_final |
-| Longest SRAM read-data net | 29.12 um | 33.01 um | 27.19 um | own check, bank register sites |
+| Sign-off verdict | `SIGNOFF PASS`, 31 checks passed | `SIGNOFF PASS`, 30 checks passed; not signed off (read-data net 33.01 um) | `SIGNOFF PASS`, 29 checks passed (record written, not compared); not signed off (own clock insertion 352.8 ps) | `--record` run at b13615e with its views |
+| Power on the workload run, TT | 85.50 mW | 66.62 mW | 66.59 mW | sign-off power |
+| Setup at SS, hold over all corners (sign-off slack) | +7.652 ps, +9.955 ps | +11.639 ps, +4.844 ps | +2.257 ps, +3.044 ps (FF) | sign-off slack |
+| `clk` insertion and skew (own check) | 342.3 ps and 71.9 ps | 343.7 ps and 61.2 ps | 352.8 ps and 68.9 ps | own check, clock tree |
+| Clock slew at TT | | 52.1 ps | 40.2 ps | sign-off clocks |
+| Static IR drop, VDD / VSS | 1.84% / 2.01% | 1.48% / 1.80% | 1.64% / 1.89% | sign-off ir |
+| Final standard cells | 109,537 | 111,295 | 112,253 | stage report 6_final |
+| Longest SRAM read-data net | 29.12 um | 33.01 um | 27.70 um | own check, bank register sites |
 
 The first Release 1.4 build (65608a8, judged at 42d2d93) missed functional setup by 45.7 ps, `scan_en` setup by
 104.3 ps and the port skew. The second (8a5e571, judged at 6c1e6ca) ended `SIGNOFF OPEN` with hold at FF -0.7 ps on
-one scan path and 86.3 ps of clock slew at TT on three registers. Their figures and causes stay in
-runs/release_1_4.rst.
+one scan path and 86.3 ps of clock slew at TT on three registers. The third (the second's databases through the
+routed ECO, then `make handoff THREADS=8` at dfe4a02) ended `SIGNOFF PASS chalk_csu: 30 passed` at 7c3e395 with
+353.7 ps of own clock insertion; its placement came from the branch of the detailed placement stage that later builds
+did not repeat. Their figures and causes stay in runs/release_1_4.rst.
 
 ## Targets and results
 
-Figures come from the third Release 1.4 build (runs/release_1_4.rst): its two sign-off runs, its one-corner
-final flow reports and its own checks. CI figures come from the CI runs named in Open items.
+Figures come from the fourth Release 1.4 build (runs/release_1_4.rst): its `--record` sign-off run, its
+one-corner final flow reports, `make shift-hold` and `make clock-figures` on its final database, and its own checks
+(run by its `make signoff`). CI figures come from the CI runs named in Open items.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz | met: setup +2.4 ps at SS (sign-off and the one-corner flow report), every port budget met | sign-off slack; flow report 6_final_ss |
-| Shift at 200 MHz, `scan_en` within its 2.0 ns budget | met | met: shift setup and hold met at every corner; `make shift-hold` reads +16.9 ps of hold at SS and +3.0 ps at FF, no scan enable under 12 ps | sign-off slack; reports 6_final_shift_hold_ss/ff |
-| Hold at FF and SS | met | met: +3.0 ps at FF and +16.9 ps at SS, functional and shift | sign-off slack |
-| Power on the workload run | at most 72.0 mW | 66.60 mW at TT | sign-off power and goals |
+| Core clock at SS | 1.0 GHz | met: setup +2.3 ps at SS (sign-off +2.257 ps, the one-corner flow report +2.3 ps), every port budget met | sign-off slack; flow report 6_final_ss |
+| Shift at 200 MHz, `scan_en` within its 2.0 ns budget | met | met: shift setup and hold met at every corner; `make shift-hold` reads +17.6 ps of hold at SS and +3.0 ps at FF, no scan enable among the endpoints under 12 ps | sign-off slack; reports 6_final_shift_hold_ss/ff |
+| Hold at FF and SS | met | met: +3.0 ps at FF and +17.6 ps at SS, functional and shift | sign-off slack; flow reports 6_final_ss/ff |
+| Power on the workload run | at most 72.0 mW | 66.59 mW at TT | sign-off power and goals |
 | Particle rate | max(8, 64/LANES) cycles | 15.845 cycles at LANES = 4 (ratio 0.990); exact16 16.000 | sign-off bench |
 | LANES | 4 to 8, nearest the planned size | 4 (synthesis of the Release 1.1 RTL: 93,069 cells at 4, 104,288 at 8) | doc/plan.rst, Size |
-| Cells | 93,069 planned at LANES = 4, ceiling 100,000 | 92,871 synthesized; 112,265 standard cells in the final layout | sign-off size; stage report 6_final |
+| Cells | 93,069 planned at LANES = 4, ceiling 100,000 | 92,871 synthesized; 112,253 standard cells in the final layout | sign-off size; stage report 6_final |
 | Bench runs | all pass | 12 of 12 runs at 4 lanes and at 8 lanes, with the config reset origin test in run 8 | sign-off bench; scripts/bench_lanes.sh 8 |
 | Coverage | 90% lines and branches | pass | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | pass; one survivor, the equivalent `slot_select` inversion (see the plan) | sign-off mutants |
 | Outline | 364.50 x 145.80 um, 5:2 at 54% | 53,144 um2, 54.64% start utilization (54.88% with the spare cells) | sign-off goals; own check, floorplan and chains |
-| Spare cells | about 1% of the cell area, every region | 27 clusters, 1,134 cells, 123.2 um2 (1.0%) | own check, floorplan and chains |
+| Spare cells | about 1% of the cell area, every region | 27 clusters, 1,134 cells, 123.2 um2 (1.0%); every flop within 39.4 um of a spare flop | own check, floorplan and chains |
 | Scan | 16 balanced chains | 16 chains of 1,053 or 1,054 flops, 16,855 registers, every chain shifts its pattern | own check, scan shift |
-| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites; longest read net 27.19 um | own check, bank register sites |
-| Clock insertion | 350 ps (420 ps cfg_clk) | **missed**: clk 353.7 ps (latest sinks, unit 1's odd-bank read-staging registers, `u_unit1.rd_stage_odd[189]_reg`); cfg_clk 310.4 ps | own check, clock tree |
-| Clock skew | 80 ps over every sink; port registers within 50 ps of the mean | met: clk 68.3 ps over 16,739 sinks; port registers within 24.9 ps of the mean at SS, 30.8 ps at FF; cfg_clk 6.0 ps | own check, clock tree; sign-off clocks |
-| Clock slew | 60 ps at TT | met: 40.3 ps at `u_unit3.data_read[0]_reg`, no pin over | sign-off clocks |
+| Bank registers | at planned sites, read nets at most 30 um | 5,120 of 5,120 at their sites; longest read net 27.70 um | own check, bank register sites |
+| Clock insertion | 350 ps (420 ps cfg_clk) | **missed**: clk 352.8 ps (latest sink `u_unit4.sum_product[28]_reg`); cfg_clk 308.1 ps | own check, clock tree |
+| Clock skew | 80 ps over every sink; port registers within 50 ps of the mean | met: clk 68.9 ps over 16,739 sinks; port registers within 27.0 ps of the mean at SS, 32.9 ps at FF; cfg_clk 6.0 ps | own check, clock tree; sign-off clocks |
+| Clock slew | 60 ps at TT | met: 40.2 ps at `u_unit3.data_read[0]_reg`, no pin over | sign-off clocks |
 | Data slew | Liberty and SDC limits | no pin over in either mode | sign-off electrical |
-| SLVT share | at most 35% | 1.8% of cells (1,992) | own check, utilization and SLVT share |
-| Static IR drop | 3% per rail | VDD 1.65%, VSS 1.87% | sign-off ir |
-| Hand-off views | match the final database | committed views of the build (fe5230d); each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +31.1 ps at SS and +8.7 ps at FF | sign-off rebuilt; own check, hand-off views |
-| Repeatable layout | the same layout on every build | **missed**: a clean build of 1d9440f made every database through `5_eco_placed.odb` equal byte for byte to the second build's, from which the third build went on, but the release build of 871d639 mirrored one flop fewer in the placement stage; the mirroring now runs in a session of its own (b12d266), which repeated in four runs by hand and has not been through a full build | md5 of the databases (runs/release_1_4.rst, runs/repeat_placement.rst) |
+| SLVT share | at most 35% | 1.8% of cells (1,989) | own check, utilization and SLVT share |
+| Static IR drop | 3% per rail | VDD 1.64%, VSS 1.89% | sign-off ir |
+| Hand-off views | match the final database | committed views of the build (6c6c095); each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +31.9 ps at SS and +8.9 ps at FF | sign-off rebuilt; own check, hand-off views |
+| Repeatable layout | the same layout on every build | **open**: the release build of 871d639 mirrored one flop fewer in the placement stage than the second build and a clean build of 1d9440f; the mirroring now runs in a session of its own (b12d266), which gave the fourth build's placed database in four runs of four by hand; the `--release` run of 6c6c095 is the first full build with it | md5 of the databases (runs/release_1_4.rst, runs/repeat_placement.rst) |
 
 ## Test command
 
@@ -177,7 +178,7 @@ Scan enable. The shift constraints leave `scan_en` free, so every path from it t
 gate's test enable is timed at 5 ns against its 2.0 ns budget, setup and hold, at SS and FF, and the shift models
 carry its arcs. The functional constraints hold it at 0 for capture. Detailed placement builds the enable a buffer
 tree of its own by location (flow/scan_enable_tree.tcl: at most 24 scan enables within 30 um a leaf, four children a
-buffer above, six stages) and then repairs it in the shift mode with 300 ps of margin. On the third build's layout
+buffer above, six stages) and then repairs it in the shift mode with 300 ps of margin. On the fourth build's layout
 sign-off meets the shift mode's setup and hold at every corner, and `make shift-hold` lists no scan enable among the
 shift-mode endpoints under 12 ps of hold at SS or FF.
 
@@ -199,7 +200,11 @@ every electrical round puts a delay cell ahead of each register endpoint under 3
 SS, TT or FF whose setup slack is 60 ps or more (17 scan inputs in the first round after the sink stage, none in the
 next). Sign-off then passes every check; the own clock tree check reads 353.7 ps of insertion at unit 1's odd-bank
 read-staging registers, which the balancing brought up to the tree's latest sink on placement estimates (345.8 ps
-late) before routing added 8 ps.
+late) before routing added 8 ps. The fourth build is the same flow from a clean checkout of 871d639, on the other
+branch of the placement stage: its clock sink stage moved seven registers (four on upper nets, three over 55 ps of
+slew), its first electrical round after that put in eight delay cells for hold, and sign-off passes every check. Its
+own clock tree check reads 352.8 ps at `u_unit4.sum_product[28]_reg`, where the tree stage's balancing had left
+343.5 ps of late insertion on placement estimates.
 
 ## Release 1.3
 
@@ -276,26 +281,23 @@ tree check failed on `clk` insertion (398.4 ps against 350 ps). It repeated exac
 
 ## Open items
 
-The one miss of the third Release 1.4 build stands in signoff/pending with its figure; runs/release_1_4.rst gives
+The one miss of the fourth Release 1.4 build stands in signoff/pending with its figure; runs/release_1_4.rst gives
 the cause.
 
-- Clock insertion (own check): 353.7 ps at the latest sinks, unit 1's odd-bank read-staging registers behind
-  `u_unit1.u_stage_odd_gate` and three balancing delay cells, against 350 ps; skew 68.3 ps is within its 80 ps. The
-  balancing brings every group up to the tree's latest sink on placement estimates (345.8 ps late, with many groups
-  within 2 ps of it), and routing adds up to 8 ps. Three Release 1.4 builds missed it (387.5, 359.2 and 353.7 ps);
-  Release 1.3 met it with 343.7 ps. A trial that took the delay cell out ahead of the seven groups over 346 ps after
-  routing met it (344.3 ps) but moved the mean arrival, from which the port budgets count, about 3 ps earlier, so the
-  `m_grid_*` outputs missed setup by 0.9 ps (runs/release_1_4.rst); it is not in the flow.
-- The placement stage did not repeat: from one stitched database it mirrored 32,009 flops in the second build and in a
-  clean build of 1d9440f, but 32,008 in the release build of 871d639 and in four runs by hand, though the stage runs
-  on one thread (runs/repeat_placement.rst). The `--release` run of 871d639, started at 06:21 UTC on 2026-12-24, built
-  that other layout, so it could not match the third build's record; its sign-off step was stopped when it began,
-  and no sign-off verdict of that layout is recorded. Its flow reports read setup +2.3 ps at SS and hold +3.0 ps at
-  FF (112,253 cells), and its own checks passed six of seven, the clock tree check reading 352.8 ps of insertion at
-  `u_unit4.sum_product[28]_reg` (skew 68.9 ps). Since
-  b12d266 the mirroring runs in a session of its own on the legalized database, which gave the release build's
-  `3_place.odb` in four runs out of four; no full build has been made with it, so the committed views and record
-  (fe5230d, 871d639) are the third build's, not a build of the current flow.
+- Clock insertion (own check): 352.8 ps at the latest sink, `u_unit4.sum_product[28]_reg`, against 350 ps; skew
+  68.9 ps is within its 80 ps. The balancing brings every group up to the tree's latest sink on placement estimates
+  (343.5 ps late in the fourth build, 345.8 ps in the third, with many groups within 2 ps of it), and routing adds up
+  to 9 ps. Four Release 1.4 builds missed it (387.5, 359.2, 353.7 and 352.8 ps); Release 1.3 met it with 343.7 ps.
+  A trial on the third build that took the delay cell out ahead of the seven groups over 346 ps after routing met it
+  (344.3 ps) but moved the mean arrival, from which the port budgets count, about 3 ps earlier, so the `m_grid_*`
+  outputs missed setup by 0.9 ps (runs/release_1_4.rst); it is not in the flow.
+- Repeatable layout: from one stitched database the one-thread placement stage mirrored 32,009 flops in the second
+  build and in a clean build of 1d9440f, but 32,008 in the release build of 871d639 (the fourth build) and in four
+  runs by hand (runs/repeat_placement.rst). Since b12d266 the mirroring runs in a session of its own on the
+  legalized database, which gave the fourth build's `3_place.odb` in four runs out of four. The fourth build itself
+  ran the one-session stage of 871d639, so no full build of the current flow had ended when this README was written;
+  the `--release` run of 6c6c095, started at 13:57 UTC on 2026-12-24, is the first, and whether it matches the
+  fourth build's record is open.
 - The electrical rounds time hold in the functional mode only. The shift mode's own paths from `scan_en` are port
   paths, which `make shift-hold` reports on the final database and no stage after placement repairs.
 - In one session, the tree stage's balancing after its setup repair stopped twice with OpenROAD's EST-0104
@@ -309,8 +311,8 @@ the cause.
 - The flow's multi-corner sessions (tree stage, routed repair, electrical rounds) set hold from `clk` into `cfg_clk`
   aside, because there the divided clock's latency mixes the corners, and no stage times those crossings one corner
   at a time. `make shift-hold` reports the shift mode on the final database, and flow/shift_hold.tcl holds procs that
-  list and mend them, tried on the Release 1.2 database only, not in the build. On the third Release 1.4 build it
-  reads +16.9 ps at SS and +3.0 ps at FF; sign-off times those crossings at each corner and passes.
+  list and mend them, tried on the Release 1.2 database only, not in the build. On the fourth Release 1.4 build it
+  reads +17.6 ps at SS and +3.0 ps at FF; sign-off times those crossings at each corner and passes.
 - Why the tree builder leaves some registers on upper tree nets, up to 78 um from the net's driver, and some 40 um or
   more from their leaf buffer, was not found. The tree stage moves those on upper nets with a leaf within 20 um, and
   the clock sink stage those more than 50 um out on upper nets, and those over 55 ps of clock slew at TT, after
