@@ -346,4 +346,8 @@ Release run of 6c6c095
 ----------------------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` was started in a fresh clone of 6c6c095 at 13:57 UTC on
-2026-12-24, the first full build with the mirroring in its own session. It had not ended when this was written.
+2026-12-24, the first full build with the mirroring in its own session. Its ``3_5_stitched.odb`` (md5 70f268a3),
+``3_place.odb`` (398915af), ``4_cts_repaired.odb`` (df0eace7) and ``4_cts.odb`` (48f6c4d5) equal the fourth build's.
+It had not ended when this was written.
+
+CI on a clean clone of 7d978aa, run beside its placement and tree stages: 7 of 7 steps passed in 947 s.

@@ -296,8 +296,8 @@ the cause.
   runs by hand (runs/repeat_placement.rst). Since b12d266 the mirroring runs in a session of its own on the
   legalized database, which gave the fourth build's `3_place.odb` in four runs out of four. The fourth build itself
   ran the one-session stage of 871d639, so no full build of the current flow had ended when this README was written;
-  the `--release` run of 6c6c095, started at 13:57 UTC on 2026-12-24, is the first, and whether it matches the
-  fourth build's record is open.
+  the `--release` run of 6c6c095, started at 13:57 UTC on 2026-12-24, is the first. Its `3_place.odb`, `4_cts_repaired.odb`
+  and `4_cts.odb` equal the fourth build's byte for byte (md5); whether it matches the fourth build's record is open.
 - The electrical rounds time hold in the functional mode only. The shift mode's own paths from `scan_en` are port
   paths, which `make shift-hold` reports on the final database and no stage after placement repairs.
 - In one session, the tree stage's balancing after its setup repair stopped twice with OpenROAD's EST-0104
@@ -330,8 +330,8 @@ the cause.
 - At the ports, a particle dropped by a DROP pulse at once looks the same as one dropped by AUTO_DROP, so the bench
   tells those outcomes of a swept DROP apart only by their order. A set AUTO_DROP one edge after the judging edge
   drops the held particle before any STATUS read can see it.
-- CI time: 1070 s, 7 of 7 steps passed, on a clean clone of ea95f39 (with the mirroring's own session) beside the
-  release build's routed ECO, and 1039 s on one of da5f6dc beside a detailed route on four threads.
+- CI time: 947 s, 7 of 7 steps passed, on a clean clone of 7d978aa beside the placement and tree stages of the
+  release run of 6c6c095, and 1070 s on one of ea95f39 beside a routed ECO.
   The critical path is the flow to the placed database
   followed by the sign-off run of bench, placement and goals on four jobs. More jobs do not shorten the bench build,
   because one of its C++ files holds the bench's whole test program as a single coroutine, which one compiler process
