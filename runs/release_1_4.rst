@@ -347,7 +347,9 @@ Release run of 6c6c095
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` was started in a fresh clone of 6c6c095 at 13:57 UTC on
 2026-12-24, the first full build with the mirroring in its own session. Its ``3_5_stitched.odb`` (md5 70f268a3),
-``3_place.odb`` (398915af), ``4_cts_repaired.odb`` (df0eace7) and ``4_cts.odb`` (48f6c4d5) equal the fourth build's.
+``3_place.odb`` (398915af), ``4_cts_repaired.odb`` (df0eace7) and ``4_cts.odb`` (48f6c4d5) equal the fourth build's,
+and so do ``5_route.odb``, ``5_eco.odb``, ``5_eco_routed.odb``, ``5_eco_placed.odb`` and ``5_sinks_routed.odb``
+(md5 of each, compared at 16:27 UTC).
 It had not ended when this was written.
 
 CI on a clean clone of 7d978aa, run beside its placement and tree stages: 7 of 7 steps passed in 947 s.

@@ -296,8 +296,9 @@ the cause.
   runs by hand (runs/repeat_placement.rst). Since b12d266 the mirroring runs in a session of its own on the
   legalized database, which gave the fourth build's `3_place.odb` in four runs out of four. The fourth build itself
   ran the one-session stage of 871d639, so no full build of the current flow had ended when this README was written;
-  the `--release` run of 6c6c095, started at 13:57 UTC on 2026-12-24, is the first. Its `3_place.odb`, `4_cts_repaired.odb`
-  and `4_cts.odb` equal the fourth build's byte for byte (md5); whether it matches the fourth build's record is open.
+  the `--release` run of 6c6c095, started at 13:57 UTC on 2026-12-24, is the first. Its databases from `3_place.odb`
+  through `5_route.odb`, `5_eco.odb` and `5_sinks_routed.odb` equal the fourth build's byte for byte (md5, read at
+  16:27 UTC); whether its sign-off run matches the fourth build's record is open.
 - The electrical rounds time hold in the functional mode only. The shift mode's own paths from `scan_en` are port
   paths, which `make shift-hold` reports on the final database and no stage after placement repairs.
 - In one session, the tree stage's balancing after its setup repair stopped twice with OpenROAD's EST-0104
