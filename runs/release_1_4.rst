@@ -349,7 +349,11 @@ Release run of 6c6c095
 2026-12-24, the first full build with the mirroring in its own session. Its ``3_5_stitched.odb`` (md5 70f268a3),
 ``3_place.odb`` (398915af), ``4_cts_repaired.odb`` (df0eace7) and ``4_cts.odb`` (48f6c4d5) equal the fourth build's,
 and so do ``5_route.odb``, ``5_eco.odb``, ``5_eco_routed.odb``, ``5_eco_placed.odb`` and ``5_sinks_routed.odb``
-(md5 of each, compared at 16:27 UTC).
-It had not ended when this was written.
+(md5 of each, compared at 16:27 UTC), and ``6_final.odb``; its views equal the committed ones (the SPEF files differ
+only in their date line). Its sign-off run ended ``SIGNOFF PASS chalk_csu: 30 passed; not applicable: frozen,
+antenna, levels, faults``, with rebuilt 11 of 11 and record 24 of 24 (setup +2.257 ps, hold +3.044 ps, 66.593 mW).
+Its own checks passed six of seven: the clock tree check read ``clk`` from 283.9 to 352.8 ps (68.9 ps of skew) and
+failed on the insertion, which stands in signoff/pending. The make ended at 17:43 UTC with exit status 1 from the
+own checks.
 
 CI on a clean clone of 7d978aa, run beside its placement and tree stages: 7 of 7 steps passed in 947 s.

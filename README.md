@@ -21,8 +21,10 @@ mirroring's own session of the current flow (b12d266) gave that build's placed d
 29 passed; not applicable: frozen, antenna, levels, faults, record`; its views, record and picture are committed in
 6c6c095. The project's own clock tree check misses its insertion, 352.8 ps against 350 ps (skew 68.9 ps within
 80 ps), and stands in signoff/pending; the other six own checks pass, so the block is not signed off. A `--release`
-run of 6c6c095 from a clean checkout (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`) was started at 13:57 UTC on
-2026-12-24 and had not ended when this README was written (see Open items). Release 1.2 (eecb409) is the last
+run of 6c6c095 from a clean checkout (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`, 13:57 to 17:43 UTC on
+2026-12-24) built the same layout byte for byte through `6_final.odb`, with views equal to the committed ones, and
+ended `SIGNOFF PASS chalk_csu: 30 passed; not applicable: frozen, antenna, levels, faults`, with rebuilt 11 of 11 and
+record 24 of 24; its own checks passed six of seven, the clock tree check reading the same 352.8 ps. Release 1.2 (eecb409) is the last
 signed-off layout. Release 1.3 (a4ad879 to e388a2a, views d158f95) ended `SIGNOFF PASS` but missed the 30 um
 read-data net limit (33.01 um), so it was not signed off (section Release 1.3). The RTL repair of the ORIGIN
 registers at a config reset and its test pass.
@@ -74,7 +76,7 @@ one-corner final flow reports, `make shift-hold` and `make clock-figures` on its
 | SLVT share | at most 35% | 1.8% of cells (1,989) | own check, utilization and SLVT share |
 | Static IR drop | 3% per rail | VDD 1.64%, VSS 1.89% | sign-off ir |
 | Hand-off views | match the final database | committed views of the build (6c6c095); each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +31.9 ps at SS and +8.9 ps at FF | sign-off rebuilt; own check, hand-off views |
-| Repeatable layout | the same layout on every build | **open**: the release build of 871d639 mirrored one flop fewer in the placement stage than the second build and a clean build of 1d9440f; the mirroring now runs in a session of its own (b12d266), which gave the fourth build's placed database in four runs of four by hand; the `--release` run of 6c6c095 is the first full build with it | md5 of the databases (runs/release_1_4.rst, runs/repeat_placement.rst) |
+| Repeatable layout | the same layout on every build | **open**: the release build of 871d639 mirrored one flop fewer in the placement stage than the second build and a clean build of 1d9440f; the mirroring now runs in a session of its own (b12d266), which gave the fourth build's placed database in four runs of four by hand, and the `--release` run of 6c6c095, the first full build with it, equals the fourth build byte for byte through `6_final.odb` | md5 of the databases (runs/release_1_4.rst, runs/repeat_placement.rst) |
 
 ## Test command
 
@@ -295,10 +297,9 @@ the cause.
   build and in a clean build of 1d9440f, but 32,008 in the release build of 871d639 (the fourth build) and in four
   runs by hand (runs/repeat_placement.rst). Since b12d266 the mirroring runs in a session of its own on the
   legalized database, which gave the fourth build's `3_place.odb` in four runs out of four. The fourth build itself
-  ran the one-session stage of 871d639, so no full build of the current flow had ended when this README was written;
-  the `--release` run of 6c6c095, started at 13:57 UTC on 2026-12-24, is the first. Its databases from `3_place.odb`
-  through `5_route.odb`, `5_eco.odb` and `5_sinks_routed.odb` equal the fourth build's byte for byte (md5, read at
-  16:27 UTC); whether its sign-off run matches the fourth build's record is open.
+  ran the one-session stage of 871d639; the `--release` run of 6c6c095 is the first full build of the current flow,
+  and its databases from `3_place.odb` through `6_final.odb` equal the fourth build's byte for byte (md5). That is
+  one more repeat, not a proof that the stage always repeats.
 - The electrical rounds time hold in the functional mode only. The shift mode's own paths from `scan_en` are port
   paths, which `make shift-hold` reports on the final database and no stage after placement repairs.
 - In one session, the tree stage's balancing after its setup repair stopped twice with OpenROAD's EST-0104
