@@ -76,7 +76,7 @@ one-corner final flow reports, `make shift-hold` and `make clock-figures` on its
 | SLVT share | at most 35% | 1.8% of cells (1,989) | own check, utilization and SLVT share |
 | Static IR drop | 3% per rail | VDD 1.64%, VSS 1.89% | sign-off ir |
 | Hand-off views | match the final database | committed views of the build (6c6c095); each interface group's slack at a small top within the check's 5 ps of the block's; `s_axil` input hold in the models +31.9 ps at SS and +8.9 ps at FF | sign-off rebuilt; own check, hand-off views |
-| Repeatable layout | the same layout on every build | **open**: the release build of 871d639 mirrored one flop fewer in the placement stage than the second build and a clean build of 1d9440f; the mirroring now runs in a session of its own (b12d266), which gave the fourth build's placed database in four runs of four by hand, and the `--release` run of 6c6c095, the first full build with it, equals the fourth build byte for byte through `6_final.odb` | md5 of the databases (runs/release_1_4.rst, runs/repeat_placement.rst) |
+| Repeatable layout | the same layout on every build | repeated in the one full build made since the fix: the release build of 871d639 mirrored one flop fewer in the placement stage than the second build and a clean build of 1d9440f; the mirroring now runs in a session of its own (b12d266), which gave the fourth build's placed database in four runs of four by hand, and the `--release` run of 6c6c095, the first full build with it, equals the fourth build byte for byte through `6_final.odb` | md5 of the databases (runs/release_1_4.rst, runs/repeat_placement.rst) |
 
 ## Test command
 
